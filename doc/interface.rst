@@ -1,0 +1,265 @@
+Interface specification
+=======================
+
+Mouhoun-ARW checks the ESP sequence number of every inbound packet of one
+400 Gb/s port against a 256-packet anti-replay window, and records a number
+in the window only after the decryptor has passed the packet's ICV. The
+receive pipeline presents one descriptor per packet on one of four queue
+groups and gets back one verdict on the same group, in order. The decryptor
+reports each checked packet's ICV result with the pending tag from its
+verdict. Software installs and reads security associations (SAs) over
+AXI4-Lite. Everything on this page can be observed at the ports.
+
+Ports
+-----
+
+All inputs are sampled, and all outputs change, at the rising edge of their
+clock. ``axi_clk`` is ``clk`` divided by two, with its rising edges on every
+other rising edge of ``clk``.
+
+==========================  =====  =====  ===========  =========================================
+port                        dir    width  clock        function
+==========================  =====  =====  ===========  =========================================
+``clk``                     in     1                   core clock, 893 MHz
+``axi_clk``                 in     1                   AXI clock, ``clk`` / 2
+``rst_n``                   in     1      clk          core reset, synchronous, active low
+``axi_rst_n``               in     1      axi_clk      AXI reset, synchronous, active low
+``desc<g>_valid``           in     1      clk          descriptor valid, group g = 0..3
+``desc<g>_data``            in     96     clk          descriptor
+``desc<g>_ready``           out    1      clk          descriptor ready
+``verdict<g>_valid``        out    1      clk          verdict valid, one cycle per verdict
+``verdict<g>_data``         out    80     clk          verdict
+``icv<g>_valid``            in     1      clk          ICV result valid, lane g
+``icv<g>_data``             in     16     clk          ICV result
+``s_axi_*``                 both          axi_clk      AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``                 in     1                   scan shift enable, 0 in functional mode
+``scan_in``                 in     9                   scan chain inputs
+``scan_out``                out    9                   scan chain outputs
+==========================  =====  =====  ===========  =========================================
+
+The AXI4-Lite slave has the channels AW (``awvalid``, ``awready``,
+``awaddr[11:0]``), W (``wvalid``, ``wready``, ``wdata[31:0]``,
+``wstrb[3:0]``), B (``bvalid``, ``bready``, ``bresp[1:0]``), AR
+(``arvalid``, ``arready``, ``araddr[11:0]``) and R (``rvalid``, ``rready``,
+``rdata[31:0]``, ``rresp[1:0]``), each prefixed ``s_axi_``. There is no
+PROT signal.
+
+Descriptor
+----------
+
+A descriptor is transferred at an edge where ``desc<g>_valid`` and
+``desc<g>_ready`` are both 1. Valid must be held, with the data unchanged,
+until the transfer. Ready is registered.
+
+===========  ============  ==========================================================
+bits         field         meaning
+===========  ============  ==========================================================
+31:0         ``seq``       ESP sequence number, the low 32 bits of the ESN
+41:32        ``sa``        SA index
+73:42        ``handle``    receive-buffer handle, not used by the engine
+93:74        reserved      ignored
+94           ``len_ok``    the parser found a complete ESP header and trailer
+95           ``esp_ok``    the parser found an ESP packet
+===========  ============  ==========================================================
+
+A descriptor with ``esp_ok`` or ``len_ok`` at 0 is malformed. It still gets a
+verdict in order, and it is counted.
+
+Verdict
+-------
+
+Each descriptor gets exactly one verdict on its own group, in the order of
+the descriptors. Without contention the verdict is valid 11 cycles after the
+descriptor was first presented: a descriptor presented in the cycle before
+edge 0 is captured at edge 0 and its verdict is sampled at edge 11.
+Contention adds one cycle for each descriptor admitted ahead of it.
+
+===========  ============  ==========================================================
+bits         field         meaning
+===========  ============  ==========================================================
+63:0         ``esn``       the inferred 64-bit ESN, ``{32'b0, seq}`` for codes
+                           SA_INVALID and MALFORMED and for an SA with ESN off
+66:64        ``code``      verdict code
+68:67        ``stripe``    ``esn[1:0]``, the stripe that checked the number
+73:69        ``slot``      pending slot allocated for this packet (0 if none)
+78:74        ``ref``       reference slot in the same stripe (see codes)
+79           ``epoch``     epoch bit of the allocated slot (0 if none)
+===========  ============  ==========================================================
+
+The pending tag of a packet is {``stripe``, ``slot``, ``epoch``}.
+
+=====  ================  ========================================================
+code   name              meaning
+=====  ================  ========================================================
+0      NEW               no copy of the number is known; a slot is allocated and
+                         the decryptor must report the packet's ICV result
+1      CONDITIONAL       another copy is waiting for its ICV result; a slot is
+                         allocated, and ``ref`` names the youngest waiting copy
+2      DUPLICATE         the number is in the window and already received, or a
+                         copy has passed its ICV; ``ref`` names that copy's slot
+                         when a passed copy was found, else it equals ``slot``
+3      TOO_OLD           the number is left of the window
+4      SA_INVALID        the SA is not installed
+5      MALFORMED         the descriptor failed the format check
+=====  ================  ========================================================
+
+For codes 2 to 5 no slot is allocated, ``slot`` and ``epoch`` are 0, and
+``ref`` is 0 except as stated for DUPLICATE. The receive buffer drops packets
+with these codes.
+
+The receive buffer keeps a packet with code NEW when its ICV passes. A packet
+with code CONDITIONAL is kept only when its ICV passes and no earlier copy is
+kept. The receive buffer decides this from the chain of references: a copy is
+settled-good when its own ICV passed, or when it is CONDITIONAL and the copy
+that its ``ref`` named is settled-good. A CONDITIONAL packet is kept when its
+ICV passes and the copy that its ``ref`` named is not settled-good. The slot
+named by ``ref`` belongs to the copy that held it when the verdict was
+given, because a slot is reallocated only after its own verdict and ICV
+result. Every earlier copy that was still waiting is on the chain, and a
+copy that had already passed makes the verdict DUPLICATE.
+
+ICV result
+----------
+
+===========  ============  ==========================================================
+bits         field         meaning
+===========  ============  ==========================================================
+0            ``pass``      1: the ICV matched
+1            ``epoch``     epoch bit from the verdict
+3:2          ``stripe``    stripe from the verdict
+8:4          ``slot``      slot from the verdict
+15:9         reserved      ignored
+===========  ============  ==========================================================
+
+The decryptor must report exactly one result for every verdict NEW or
+CONDITIONAL, on any lane. A result is sampled at an edge where
+``icv<g>_valid`` is 1. Results for the same stripe may arrive on all four
+lanes in one cycle. A result whose slot is not waiting, or whose epoch
+differs from the slot's, is an orphan: it changes nothing and is counted. Of
+two results that name one slot in one cycle, the one on the lower lane is
+applied and the other is an orphan.
+
+At one check per cycle, each stripe takes a slot every four cycles, so
+``PENDING_ENTRIES`` slots sustain full rate when every ICV result is sampled
+at most ``4 * PENDING_ENTRIES - 15`` edges after its verdict was sampled (49
+at 16). A longer delay only slows admission.
+
+Window rules
+------------
+
+Each SA has a right edge T (the highest authenticated ESN), a window size W
+between 1 and 256, and a generation. A number is AHEAD when ESN > T, in the
+window when T - W < ESN <= T, and TOO_OLD otherwise. ESN 0 is always
+TOO_OLD. With ESN on, the high half is inferred from T and W as RFC 4303
+Appendix A states, and an inference that would need a high half below zero
+gives TOO_OLD.
+
+A number is recorded only when its ICV passes. A recorded number ahead of T
+becomes the new T, and every number between the old and the new T is marked
+as not received. A number that is TOO_OLD when its ICV result reaches the
+association table is not recorded.
+
+Where requests meet
+-------------------
+
+=============================================  =============================================
+case                                           outcome
+=============================================  =============================================
+two copies of one number on different groups   The first admitted is NEW (or DUPLICATE if
+                                               already recorded). Each later copy is
+                                               CONDITIONAL while an earlier copy waits, and
+                                               DUPLICATE once a copy has passed. Admission
+                                               order between groups in one cycle is
+                                               round-robin and not otherwise specified.
+a check against a commit of the same SA        The check sees a commit, with its new T and its
+                                               window changes, exactly when the commit was
+                                               applied to the association table before the
+                                               check read its entry. Otherwise it sees neither,
+                                               and finds the passed copy instead.
+ICV results naming one stripe in one cycle     All are applied, in lane order.
+late or stale ICV result                       Orphan, counted, no change.
+AXI read of an SA with commits in flight       Returns the entry with every commit applied
+                                               before the read reached the association table.
+AXI install or remove under traffic            Ordered with commits. Commits and checks of the
+                                               old generation never touch the new SA: their
+                                               commits are dropped, and the window of the new
+                                               SA starts with no number received.
+AXI access in the first cycle after reset      Accepted only when the engine is ready.
+=============================================  =============================================
+
+Registers
+---------
+
+Registers are 32 bits wide. Writes to read-only registers and accesses to
+unmapped addresses return SLVERR. ``wstrb`` must be all ones for writes.
+
+=======  ===============  ====  ==================================================
+offset   name             type  function
+=======  ===============  ====  ==================================================
+0x000    ID               RO    0x4D415257
+0x004    STATUS           RO    bit 0: ready; bit 1: SA command busy
+0x008    CONFIG           RO    bits 4:0 PENDING_ENTRIES, bits 12:8 COMMIT_ENTRIES
+0x010    SA_INDEX         RW    bits 9:0, the SA that SA_COMMAND acts on
+0x014    SA_COMMAND       WO    1: read entry to SA_DATA, 2: install from SA_DATA,
+                                3: remove
+0x020    SA_DATA0..3      RW    entry bits 31:0, 63:32, 95:64, 127:96 (0x020 to 0x02C)
+0x040    VERDICTS0..5     RO    verdicts given, per code 0 to 5 (0x040 to 0x054)
+0x060    COMMITS          RO    commits recorded
+0x064    RELEASES         RO    commits dropped by the association table
+0x080    GROUP<g>         RO    per group g at 0x080 + 0x20 g: descriptors (+0x0),
+                                malformed (+0x4); per stripe g: ICV passes (+0x8),
+                                ICV fails (+0xC), orphans (+0x10)
+=======  ===============  ====  ==================================================
+
+Counters are 32 bits and wrap. A write to SA_COMMAND while STATUS bit 1 is
+set returns SLVERR and has no effect.
+
+Association entry (SA_DATA):
+
+=========  ================  ===================================================
+bits       field             meaning
+=========  ================  ===================================================
+63:0       T                 right edge
+71:64      generation        read only; an install or remove adds one
+72         valid             the SA is installed
+73         esn               extended sequence numbers on
+81:74      window            W - 1
+104:82     duplicates        DUPLICATE verdicts for this SA
+127:105    too_old           TOO_OLD verdicts for this SA
+=========  ================  ===================================================
+
+An install writes every field but the generation as SA_DATA holds it, and
+starts the SA's window with no number received. A remove clears valid and
+keeps the other fields.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles, and ``axi_rst_n``
+for at least 2 ``axi_clk`` cycles. The two resets may be applied alone or
+together, in any cycle.
+
+A core reset clears every pipeline, slot, queue and counter of the core,
+drops every descriptor and ICV result in flight, and holds ``desc<g>_ready``
+low. After the reset ends, the engine clears every association entry to
+invalid and every window word to empty, which takes 256 cycles, and then
+sets STATUS.ready and raises ``desc<g>_ready``. An AXI request that had been
+accepted before or during a core reset gets SLVERR, and the AXI slave
+accepts no new request until STATUS.ready is 1.
+
+An AXI reset clears the AXI slave. Its ready signals are low during the
+reset, and a response of the core to a request from before the reset is
+discarded. The core goes on checking.
+
+Throughput
+----------
+
+The engine admits one descriptor per cycle over the four groups and
+records one commit per cycle, which is 1.5 times the 595 Mpps minimum-frame
+rate of the port. Full rate holds when the descriptors spread evenly over
+the four stripes, the ICV delay is within the bound above, and the SAs that
+commit within any 64 cycles fit in the 8-entry merge buffer.
+
+More than eight SAs that share one association bank and commit in turn each
+miss the merge buffer, so each commit needs a read and a write-back of that
+bank. The rate of such a workload is measured by the bench run ``bank_thrash``.

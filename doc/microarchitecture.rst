@@ -1,0 +1,220 @@
+Microarchitecture
+=================
+
+This document fixes the units, the interfaces between the partition and the
+top, and the cycle schedule that the ordering rules depend on. The external
+ports, field layouts, verdict codes and registers are in the interface
+specification (``interface.rst``). Sizes come from ``rtl/arw_pkg.sv``.
+
+Edges are counted as in the plan. Edge 0 is the clock edge that captures a
+descriptor in its skid stage. "Registered at edge k" means that a flip-flop
+captures the value at edge k, so the value is visible during the cycle that
+follows edge k. A state change "at edge k" is seen by logic evaluated in the
+cycle after edge k and not before.
+
+Check pipeline
+--------------
+
+======  ===========  ==========================================================
+edge    level        work
+======  ===========  ==========================================================
+0       top          descriptor in the skid stage of group g
+1       top, part g  admission, front end input register (crossing 1)
+2       part g       front end output register (format check, counters)
+3       top          association bank captures the address (crossing 2)
+4       top          entry register: bank word or merge buffer copy
+5       top          inference and window class register
+6       part s       check input register (crossing 3)
+7       part s       stripe bank captures the address, in-flight compare
+8       part s       forwarding, 64:1 select, code, slot allocation
+9       top          response register (crossing 4)
+10      top          verdict port register of group g
+======  ===========  ==========================================================
+
+The admission stage selects at most one descriptor per cycle, round-robin over
+the four skid stages. It takes the head of group g only when all of these hold:
+
+* the stripe ``s = seq[1:0]`` has a waiting credit and a slot credit;
+* the core is out of reset and every sweep has finished;
+* no starved user of the association bank holds the slot (see below);
+* the drop queue holds fewer than ``DROP_QUEUE_DEPTH - 10`` events.
+
+The association bank ``sa[1:0]`` is reserved for the check at edge 3. The
+merge, the AXI path and the sweep use a bank only in cycles where no check
+holds it. When one of them has waited 16 cycles for a bank, admission takes
+nothing for one cycle, which frees every bank at the edge 3 two cycles later.
+
+Merge buffer override (edge 4)
+------------------------------
+
+The tag compare for the override is evaluated in the cycle before edge 4
+against the merge buffer tags as they stand in that cycle. The entry register
+at edge 4 takes the matching merge buffer copy, else the bank word read at
+edge 3. A check therefore sees every merge update made at edges up to and
+including its edge 3, and none made later. A refill or allocation at edge 3
+is seen, and a refill at edge 4 replaces the entry only after the check has
+taken its data. The merge refills only clean entries, and writes a dirty entry
+back before it can be replaced, so the bank word is current for every SA that
+is not in the buffer.
+
+Inference and class (edge 5)
+----------------------------
+
+The high half follows RFC 4303 Appendix A with the SA's own window size W.
+With ESN off, the high half is zero and T is taken modulo 2^32. The class is:
+
+* ``CLASS_MALFORMED`` when the front end marked the descriptor;
+* ``CLASS_SA_INVALID`` when the entry's valid bit is 0;
+* ``CLASS_AHEAD`` when ESN > T;
+* ``CLASS_WINDOW`` when T - W < ESN <= T;
+* ``CLASS_TOO_OLD`` otherwise, and also when the inference would need a high
+  half below zero, and for ESN 0.
+
+The check sends its SA, the SA's generation, the 64-bit ESN and the class to
+stripe ``s = ESN[1:0]``.
+
+Stripe check (edges 6 to 8)
+---------------------------
+
+Each partition holds ``SLOT_ENTRIES = PENDING_ENTRIES + COMMIT_ENTRIES`` slots.
+A slot is FREE, WAITING (checked, ICV result outstanding) or PASSED (good ICV,
+commit not yet visible in the window). Each slot stores SA, generation, ESN,
+an epoch bit that toggles on every allocation, and an issued flag. An age
+matrix orders the slots by allocation.
+
+At edge 7 the partition registers, for the incoming check, the compare of
+(SA, generation, ESN) with every WAITING and every PASSED slot, as the slots
+stand before edge 7, and the compare with the check one stage ahead. At edge
+8 the code is:
+
+============================================  ==================  ==========
+condition                                     code                allocates
+============================================  ==================  ==========
+class MALFORMED, SA_INVALID or TOO_OLD        that class's code   no
+window bit set (class WINDOW)                 ``CODE_DUPLICATE``  no
+a PASSED slot matches                         ``CODE_DUPLICATE``  no
+a WAITING slot or the check ahead matches     ``CODE_CONDITIONAL``  yes
+otherwise                                     ``CODE_NEW``        yes
+============================================  ==================  ==========
+
+A WAITING match counts only if the slot is still WAITING in the cycle before
+edge 8. The check ahead counts only if it allocated a slot. A CONDITIONAL
+verdict carries the youngest WAITING match in its reference field, where the
+check ahead, when it matches, is the youngest. A DUPLICATE caused by a PASSED
+slot carries that slot in the reference field. Every other verdict carries
+its own slot number there (zero when it allocates nothing).
+
+The window bit is read only for class WINDOW. For class AHEAD the bit
+position has not been used within the window, so the check needs no bit.
+
+Slot allocation picks the lowest-numbered FREE slot as it stands before edge
+8. The check that allocates returns no credit. A check that does not allocate
+returns one waiting credit and one slot credit at edge 8.
+
+ICV lookup
+----------
+
+All four ICV lanes reach every partition. The result is registered at the
+east port (edge Y), at the top's request crossbar (Y+1) and at the partition
+input (Y+2), and it is applied to the slot table at edge Y+3. A partition
+takes the lanes whose stripe field equals its own index. A result is applied
+when its slot is WAITING and its epoch matches. A pass moves the slot to
+PASSED, and a fail frees it. Both return one waiting credit, and a fail also
+returns a slot credit. Any other result is an orphan: it changes nothing and
+is counted. Two lanes that name one slot in one cycle are taken in lane
+order, so the second is an orphan.
+
+Commit issue
+------------
+
+A PASSED slot that has not been issued offers a commit (SA, generation, ESN,
+slot) to the top, lowest slot first, one per cycle, while the partition holds
+a commit credit. The top's commit FIFO for the stripe holds
+``COMMIT_FIFO_DEPTH`` commits and returns a credit pulse when it pops one.
+
+Merge
+-----
+
+The merge is the only writer of association entries. It takes one operation
+per cycle: an AXI command, a commit (round-robin over the four commit FIFOs)
+or a drop event, with the AXI command first and drops taken at least every
+fourth cycle while any wait. An operation on an SA that is not in the merge
+buffer first reads the bank and allocates a clean entry, writing a dirty
+victim back if no clean entry exists. A check that misses the merge buffer at
+edge 4 for a valid SA allocates its entry from the bank word it read, when a
+clean entry is free, so that its later commit hits.
+
+A commit (SA, generation, ESN, stripe c, slot) against the buffered entry:
+
+* SA invalid, generation differs, or ESN <= T - W: no change, and stripe c
+  gets a release (free the slot, change no bits).
+* T - W < ESN <= T: stripe c sets bit ESN[7:2] and frees the slot.
+* ESN > T: T becomes ESN. Stripe c clears its positions in (T, ESN), sets bit
+  ESN[7:2] and frees the slot. Each other stripe clears its positions in
+  (T, ESN), when there are any. When ESN - T > 256 every stripe clears its
+  whole word first.
+
+An AXI install or remove writes the entry with a generation one above the
+old one, and sends all four stripes a whole-word clear of the SA's word. An
+AXI read returns the buffered copy, else the bank word. Drop events add one
+to the SA's duplicate or too-old count when the entry is valid.
+
+An update that sends stripe operations is made only when the merge holds an
+operation credit for every stripe that it sends to. An update made at edge m
+sends its operations through the top's lane register (m+1) to the partition
+input register (m+2).
+
+Stripe operations and visibility
+--------------------------------
+
+An operation carries the SA (bank ``sa[1:0]``, word ``sa[9:2]``), a clear
+(whole word, or a count of positions starting at one bit, wrapping), a set
+bit and a slot to free. The partition holds it in a second register (m+3)
+and writes it into its operation queue at edge m+4, where it is visible. A
+check registered at edge 8 sees every operation that is in the operation
+queue or the write buffer in the cycle before its edge 8, so it sees exactly
+the operations of merge updates at edges m <= E8 - 5, which are the updates
+whose T it used (E4 - 1 = E8 - 5). A check never sees an operation of an
+update that its T did not include. The slot that an operation frees becomes
+FREE at edge m+4, so a check that used the old T (E8 <= m+4) still matches
+the PASSED slot, and a check that used the new T sees the bit.
+
+Operations leave the operation queue in order, one per cycle, into the
+write buffer, and each departure returns an operation credit to the merge.
+The write buffer holds ``WRITE_BUFFER_WORDS`` words of the stripe's four
+banks, as a set mask and a clear mask over the bank word. A word is written
+back by a read and a masked merge and a write, in slots that no check holds.
+The bank word is never written with an operation that is not yet visible.
+
+Credits and busy
+----------------
+
+Admission holds, for each stripe, ``PENDING_ENTRIES`` waiting credits and
+``SLOT_ENTRIES`` slot credits, and takes one of each for every check that it
+sends to the stripe. The partition returns them as counts per cycle on
+``wait_credit_return`` and ``slot_credit_return``. The partition reports
+``busy`` while any slot is not FREE, its operation pipeline or queue holds an
+operation, its write buffer holds a word, a check or ICV result is in its
+pipeline, or it is sweeping. It reports ``ready`` once its sweep after reset
+has ended.
+
+Clock gates
+-----------
+
+Each partition clock comes from a root gate at the top. Its enable register
+is set from the skid stage of group g (for the front end at edge 1), from
+the ICV port register of any lane (the ICV lanes reach every partition),
+from the check at edge 5 that targets stripe s, and from the merge lane
+register, one cycle before the partition captures. It stays set for three
+more cycles after the last wake and while the partition reports busy. It is
+set while the core reset is asserted and until every sweep has ended, and its
+reset value is 1.
+
+Reset
+-----
+
+``rst_n`` is registered at the port and sent to the partitions and top units
+through one more register stage, so a partition sees it two edges after the
+pin. The sweep starts when the reset ends. It writes zero to every window
+word and clears every association entry in 256 cycles, and then ``ready``
+rises. The minimum reset lengths are in the interface specification.
