@@ -78,7 +78,9 @@ Contention adds one cycle for each descriptor admitted ahead of it.
 bits         field         meaning
 ===========  ============  ==========================================================
 63:0         ``esn``       the inferred 64-bit ESN, ``{32'b0, seq}`` for codes
-                           SA_INVALID and MALFORMED and for an SA with ESN off
+                           SA_INVALID and MALFORMED, for an SA with ESN off,
+                           and when the inference would need a high half
+                           below zero
 66:64        ``code``      verdict code
 68:67        ``stripe``    ``esn[1:0]``, the stripe that checked the number
 73:69        ``slot``      pending slot allocated for this packet (0 if none)
@@ -97,15 +99,15 @@ code   name              meaning
                          allocated, and ``ref`` names the youngest waiting copy
 2      DUPLICATE         the number is in the window and already received, or a
                          copy has passed its ICV; ``ref`` names that copy's slot
-                         when a passed copy was found, else it equals ``slot``
+                         when a passed copy was found, else it is 0
 3      TOO_OLD           the number is left of the window
 4      SA_INVALID        the SA is not installed
 5      MALFORMED         the descriptor failed the format check
 =====  ================  ========================================================
 
-For codes 2 to 5 no slot is allocated, ``slot`` and ``epoch`` are 0, and
-``ref`` is 0 except as stated for DUPLICATE. The receive buffer drops packets
-with these codes.
+For code NEW, ``ref`` equals ``slot``. For codes 2 to 5 no slot is
+allocated, ``slot`` and ``epoch`` are 0, and ``ref`` is 0 except as stated
+for DUPLICATE. The receive buffer drops packets with these codes.
 
 The receive buffer keeps a packet with code NEW when its ICV passes. A packet
 with code CONDITIONAL is kept only when its ICV passes and no earlier copy is

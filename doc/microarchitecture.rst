@@ -98,7 +98,8 @@ otherwise                                     ``CODE_NEW``        yes
 ============================================  ==================  ==========
 
 A WAITING match counts only if the slot is still WAITING in the cycle before
-edge 8. The check ahead counts only if it allocated a slot. A CONDITIONAL
+edge 8. A match whose slot passed its ICV at edge 7 counts as a PASSED match,
+and one whose slot was freed counts as nothing. The check ahead counts only if it allocated a slot. A CONDITIONAL
 verdict carries the youngest WAITING match in its reference field, where the
 check ahead, when it matches, is the youngest. A DUPLICATE caused by a PASSED
 slot carries that slot in the reference field. Every other verdict carries
@@ -116,13 +117,15 @@ ICV lookup
 
 All four ICV lanes reach every partition. The result is registered at the
 east port (edge Y), at the top's request crossbar (Y+1) and at the partition
-input (Y+2), and it is applied to the slot table at edge Y+3. A partition
-takes the lanes whose stripe field equals its own index. A result is applied
+input (Y+2), and it is applied to the slot table at edge Y+3. The top clears
+the valid bit of every lane whose stripe field names another partition, so a
+partition applies every lane whose valid bit is set. A result is applied
 when its slot is WAITING and its epoch matches. A pass moves the slot to
 PASSED, and a fail frees it. Both return one waiting credit, and a fail also
 returns a slot credit. Any other result is an orphan: it changes nothing and
 is counted. Two lanes that name one slot in one cycle are taken in lane
-order, so the second is an orphan.
+order, so the second is an orphan. A lower lane that is itself an orphan
+does not block a higher lane that is correct.
 
 Commit issue
 ------------

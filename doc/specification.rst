@@ -1,0 +1,224 @@
+Mouhoun-ARW specification
+=========================
+
+Mouhoun-ARW is the inbound IPsec ESP anti-replay engine of one 400 Gb/s NIC
+port. The NIC has two ports, so the block is placed twice. It infers the high
+half of each packet's 64-bit extended sequence number (ESN), tests the number
+against a 256-packet window of its security association (SA), returns a
+verdict, and records the number only after the decryptor reports a good ICV.
+It serves 1,024 SAs and checks one packet and records one packet per cycle in
+aggregate over four queue groups, at 893 MHz in ASAP7.
+
+The ports, field layouts, verdict codes, register map and resets are in
+:doc:`interface`. The partition-to-top interface and the cycle schedule are
+in :doc:`microarchitecture`. Floorplan, power grid and the derivation of the
+physical budgets are in :doc:`physical`.
+
+Structure
+---------
+
+The design is one hardened partition, ``arw_partition``, placed four times
+(``u_part0`` to ``u_part3``) under the top, ``mouhoun_arw``. Partition p serves
+two roles. It is the front end of queue group p, and it holds window stripe
+p, which is every sequence number with ESN[1:0] = p. Receive-side scaling
+spreads an SA's packets over the four groups, and striping by the low
+sequence bits makes a duplicate that arrives on another group meet the same
+window bit.
+
+============  =====================================================  ===========
+level         unit                                                   plan cells
+============  =====================================================  ===========
+partition     queue front end (format check, per-queue counters)     2,000
+partition     pending-commit table (slots, in-flight compare, ICV    8,000
+              lookup, commit issue, credits)
+partition     stripe controller (four window banks, operation        10,000
+              queue, write buffer, forwarding, 64:1 select, sweep)
+partition     clocking, scan, glue                                   2,000
+top           port registers and skid stages                         2,500
+top           admission, association banks, slot arbiter, sweep      2,000
+top           high-half inference and window class                   1,500
+top           request and response crossbars                         2,500
+top           right-edge merge with merge buffer                     3,500
+top           AXI4-Lite slave, registers, counters, root clock       3,000
+              gates
+============  =====================================================  ===========
+
+The total is 4 x 22,000 + 15,000 = 103,000 placed cells, counting the hold
+buffers that the SRAM inputs need (about five per input) and the clock tree
+and repair buffers. The figures are estimates until the first placement.
+
+Memories
+--------
+
+======================  ======  ====================  ==========================
+memory                  count   use                   address
+======================  ======  ====================  ==========================
+``fakeram_256x64``      16      window banks, four    bank ``sa[1:0]``,
+                                per partition         word ``sa[9:2]``
+``fakeram_256x128``     4       association table     bank ``sa[1:0]``,
+                                                      word ``sa[9:2]``
+======================  ======  ====================  ==========================
+
+Each bank is single-port with a registered read. A window word holds the 64
+positions of one SA in one stripe, and bit i is the position whose ESN[7:2]
+is i. An association word holds the entry layout of :doc:`interface`. Every
+SRAM is reached through a wrapper (``arw_window_bank``, ``arw_assoc_bank``)
+that enables the macro only for an access.
+
+Check and commit
+----------------
+
+A descriptor waits in its group's two-entry skid stage, which has a
+registered ready, so it is captured at the first edge after it is presented.
+Admission takes at most one descriptor per cycle, round-robin. From then on
+the check has the fixed schedule of :doc:`microarchitecture`, which crosses
+the hierarchy four times. The front end of the descriptor's group checks the
+format. The top reads the SA's entry from the association bank, overridden by
+the merge buffer, infers the high half as RFC 4303 Appendix A states, and
+classes the number as ahead, in the window or too old. The stripe partition
+reads the window word, applies every visible stripe operation of that word,
+compares the number with every slot of its pending-commit table and with the
+check one stage ahead, and allocates a slot for a number that is not yet
+recorded. The verdict leaves on the group's west port.
+
+The decryptor returns the ICV result with the slot's tag on any of the four
+ICV lanes, which reach every partition. A passed slot waits in the table as
+part of the commit list and is issued to the top's right-edge merge, which
+is the only owner of association entries. The merge advances the right edge,
+keeps recently used SAs in an 8-entry merge buffer, and sends each stripe at
+most one operation per cycle on its own fixed-latency lane. The committing
+stripe sets the number's bit, and every stripe clears its positions between
+the old and the new right edge. A commit that the merge drops still frees its
+slot.
+
+Ordering
+--------
+
+A check sees a commit's new right edge and its window changes together, or
+neither. The merge buffer override is taken in the cycle before edge 4, and a
+stripe operation of a merge update at edge m becomes visible to the check
+whose edge 8 is m+5, exactly the check that used the new right edge. A check
+that used the old right edge still finds the passed slot, because the slot
+is freed at edge m+4. The plan allowed earlier visibility, which lets a
+replay slip through when a right-edge move clears its bit before its test.
+The exact rule closes that case, and :doc:`protocol_models` checks it.
+
+Admission takes a waiting credit and a slot credit of the stripe for every
+check. The waiting credits bound the slots that wait for an ICV result, and
+the slot credits bound those plus the passed slots that wait for the merge,
+so a slow merge stops admission and no authenticated commit is lost. The
+merge sends an operation only when the stripe's operation queue has a free
+place, and makes the update that needs it wait otherwise.
+
+A copy that meets a waiting copy of the same number gets its own slot and
+the verdict CONDITIONAL with a reference to the youngest waiting copy, so a
+forged packet with a bad ICV cannot make the genuine one be dropped. An AXI
+install or remove sends a whole-word clear to every stripe, so a reinstalled
+SA starts with an empty window.
+
+Pending depth
+-------------
+
+Each stripe takes a slot every fourth cycle at full rate. A waiting credit is
+taken at edge 1 and can be used again two edges after the partition returns
+it, which is three edges after the ICV result reaches the partition's input
+register. So ``PENDING_ENTRIES`` waiting credits sustain full rate when the
+ICV result is sampled at the east port at most ``4 * PENDING_ENTRIES - 15``
+edges after the verdict is sampled at the west port. At 16 entries the
+decryptor may take 49 cycles, and the full loop from admission to credit
+return is 64 cycles. ``PENDING_ENTRIES`` may be set from 8 to 20, and
+``COMMIT_ENTRIES`` (8) slots more hold the passed slots.
+
+Latency
+-------
+
+A descriptor presented with ready high is captured at edge 0, and its
+verdict is registered at the west port at edge 10 and sampled by the receive
+buffer at edge 11. The bench counts latency in cycles from the edge at which
+the descriptor is first sampled with valid high to the edge at which its
+verdict is sampled. Without contention that is 11 cycles, against the limit
+of 14, so three cycles are held in reserve. Each descriptor admitted ahead
+of it adds one cycle. The two one-cycle hazards of the path are the window
+read with forwarding and 64:1 select at edge 8 and the 64-bit inference at
+edge 5.
+
+Throughput
+----------
+
+The engine admits one descriptor and records one commit per cycle, which is
+1.5 times the 595 Mpps minimum-frame rate of the port. Full rate needs the
+descriptors spread over the four stripes, ICV results within the delay above,
+and SAs that hit the merge buffer. The check's own read of the association
+entry fills the merge buffer ahead of the commit, so an SA that streams runs
+of consecutive numbers commits without a miss.
+
+Each association bank gives one check read per cycle over the four banks and,
+for each commit, at most one miss read and one write-back. With SAs spread
+over the banks that is 0.75 of the slots. More than eight SAs that share one
+association bank and commit in turn miss the merge buffer every time, and
+each packet then costs three accesses on that bank. This is a limit of four
+single-port banks of the fixed size. Its rate is measured by the bench run
+``bank_thrash``.
+
+Clocks, gating and test
+-----------------------
+
+==========  ===========  =======================================================
+clock       period       use
+==========  ===========  =======================================================
+``clk``     1.1198 ns    core
+``axi_clk`` 2.2396 ns    AXI port side, ``clk`` divided by two outside the block
+both        10 ns        scan shift mode (``scan_en`` = 1)
+==========  ===========  =======================================================
+
+``clk`` and ``axi_clk`` come in on separate ports and are timed together
+with a common origin, so every path between them is checked in one core
+period. Only the AXI slave's port side runs on ``axi_clk``. Its transfers to
+the core are register to register, with an enable that follows the
+``axi_clk`` phase.
+
+Each partition's clock comes from a root clock gate at the top, placed in the
+spine next to the clock root, and the merge has its own. The skid stages,
+admission, credits and the wake logic run on the ungated root. A gate's
+enable register rises one cycle before the first capture edge of any
+transfer into its unit, stays up while the unit reports busy, and is 1 during
+reset and the sweep. Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the
+``arw_clock_gate`` wrapper, with its test enable tied to ``scan_en``, and
+synthesis adds such gates for registers with an enable.
+
+Scan is full, on SDFH flip-flops swapped in by the flow, with synchronous
+resets only. Each partition has eight chains stitched by location. Top chain
+i (0 to 7) holds core-clock flip-flops and is joined in series with chain i
+of the four partitions. Top chain 8 holds the ``axi_clk`` flip-flops.
+
+Budgets
+-------
+
+The slow corner is SS, 0.63 V, 100 C, and hold is also met at FF. Setup
+uncertainty is 34 ps and hold uncertainty 8 ps, with 5% OCV on cells and
+nets and 10% on the SRAMs, whose views are typical only. A crossing between
+the levels has one cycle. The sending level owns 45% of it, the receiving
+level 45%, and the top's wire 10%.
+
+The IR target is 3% per rail at 1.25 times power-virus power. Static drop
+scales with current, so at the power-virus power itself the limit is 2.4%,
+split 2.0% for the top (bump to partition pin and top cells) and 0.4% for the
+partition (pin to cell). SRAM power for IR is 1.2 mW per ``fakeram_256x64``
+and 2.0 mW per ``fakeram_256x128`` at one access per cycle. Their Liberty
+clock energy gives 1.2 mW each, so 0.8 mW is added to each 256x128 macro.
+These SRAM figures are estimates on abstract models.
+
+Standard-cell power with no traffic and AXI quiet must be at most 15% of
+their power at sustained line rate (595 Mpps, two checks in three cycles).
+SLVT cells must be at most 25% of instances.
+
+What the project measures
+-------------------------
+
+The ``signoff`` command judges function, logic, timing in every mode and
+corner, layout, DRC, LVS, power and IR at each level. The project's own
+scripts measure the rest: utilization and the floorplan targets, skew and
+insertion delay between the levels, flat timing across the hierarchy, the
+idle-to-full power table, the Vt mix, the IR maps at 1.25 times power-virus
+power, a scan shift simulation through every chain, and a four-state reset
+simulation in which no control output is unknown.

@@ -1,0 +1,63 @@
+module arw_clock_control (
+  input  logic       clk,
+  input  logic       port_rst_n,
+  input  logic       core_rst_n,
+  input  logic       core_ready,
+
+  // partitions
+  input  logic [3:0] front_wake,
+  input  logic       icv_wake,
+  input  logic [3:0] check_wake,
+  input  logic [3:0] part_busy,
+  input  logic [3:0] part_transfer,
+  output logic [3:0] part_enable,
+
+  // merge
+  input  logic       merge_wake,
+  input  logic       merge_busy,
+  input  logic       merge_transfer,
+  output logic       merge_enable
+);
+
+  localparam int UNITS = 5;
+
+  logic [UNITS-1:0] wake;
+  logic [UNITS-1:0] busy;
+  logic [UNITS-1:0] transfer;
+  logic [UNITS-1:0] enable_q;
+  logic [1:0]       hold [UNITS];
+  logic             opening;
+
+  assign wake = {merge_wake, front_wake | check_wake | {4{icv_wake}}};
+  assign busy = {merge_busy, part_busy};
+  assign transfer = {merge_transfer, part_transfer};
+
+  // every gate stays open from the reset pin until all sweeps have ended
+  assign opening = ~port_rst_n | ~core_ready;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      enable_q <= '1;
+      for (int u = 0; u < UNITS; u++) begin
+        hold[u] <= '0;
+      end
+    end else begin
+      for (int u = 0; u < UNITS; u++) begin
+        enable_q[u] <= opening | wake[u] | transfer[u] | busy[u] | (hold[u] != 2'd0);
+        if (wake[u] | transfer[u]) begin
+          hold[u] <= 2'd3;
+        end else if (hold[u] != 2'd0) begin
+          hold[u] <= hold[u] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // Output registers that only show a transfer (merge lanes, commit credits,
+  // credit returns) open the gate directly, because nothing earlier announces
+  // them. They must be register outputs, so that the gate latch sees a clean
+  // level.
+  assign part_enable = enable_q[3:0] | part_transfer;
+  assign merge_enable = enable_q[4] | merge_transfer;
+
+endmodule

@@ -1,0 +1,187 @@
+module arw_merge_buffer
+  import arw_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+
+  // check override
+  input  logic [SA_BITS-1:0]                       ovr_sa,
+  output logic                                     ovr_hit,
+  output logic [ENTRY_BITS-1:0]                    ovr_entry,
+
+  // pipeline lookup, returns the right edge, generation and valid bit
+  input  logic [SA_BITS-1:0]                       look_sa,
+  input  logic [MERGE_ENTRIES-1:0]                 look_mask,
+  output logic [MERGE_ENTRIES-1:0]                 look_match,
+  output logic [MERGE_ENTRIES-1:0]                 look_hit,
+  output logic [ENTRY_VALID:0]                     look_data,
+
+  // allocation probe, also matches an entry that is being filled
+  input  logic [SA_BITS-1:0]                       probe_sa,
+  output logic                                     probe_hit,
+
+  // upper half of the entry for the update stage
+  input  logic [MERGE_ENTRIES-1:0]                 upper_sel,
+  output logic [ENTRY_BITS-1:ENTRY_GEN_LSB]        upper_data,
+
+  // whole entry for write-backs and SA commands
+  input  logic [MERGE_ENTRIES-1:0]                 full_sel,
+  output logic [SA_BITS-1:0]                       full_sa,
+  output logic [ENTRY_BITS-1:0]                    full_data,
+
+  // field update, marks the entry dirty, so select only entries that change
+  input  logic [MERGE_ENTRIES-1:0]                 update_sel,
+  input  logic [ENTRY_BITS-1:0]                    update_mask,
+  input  logic [ENTRY_BITS-1:0]                    update_data,
+
+  // new tag for an entry whose bank word is being read
+  input  logic [MERGE_ENTRIES-1:0]                 claim_sel,
+  input  logic [SA_BITS-1:0]                       claim_sa,
+
+  // whole clean entry from the bank or from a check
+  input  logic [MERGE_ENTRIES-1:0]                 load_sel,
+  input  logic [SA_BITS-1:0]                       load_sa,
+  input  logic [ENTRY_BITS-1:0]                    load_data,
+  input  logic                                     load_ahead,
+
+  // written back
+  input  logic [MERGE_ENTRIES-1:0]                 clean_sel,
+
+  // recency, checks that hit count as a use
+  input  logic [MERGE_ENTRIES-1:0]                 touch,
+  input  logic                                     age_tick,
+
+  output logic [MERGE_ENTRIES-1:0]                 tag_valid,
+  output logic [MERGE_ENTRIES-1:0]                 present,
+  output logic [MERGE_ENTRIES-1:0]                 dirty,
+  output logic [MERGE_ENTRIES-1:0]                 ahead,
+  output logic [MERGE_ENTRIES-1:0]                 stale,
+  output logic [MERGE_ENTRIES-1:0][MERGE_ENTRIES-1:0] older
+);
+
+  logic [MERGE_ENTRIES-1:0][SA_BITS-1:0]    tags;
+  logic [MERGE_ENTRIES-1:0][ENTRY_BITS-1:0] entries;
+  logic [MERGE_ENTRIES-1:0]                 ovr_match;
+  logic [MERGE_ENTRIES-1:0]                 probe_match;
+  logic [MERGE_ENTRIES-1:0]                 used;
+
+  // storage
+  for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_entry
+
+    always_ff @(posedge clk) begin
+      if (claim_sel[e]) begin
+        tags[e] <= claim_sa;
+      end else if (load_sel[e]) begin
+        tags[e] <= load_sa;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_sel[e]) begin
+        entries[e] <= load_data;
+      end else if (update_sel[e]) begin
+        entries[e] <= (entries[e] & ~update_mask) | (update_data & update_mask);
+      end
+    end
+
+    // loaded for a check and not yet used by the pipeline
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead[e] <= 1'b0;
+      end else if (claim_sel[e] || touch[e]) begin
+        ahead[e] <= 1'b0;
+      end else if (load_sel[e]) begin
+        ahead[e] <= load_ahead;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tag_valid[e] <= 1'b0;
+        present[e] <= 1'b0;
+        dirty[e] <= 1'b0;
+      end else if (claim_sel[e]) begin
+        tag_valid[e] <= 1'b1;
+        present[e] <= 1'b0;
+        dirty[e] <= 1'b0;
+      end else if (load_sel[e]) begin
+        tag_valid[e] <= 1'b1;
+        present[e] <= 1'b1;
+        dirty[e] <= 1'b0;
+      end else if (update_sel[e]) begin
+        dirty[e] <= 1'b1;
+      end else if (clean_sel[e]) begin
+        dirty[e] <= 1'b0;
+      end
+    end
+
+  end
+
+  // unused for two age ticks
+  for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_age
+    logic [1:0] age;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        age <= 2'd2;
+      end else if (used[e]) begin
+        age <= 2'd0;
+      end else if (age_tick && age != 2'd2) begin
+        age <= age + 2'd1;
+      end
+    end
+
+    assign stale[e] = age == 2'd2;
+  end
+
+  // least-recently-used order, one flop per pair, older[i][j] when i was used before j
+  assign used = touch | ovr_match | claim_sel | load_sel;
+
+  for (genvar i = 0; i < MERGE_ENTRIES; i++) begin : g_order_row
+    assign older[i][i] = 1'b0;
+    for (genvar j = i + 1; j < MERGE_ENTRIES; j++) begin : g_order_column
+      logic earlier;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          earlier <= 1'b1;
+        end else if (used[i] != used[j]) begin
+          earlier <= used[j];
+        end
+      end
+
+      assign older[i][j] = earlier;
+      assign older[j][i] = !earlier;
+    end
+  end
+
+  // tag compares
+  always_comb begin
+    for (int e = 0; e < MERGE_ENTRIES; e++) begin
+      ovr_match[e] = tag_valid[e] && present[e] && tags[e] == ovr_sa;
+      look_match[e] = tag_valid[e] && present[e] && tags[e] == look_sa;
+      look_hit[e] = look_match[e] && !look_mask[e];
+      probe_match[e] = tag_valid[e] && tags[e] == probe_sa;
+    end
+  end
+
+  assign ovr_hit = |ovr_match;
+  assign probe_hit = |probe_match;
+
+  // read ports, AND-OR over one-hot selects
+  always_comb begin
+    ovr_entry = '0;
+    look_data = '0;
+    upper_data = '0;
+    full_sa = '0;
+    full_data = '0;
+    for (int e = 0; e < MERGE_ENTRIES; e++) begin
+      ovr_entry = ovr_entry | (entries[e] & {ENTRY_BITS{ovr_match[e]}});
+      look_data = look_data | (entries[e][ENTRY_VALID:0] & {(ENTRY_VALID+1){look_hit[e]}});
+      upper_data = upper_data | (entries[e][ENTRY_BITS-1:ENTRY_GEN_LSB] & {(ENTRY_BITS-ENTRY_GEN_LSB){upper_sel[e]}});
+      full_sa = full_sa | (tags[e] & {SA_BITS{full_sel[e]}});
+      full_data = full_data | (entries[e] & {ENTRY_BITS{full_sel[e]}});
+    end
+  end
+
+endmodule

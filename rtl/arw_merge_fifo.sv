@@ -1,0 +1,56 @@
+module arw_merge_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] slots;
+  logic [PTR_BITS-1:0]         write_ptr;
+  logic [PTR_BITS-1:0]         read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slots[write_ptr] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr == PTR_BITS'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr == PTR_BITS'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  assign head = slots[read_ptr];
+
+  // producers hold credits, so neither case can happen in a correct system
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == DEPTH[$clog2(DEPTH+1)-1:0]));
+      assert (!(pop && count == '0));
+    end
+  end
+
+endmodule
