@@ -117,8 +117,8 @@ module arw_op_queue
   end
 
   // head masks
-  // The masks of the next head are built from entry 1 and from the incoming
-  // operation in parallel, so pop only selects between finished masks.
+  // masks of the next head are built from entry 1 and from the incoming
+  // operation in parallel, so pop only picks between finished masks.
   logic [63:0] upper_touch;
   logic [63:0] upper_set;
   logic [63:0] in_touch;

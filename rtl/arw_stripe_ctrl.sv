@@ -115,7 +115,7 @@ module arw_stripe_ctrl
   );
 
   // write buffer
-  // The head waits for a free entry even when it would merge, which keeps
+  // the head waits for a free entry even when it would merge, which keeps
   // the hit compare off the queue shift path.
   logic                          buffer_has_free;
   logic                          buffer_not_empty;
@@ -184,10 +184,9 @@ module arw_stripe_ctrl
   end
 
   // bank slots
-  // A window check owns its bank at edge 7. Write-backs read a word in one
-  // free slot and write it in the next, and give up the pair when a check
-  // takes the second slot, so the entry stays in the buffer and is retried.
-  // The masks are copied at the read, so the write does not select them.
+  // a window check owns its bank at edge 7. A write-back reads in one free
+  // slot and writes in the next, and is dropped and retried when a check
+  // takes the second slot.
   logic             check_read;
   logic [BANKS-1:0] check_hold;
 
@@ -288,13 +287,10 @@ module arw_stripe_ctrl
   end
 
   // forwarding
-  // The terms are taken before edge 7 from the buffer, the queue and the
-  // operation that enters the queue at edge 7. A head that moves into the
-  // buffer at edge 7 keeps its order behind the buffer entry, and no
-  // write-back frees an entry of the checked bank at edge 7, so the terms
-  // match the state in the cycle before edge 8. The queue resolves its own
-  // order before edge 7, and every queued operation is younger than the
-  // buffer entry.
+  // terms are taken before edge 7 and include the operation that enters the
+  // queue at edge 7. A head that moves into the buffer at edge 7 keeps its
+  // order, and no write-back frees an entry of the checked bank at edge 7, so
+  // the terms hold for the cycle before edge 8.
   logic                          fwd_read;
   logic                          fwd_queue_touch;
   logic                          fwd_queue_set;
@@ -319,8 +315,8 @@ module arw_stripe_ctrl
   end
 
   // word select
-  // The bit select is registered as one-hot groups per bank, so that after
-  // the SRAM output only two AND-OR levels remain and no select net fans out.
+  // one-hot selects per bank leave two AND-OR levels after the SRAM output
+  // and keep every select net at a fanout of eight.
   logic [7:0] select_low [BANKS];
   logic [7:0] select_high [BANKS];
 

@@ -65,11 +65,10 @@ module arw_write_buffer
   assign update = {WORDS{op_valid}} & (hit | ({WORDS{~|hit}} & first_free));
 
   // valid and free
-  // An entry that is written back keeps its place when an operation merges
-  // into it at the edge of its read or of its write, because the written word
-  // missed that operation.
-  // The free flag is registered from the next valid bits, so that the queue
-  // pop, which fans out to every queue entry, starts from a flip-flop.
+  // an entry keeps its place when an operation merges into it at the edge of
+  // its own read or write, because the written word misses that operation.
+  // has_free is registered from the next valid bits, so the pop that drives
+  // every queue entry starts at a flip-flop.
   logic [WORDS-1:0] next_valid;
 
   always_comb begin
@@ -159,8 +158,7 @@ module arw_write_buffer
   end
 
   // forwarding terms
-  // The bit index is decoded once and every mask is reduced by AND-OR, to
-  // keep the fanout of the index low in this cycle.
+  // one decoded index and an AND-OR per mask keep the index fanout low
   logic [63:0] index_select;
 
   assign index_select = 64'd1 << chk_bit_index;
