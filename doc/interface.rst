@@ -213,8 +213,14 @@ offset   name             type  function
                                 ICV fails (+0xC), orphans (+0x10)
 =======  ===============  ====  ==================================================
 
-Counters are 32 bits and wrap. A write to SA_COMMAND while STATUS bit 1 is
-set returns SLVERR and has no effect.
+Counters are 32 bits and wrap. An address with bits 1:0 not zero is
+unmapped. Reads of SA_COMMAND return 0 with OKAY. A write to SA_COMMAND with a
+value other than 1, 2 or 3, or while STATUS bit 1 is set, returns SLVERR and
+has no effect. SA_INDEX ignores bits 31:10. A command uses SA_INDEX and
+SA_DATA as they were when SA_COMMAND was written, and its result overwrites
+SA_DATA when it completes, except a word that an AXI write changes at that
+same edge. A response that is already presented when a core reset comes
+keeps its code.
 
 Association entry (SA_DATA):
 

@@ -174,6 +174,8 @@ module arw_axi_port (
           if (w_fire) begin
             w_full <= 1'b1;
           end
+          // a write with one half taken before the core stopped is refused
+          // even when the other half arrives after the core is back
           if (core_stop && (aw_full || w_full || aw_fire || w_fire)) begin
             write_doomed <= 1'b1;
           end
@@ -232,18 +234,16 @@ module arw_axi_port (
     end
   end
 
-  // ready pulses
-  // a ready is raised for one cycle after valid is seen at the port register,
-  // because the handshake is only known one edge later
+  // a ready is raised for one cycle only, because the handshake is seen one
+  // edge late at the port register
   always_ff @(posedge axi_clk) begin
     s_axi_awready <= axi_rst_n && accept_open && awvalid_q && !s_axi_awready && !aw_fire && !aw_full;
     s_axi_wready <= axi_rst_n && accept_open && wvalid_q && !s_axi_wready && !w_fire && !w_full;
     s_axi_arready <= axi_rst_n && accept_open && arvalid_q && !s_axi_arready && !ar_fire && !ar_full;
   end
 
-  // responses
-  // valid takes bready and rready straight from the pins to drop at the
-  // handshake edge, and the raw reset to be low from the first reset edge
+  // valid takes bready and rready from the pins to drop at the handshake edge,
+  // and the raw reset to be low from the first reset edge
   always_ff @(posedge axi_clk) begin
     s_axi_bvalid <= axi_rst_n && rst_q && ((s_axi_bvalid && !s_axi_bready) || write_answer);
     s_axi_rvalid <= axi_rst_n && rst_q && ((s_axi_rvalid && !s_axi_rready) || read_answer);

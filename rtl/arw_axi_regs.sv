@@ -37,7 +37,7 @@ module arw_axi_regs
   localparam logic [31:0] ID_VALUE = 32'h4D41_5257;
   localparam logic [31:0] CONFIG_VALUE = {19'd0, 5'(COMMIT_ENTRIES), 3'd0, 5'(PENDING_ENTRIES)};
 
-  // partition counter select, partition register, partition value register
+  // the partition registers cnt_sel, then its value, so capture at the third edge
   localparam logic [1:0] COUNT_WAIT = 2'd2;
 
   // word addresses
