@@ -185,6 +185,7 @@ module mouhoun_arw
   logic                        commit_recorded;
   logic                        commit_released;
   logic [11:0]                 cnt_sel;
+  logic                        axi_busy;
   logic [127:0]                cnt_value;
 
   // clocking and status
@@ -665,7 +666,7 @@ module mouhoun_arw
     .commit_released (commit_released),
     .cnt_sel         (cnt_sel),
     .cnt_value       (cnt_value),
-    .busy            ()
+    .busy            (axi_busy)
   );
 
   // root clock gates
@@ -673,7 +674,8 @@ module mouhoun_arw
 
   for (genvar p = 0; p < 4; p++) begin : gen_wake
     assign check_wake[p] = entry_check & (entry_seq[1:0] == 2'(p));
-    assign part_transfer[p] = op_valid[p] | cmt_credit[p] | (wait_credit_return[3*p +: 3] != 3'd0) | (slot_credit_return[3*p +: 3] != 3'd0);
+    // a counter read needs the partition's cnt_sel and cnt_value registers clocked
+    assign part_transfer[p] = op_valid[p] | cmt_credit[p] | (wait_credit_return[3*p +: 3] != 3'd0) | (slot_credit_return[3*p +: 3] != 3'd0) | axi_busy;
   end
 
   arw_clock_control u_clock_control (
