@@ -156,6 +156,11 @@ TOO_OLD. With ESN on, the high half is inferred from T and W as RFC 4303
 Appendix A states, and an inference that would need a high half below zero
 gives TOO_OLD.
 
+With ESN on, a number below the window is inferred to belong to the next
+high half and is checked as AHEAD, as the RFC intends, so its ICV fails when
+it is a replay. TOO_OLD then comes only from ESN 0 and from a high half below
+zero.
+
 A number is recorded only when its ICV passes. A recorded number ahead of T
 becomes the new T, and every number between the old and the new T is marked
 as not received. A number that is TOO_OLD when its ICV result reaches the

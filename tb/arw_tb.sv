@@ -1,0 +1,1987 @@
+`timescale 1ns/1ps
+
+module arw_tb;
+
+  import arw_pkg::*;
+  import arw_ref_pkg::*;
+  import arw_tb_pkg::*;
+
+  logic                  clk;
+  logic                  axi_clk;
+  logic                  rst_n;
+  logic                  axi_rst_n;
+  logic                  scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  logic [TOP_CHAINS-1:0] scan_out;
+  logic [3:0]            desc_valid;
+  logic [95:0]           desc_data [4];
+  logic [3:0]            desc_ready;
+  logic [3:0]            verdict_valid;
+  logic [79:0]           verdict_data [4];
+  logic [3:0]            icv_valid;
+  logic [15:0]           icv_data [4];
+  logic                  s_axi_awvalid;
+  logic                  s_axi_awready;
+  logic [11:0]           s_axi_awaddr;
+  logic                  s_axi_wvalid;
+  logic                  s_axi_wready;
+  logic [31:0]           s_axi_wdata;
+  logic [3:0]            s_axi_wstrb;
+  logic                  s_axi_bvalid;
+  logic                  s_axi_bready;
+  logic [1:0]            s_axi_bresp;
+  logic                  s_axi_arvalid;
+  logic                  s_axi_arready;
+  logic [11:0]           s_axi_araddr;
+  logic                  s_axi_rvalid;
+  logic                  s_axi_rready;
+  logic [31:0]           s_axi_rdata;
+  logic [1:0]            s_axi_rresp;
+
+  mouhoun_arw dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .desc0_valid    (desc_valid[0]),
+    .desc0_data     (desc_data[0]),
+    .desc0_ready    (desc_ready[0]),
+    .desc1_valid    (desc_valid[1]),
+    .desc1_data     (desc_data[1]),
+    .desc1_ready    (desc_ready[1]),
+    .desc2_valid    (desc_valid[2]),
+    .desc2_data     (desc_data[2]),
+    .desc2_ready    (desc_ready[2]),
+    .desc3_valid    (desc_valid[3]),
+    .desc3_data     (desc_data[3]),
+    .desc3_ready    (desc_ready[3]),
+    .verdict0_valid (verdict_valid[0]),
+    .verdict0_data  (verdict_data[0]),
+    .verdict1_valid (verdict_valid[1]),
+    .verdict1_data  (verdict_data[1]),
+    .verdict2_valid (verdict_valid[2]),
+    .verdict2_data  (verdict_data[2]),
+    .verdict3_valid (verdict_valid[3]),
+    .verdict3_data  (verdict_data[3]),
+    .icv0_valid     (icv_valid[0]),
+    .icv0_data      (icv_data[0]),
+    .icv1_valid     (icv_valid[1]),
+    .icv1_data      (icv_data[1]),
+    .icv2_valid     (icv_valid[2]),
+    .icv2_data      (icv_data[2]),
+    .icv3_valid     (icv_valid[3]),
+    .icv3_data      (icv_data[3]),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp)
+  );
+
+  string test_name;
+  real period_ns;
+  longint edge_count;
+  longint watchdog_edges;
+  arw_ref_model model;
+
+  // reset state as the design samples it, kept by the clock process
+  bit in_reset;
+  longint reset_edge;
+  longint release_edge;
+  bit axi_in_reset;
+  bit [1:0] axi_low_history;
+  bit judge;
+  bit axi_judge;
+  bit ready_seen [4];
+
+  // descriptor and decryptor side
+  arw_tb_desc send_queue [4][$];
+  arw_tb_desc current [4];
+  bit transfer [4];
+  arw_tb_desc expect_queue [4][$];
+  arw_tb_icv_list icv_plan [longint];
+  int icv_rotate;
+  int next_id;
+  int icv_delay_default;
+  bit exact_icv_delay;
+
+  // latency
+  int latency_max;
+  int latency_all_max;
+  longint recent_present [$];
+  longint recent_verdict [$];
+  longint recent_drop [$];
+  longint presentations [$];
+  int slverr_count;
+
+  // measurement
+  bit record_verdicts;
+  longint verdict_edges [$];
+  longint last_present_edge;
+  longint window_start;
+  longint window_end;
+  real window_start_ns;
+  real window_end_ns;
+  longint commit_sample_edge [$];
+  longint commit_sample_value [$];
+  bit reader_run;
+  bit reader_done;
+
+  // axi master and monitor
+  bit write_busy;
+  bit read_busy;
+  bit axi_abort;
+  bit model_commands;
+  longint last_read_edge;
+  int sa_index_shadow;
+  bit [127:0] sa_data_shadow;
+  bit sa_data_known;
+  int aw_pending;
+  int w_pending;
+  longint write_accept [$];
+  longint read_accept [$];
+  longint command_read_edge;
+
+  int case_errors;
+  arw_ref_copy item_copy [int];
+
+  // clocks
+  initial begin
+    period_ns = 1.1198;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    axi_clk = 0;
+    edge_count = 0;
+    watchdog_edges = 60000;
+    in_reset = 0;
+    reset_edge = -100000;
+    release_edge = -100000;
+    axi_in_reset = 0;
+    axi_low_history = 2'b00;
+    judge = 0;
+    axi_judge = 0;
+    forever begin
+      #(period_ns / 2.0);
+      edge_count++;
+      sample_resets();
+      if (edge_count > watchdog_edges) begin
+        arw_ref_log::fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_edges));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+      clk = 1;
+      axi_clk = edge_count[0];
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // resets as sampled at this edge
+  function automatic void sample_resets();
+    if (rst_n === 1'b0) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_edge = edge_count;
+      end
+    end else if (in_reset) begin
+      in_reset = 0;
+      release_edge = edge_count;
+      for (int g = 0; g < 4; g++)
+        ready_seen[g] = 0;
+    end
+    if (in_reset && edge_count == reset_edge + 3)
+      judge = 1;
+    if (edge_count[0]) begin
+      axi_in_reset = (axi_rst_n === 1'b0);
+      if (axi_in_reset)
+        axi_judge = 1;
+    end
+  endfunction
+
+  function automatic bit core_blocked(longint edge_index);
+    if (reset_edge < 0)
+      return 0;
+    if (in_reset)
+      return edge_index >= reset_edge + 4;
+    return edge_index >= reset_edge + 4 && edge_index < release_edge + SWEEP_WORDS - 1;
+  endfunction
+
+  function automatic void fail(string text);
+    arw_ref_log::fail(text);
+  endfunction
+
+  // per-cycle work at the falling edge
+  always @(negedge clk)
+    tick();
+
+  function automatic void tick();
+    longint k;
+
+    if (model == null)
+      return;
+    k = edge_count;
+    arw_ref_log::now = k;
+    if (in_reset && k == reset_edge)
+      reset_seen();
+    if (k == reset_edge + 4)
+      reset_flush();
+    if (k == window_start)
+      window_start_ns = $realtime;
+    if (k == window_end)
+      window_end_ns = $realtime;
+    model.icv_apply_due(k);
+    monitor_verdicts(k);
+    drive_icv(k);
+    drive_descriptors(k);
+    check_ports(k);
+    if (k % 64 == 0)
+      model.resolve_all();
+  endfunction
+
+  function automatic void reset_seen();
+    for (int g = 0; g < 4; g++) begin
+      send_queue[g].delete();
+      current[g] = null;
+      transfer[g] = 0;
+    end
+    icv_plan.delete();
+  endfunction
+
+  function automatic void reset_flush();
+    for (int g = 0; g < 4; g++)
+      expect_queue[g].delete();
+    model.core_reset();
+    recent_present.delete();
+    recent_verdict.delete();
+    recent_drop.delete();
+  endfunction
+
+  function automatic void monitor_verdicts(longint k);
+    arw_tb_desc item;
+    arw_ref_copy copy;
+
+    if (!judge)
+      return;
+    for (int g = 0; g < 4; g++) begin
+      if ($isunknown(verdict_valid[g])) begin
+        fail($sformatf("verdict%0d_valid is unknown", g));
+        continue;
+      end
+      if (verdict_valid[g] !== 1'b1)
+        continue;
+      if (core_blocked(k)) begin
+        fail($sformatf("verdict on group %0d during reset or sweep", g));
+        continue;
+      end
+      if (expect_queue[g].size() == 0) begin
+        fail($sformatf("verdict on group %0d with no descriptor outstanding: data 0x%020h", g, verdict_data[g]));
+        continue;
+      end
+      item = expect_queue[g].pop_front();
+      if ($isunknown(verdict_data[g]))
+        fail($sformatf("verdict%0d_data has unknown bits", g));
+      copy = model.check(item.id, g, item.data, k + 1, verdict_data[g]);
+      item_copy[item.id] = copy;
+      if (item.expect_code >= 0 && copy.code != item.expect_code)
+        fail($sformatf("expected %s from the case table, seen %s", code_name(item.expect_code), copy.describe()));
+      if (record_verdicts)
+        verdict_edges.push_back(k);
+      measure_latency(item, k, copy);
+      if (copy.allocates())
+        schedule_icv(item, copy, k);
+    end
+  endfunction
+
+  function automatic bit credits_free(int stripe, longint edge_index);
+    arw_ref_copy holder;
+    int waiting;
+    int busy;
+
+    waiting = 0;
+    busy = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      holder = model.holder[stripe][slot];
+      if (holder == null || holder.dropped || holder.v - 3 >= edge_index)
+        continue;
+      if (!holder.icv_known || holder.y + 5 >= edge_index)
+        waiting++;
+      if (!holder.icv_known || holder.y + 5 >= edge_index ||
+          (holder.icv_pass && holder.y + SETTLE_EDGES + 6 >= edge_index))
+        busy++;
+    end
+    return waiting < PENDING_ENTRIES - 1 && busy < SLOT_ENTRIES - 1;
+  endfunction
+
+  // latency counts from the cycle a descriptor is first presented. It is held
+  // to 11 only when nothing else was presented in the 16 cycles before and the
+  // stripe had credits, because admission may stall for a starved bank user.
+  function automatic void measure_latency(arw_tb_desc item, longint k, arw_ref_copy copy);
+    int latency;
+    bit alone;
+    int drops;
+
+    latency = int'(k - item.presented);
+    if (latency > latency_all_max)
+      latency_all_max = latency;
+    if (latency < 11)
+      fail($sformatf("verdict %0d cycles after presentation, before the schedule allows: %s", latency, copy.describe()));
+    alone = item.ready_at_present;
+    foreach (recent_present[i])
+      if (recent_present[i] <= item.presented && recent_verdict[i] >= item.presented + 10)
+        alone = 0;
+    foreach (presentations[i])
+      if (presentations[i] + 16 >= item.presented && presentations[i] <= item.presented && presentations[i] != item.presented)
+        alone = 0;
+    if (presented_together(item.presented) > 1)
+      alone = 0;
+    drops = 0;
+    foreach (recent_drop[i])
+      if (recent_drop[i] + 40 >= item.presented)
+        drops++;
+    if (drops >= 3)
+      alone = 0;
+    if (!credits_free(int'(item.data[1:0]), item.presented + 1))
+      alone = 0;
+    if (alone) begin
+      if (latency != 11)
+        fail($sformatf("uncontended verdict after %0d cycles, expected 11: %s", latency, copy.describe()));
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+    recent_present.push_back(item.presented);
+    recent_verdict.push_back(k);
+    if (recent_present.size() > 48) begin
+      void'(recent_present.pop_front());
+      void'(recent_verdict.pop_front());
+    end
+    if (copy.code == CODE_DUPLICATE || copy.code == CODE_TOO_OLD) begin
+      recent_drop.push_back(k);
+      if (recent_drop.size() > 8)
+        void'(recent_drop.pop_front());
+    end
+  endfunction
+
+  function automatic int presented_together(longint cycle);
+    int count;
+
+    count = 0;
+    foreach (presentations[i])
+      if (presentations[i] == cycle)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void plan_icv(longint at, int lane, bit [15:0] data);
+    arw_tb_icv entry;
+
+    entry = new();
+    entry.lane = lane;
+    entry.data = data;
+    if (!icv_plan.exists(at))
+      icv_plan[at] = new();
+    icv_plan[at].items.push_back(entry);
+  endfunction
+
+  // decryptor: one result for every NEW or CONDITIONAL verdict
+  function automatic void schedule_icv(arw_tb_desc item, arw_ref_copy copy, longint k);
+    bit [15:0] data;
+    longint at;
+
+    data = '0;
+    data[0] = item.icv_pass && !copy.force_fail;
+    data[1] = copy.epoch;
+    data[3:2] = 2'(copy.stripe);
+    data[8:4] = 5'(copy.slot);
+    if (item.icv_at >= 0)
+      at = (item.icv_at > k) ? item.icv_at : k + 1;
+    else
+      at = k + ((item.icv_delay < 1) ? 1 : item.icv_delay);
+    plan_icv(at, item.icv_lane, data);
+    if (item.twin_lane >= 0) begin
+      data[0] = item.twin_pass;
+      plan_icv(at, item.twin_lane, data);
+      data[0] = item.icv_pass && !copy.force_fail;
+    end
+    if (item.orphan_epoch_first)
+      plan_icv((at - 2 > k) ? at - 2 : k + 1, -1, data ^ 16'h0002);
+    if (item.repeat_after > 0)
+      plan_icv(at + item.repeat_after, -1, data);
+  endfunction
+
+  function automatic void drive_icv(longint k);
+    arw_tb_icv_list list;
+    arw_tb_icv placed [4];
+    arw_tb_icv later [$];
+    int lane;
+
+    for (int l = 0; l < 4; l++)
+      placed[l] = null;
+    if (icv_plan.exists(k)) begin
+      list = icv_plan[k];
+      icv_plan.delete(k);
+      foreach (list.items[i]) begin
+        lane = list.items[i].lane;
+        if (lane >= 0 && placed[lane] == null)
+          placed[lane] = list.items[i];
+        else if (lane >= 0)
+          later.push_back(list.items[i]);
+      end
+      foreach (list.items[i]) begin
+        if (list.items[i].lane >= 0)
+          continue;
+        lane = -1;
+        for (int l = 0; l < 4; l++)
+          if (lane < 0 && placed[(icv_rotate + l) % 4] == null)
+            lane = (icv_rotate + l) % 4;
+        if (lane >= 0)
+          placed[lane] = list.items[i];
+        else
+          later.push_back(list.items[i]);
+      end
+      icv_rotate = (icv_rotate + 1) % 4;
+      foreach (later[i]) begin
+        if (exact_icv_delay)
+          fail("decryptor could not return a result at its planned edge");
+        if (!icv_plan.exists(k + 1))
+          icv_plan[k + 1] = new();
+        icv_plan[k + 1].items.push_front(later[i]);
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      icv_valid[l] = (placed[l] != null);
+      icv_data[l] = (placed[l] != null) ? placed[l].data : '0;
+      if (placed[l] != null)
+        model.icv_sampled(placed[l].data, k + 1);
+    end
+  endfunction
+
+  function automatic void drive_descriptors(longint k);
+    for (int g = 0; g < 4; g++) begin
+      if (transfer[g]) begin
+        current[g] = null;
+        transfer[g] = 0;
+      end
+      if (current[g] == null && send_queue[g].size() > 0 && send_queue[g][0].earliest <= k) begin
+        current[g] = send_queue[g].pop_front();
+        current[g].presented = k;
+        current[g].ready_at_present = (desc_ready[g] === 1'b1);
+        last_present_edge = k;
+        presentations.push_back(k);
+        if (presentations.size() > 64)
+          void'(presentations.pop_front());
+      end
+      desc_valid[g] = (current[g] != null);
+      desc_data[g] = (current[g] != null) ? current[g].data : '0;
+      if (current[g] != null && desc_ready[g] === 1'b1) begin
+        transfer[g] = 1;
+        expect_queue[g].push_back(current[g]);
+      end
+    end
+  endfunction
+
+  function automatic void check_ports(longint k);
+    if (!judge)
+      return;
+    for (int g = 0; g < 4; g++) begin
+      if ($isunknown(desc_ready[g]))
+        fail($sformatf("desc%0d_ready is unknown", g));
+      if (desc_ready[g] === 1'b1)
+        ready_seen[g] = 1;
+    end
+    if (in_reset && k >= reset_edge + 2 && desc_ready != 4'b0000)
+      fail($sformatf("desc_ready 0x%0h during core reset", desc_ready));
+    if (!in_reset && release_edge > reset_edge && k < release_edge + SWEEP_WORDS - 1 && desc_ready != 4'b0000)
+      fail($sformatf("desc_ready 0x%0h during the sweep, %0d cycles after reset", desc_ready, k - release_edge));
+    if (!in_reset && release_edge > reset_edge && k == release_edge + SWEEP_WORDS + 40) begin
+      for (int g = 0; g < 4; g++)
+        if (!ready_seen[g])
+          fail($sformatf("desc%0d_ready did not rise after the sweep", g));
+    end
+  endfunction
+
+  // axi protocol monitor at the axi edge
+  always @(posedge axi_clk)
+    axi_monitor();
+
+  function automatic void axi_monitor();
+    longint e;
+    bit cut;
+
+    e = edge_count;
+    if (axi_judge && axi_low_history == 2'b11) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+          s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("AXI ready or valid outputs not low during AXI reset");
+    end
+    axi_low_history = {axi_low_history[0], axi_in_reset};
+    if (axi_in_reset) begin
+      aw_pending = 0;
+      w_pending = 0;
+      write_accept.delete();
+      read_accept.delete();
+      return;
+    end
+    if (!axi_judge || !judge)
+      return;
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      fail("AXI handshake output unknown");
+    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      aw_pending++;
+      if (core_blocked(e))
+        fail("AXI write address accepted during core reset or sweep");
+    end
+    if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+      w_pending++;
+      if (core_blocked(e))
+        fail("AXI write data accepted during core reset or sweep");
+    end
+    if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      read_accept.push_back(e);
+      if (core_blocked(e))
+        fail("AXI read accepted during core reset or sweep");
+    end
+    if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      if (write_accept.size() == 0) begin
+        fail("AXI write response with no write outstanding");
+      end else begin
+        cut = write_accept[0] < (in_reset ? NEVER : release_edge) && e > reset_edge + 4 && reset_edge >= write_accept[0] - 1;
+        if (cut && s_axi_bresp !== RESP_SLVERR)
+          fail($sformatf("write accepted at edge %0d and cut by the core reset at edge %0d answered 0x%0h, not SLVERR",
+                         write_accept[0], reset_edge, s_axi_bresp));
+        void'(write_accept.pop_front());
+        if (s_axi_bresp === RESP_SLVERR)
+          slverr_count++;
+      end
+    end
+    while (aw_pending > 0 && w_pending > 0) begin
+      write_accept.push_back(e);
+      aw_pending--;
+      w_pending--;
+    end
+    if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      if (read_accept.size() == 0) begin
+        fail("AXI read response with no read outstanding");
+      end else begin
+        cut = read_accept[0] < (in_reset ? NEVER : release_edge) && e > reset_edge + 4 && reset_edge >= read_accept[0] - 1;
+        if (cut && s_axi_rresp !== RESP_SLVERR)
+          fail($sformatf("read accepted at edge %0d and cut by the core reset at edge %0d answered 0x%0h, not SLVERR",
+                         read_accept[0], reset_edge, s_axi_rresp));
+        void'(read_accept.pop_front());
+        if (s_axi_rresp === RESP_SLVERR)
+          slverr_count++;
+      end
+    end
+  endfunction
+
+  // axi master, driven half a core cycle before each axi edge
+  task automatic axi_step();
+    @(negedge clk);
+    while (axi_clk !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, output bit [1:0] resp, output bit done);
+    bit aw_done;
+    bit w_done;
+    bit aw_now;
+    bit w_now;
+    int waited;
+
+    while (write_busy)
+      axi_step();
+    write_busy = 1;
+    axi_step();
+    done = 0;
+    resp = 2'b11;
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    forever begin
+      if (axi_abort)
+        break;
+      aw_now = !aw_done && s_axi_awready === 1'b1;
+      w_now = !w_done && s_axi_wready === 1'b1;
+      if (aw_done && w_done && s_axi_bvalid === 1'b1) begin
+        resp = s_axi_bresp;
+        done = 1;
+      end
+      if ((aw_now || aw_done) && (w_now || w_done) && !(aw_done && w_done) &&
+          addr == REG_SA_COMMAND && model_commands)
+        command_accepted(data, edge_count + 1);
+      axi_step();
+      if (done)
+        break;
+      if (aw_now) begin
+        s_axi_awvalid = 0;
+        aw_done = 1;
+      end
+      if (w_now) begin
+        s_axi_wvalid = 0;
+        w_done = 1;
+      end
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("AXI write to 0x%03h got no response", addr));
+        break;
+      end
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    write_busy = 0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done);
+    bit ar_done;
+    bit ar_now;
+    int waited;
+
+    while (read_busy)
+      axi_step();
+    read_busy = 1;
+    axi_step();
+    done = 0;
+    resp = 2'b11;
+    data = '0;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1;
+    ar_done = 0;
+    waited = 0;
+    forever begin
+      if (axi_abort)
+        break;
+      ar_now = !ar_done && s_axi_arready === 1'b1;
+      if (ar_done && s_axi_rvalid === 1'b1) begin
+        resp = s_axi_rresp;
+        data = s_axi_rdata;
+        done = 1;
+        last_read_edge = edge_count + 1;
+      end
+      axi_step();
+      if (done)
+        break;
+      if (ar_now) begin
+        s_axi_arvalid = 0;
+        ar_done = 1;
+      end
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("AXI read of 0x%03h got no response", addr));
+        break;
+      end
+    end
+    s_axi_arvalid = 0;
+    read_busy = 0;
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data, input bit [1:0] expect_resp);
+    bit [1:0] resp;
+    bit done;
+
+    axi_write(addr, data, resp, done);
+    if (done && resp !== expect_resp)
+      fail($sformatf("AXI write of 0x%08h to 0x%03h answered 0x%0h, expected 0x%0h", data, addr, resp, expect_resp));
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    bit done;
+
+    axi_read(addr, data, resp, done);
+    if (done && resp !== RESP_OKAY)
+      fail($sformatf("AXI read of 0x%03h answered 0x%0h", addr, resp));
+    if (done && $isunknown(data))
+      fail($sformatf("AXI read of 0x%03h returned unknown bits", addr));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  // sa commands
+  function automatic void command_accepted(bit [31:0] data, longint edge_index);
+    if (data == SA_INSTALL || data == SA_REMOVE)
+      void'(model.command(sa_index_shadow, int'(data), sa_data_shadow, edge_index));
+    if (data == SA_READ)
+      command_read_edge = edge_index;
+  endfunction
+
+  task automatic sa_select(input int sa);
+    if (sa_index_shadow != sa) begin
+      reg_write(REG_SA_INDEX, 32'(sa), RESP_OKAY);
+      sa_index_shadow = sa;
+    end
+  endtask
+
+  task automatic sa_load(input bit [127:0] entry);
+    for (int w = 0; w < 4; w++) begin
+      if (!sa_data_known || sa_data_shadow[32 * w +: 32] != entry[32 * w +: 32])
+        reg_write(REG_SA_DATA + 12'(4 * w), entry[32 * w +: 32], RESP_OKAY);
+    end
+    sa_data_shadow = entry;
+    sa_data_known = 1;
+  endtask
+
+  task automatic sa_wait_idle(input int sa);
+    bit [31:0] status;
+    int polls;
+
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 400);
+    if (status[1])
+      fail("STATUS.busy stays set after an SA command");
+    model.command_done(sa, last_read_edge);
+  endtask
+
+  task automatic sa_install(input int sa, input bit [63:0] t, input int window, input bit esn_on);
+    sa_load(make_entry(t, window, esn_on, 0, 0));
+    sa_select(sa);
+    reg_write(REG_SA_COMMAND, SA_INSTALL, RESP_OKAY);
+    sa_wait_idle(sa);
+    sa_data_known = 0;
+  endtask
+
+  // every command leaves the resulting entry in SA_DATA
+  task automatic sa_remove(input int sa);
+    bit [31:0] word;
+
+    sa_select(sa);
+    reg_write(REG_SA_COMMAND, SA_REMOVE, RESP_OKAY);
+    sa_wait_idle(sa);
+    reg_read(REG_SA_DATA + 12'd8, word);
+    if (word[ENTRY_VALID - 64])
+      fail($sformatf("SA_DATA2 after a remove of SA %0d still has valid set (0x%08x)", sa, word));
+    sa_data_known = 0;
+  endtask
+
+  task automatic sa_check(input int sa, input bit quiet);
+    bit [127:0] entry;
+    bit [31:0] word;
+    longint m_lo;
+
+    sa_select(sa);
+    reg_write(REG_SA_COMMAND, SA_READ, RESP_OKAY);
+    m_lo = command_read_edge;
+    sa_wait_idle(sa);
+    for (int w = 0; w < 4; w++) begin
+      reg_read(REG_SA_DATA + 12'(4 * w), word);
+      entry[32 * w +: 32] = word;
+    end
+    sa_data_shadow = entry;
+    model.check_entry(sa, entry, m_lo, last_read_edge, quiet);
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] commits;
+    bit [31:0] releases;
+
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    for (int c = 0; c < 6; c++)
+      reg_expect(REG_VERDICTS + 12'(4 * c), 32'(model.verdicts[c]), $sformatf("VERDICTS%0d", c));
+    for (int g = 0; g < 4; g++) begin
+      reg_expect(REG_GROUP + 12'(32 * g), 32'(model.group_desc[g]), $sformatf("GROUP%0d descriptors", g));
+      reg_expect(REG_GROUP + 12'(32 * g + 4), 32'(model.group_malformed[g]), $sformatf("GROUP%0d malformed", g));
+      reg_expect(REG_GROUP + 12'(32 * g + 8), 32'(model.icv_passes[g]), $sformatf("GROUP%0d ICV passes", g));
+      reg_expect(REG_GROUP + 12'(32 * g + 12), 32'(model.icv_fails[g]), $sformatf("GROUP%0d ICV fails", g));
+      reg_expect(REG_GROUP + 12'(32 * g + 16), 32'(model.orphans[g]), $sformatf("GROUP%0d orphans", g));
+    end
+    reg_read(REG_COMMITS, commits);
+    reg_read(REG_RELEASES, releases);
+    if (commits + releases != 32'(model.passes_applied))
+      fail($sformatf("COMMITS %0d + RELEASES %0d differ from %0d passed ICV results", commits, releases, model.passes_applied));
+    if (commits < 32'(model.commits_sure))
+      fail($sformatf("COMMITS %0d below the %0d commits that must be recorded", commits, model.commits_sure));
+    if (releases < 32'(model.releases_sure))
+      fail($sformatf("RELEASES %0d below the %0d commits that must be dropped", releases, model.releases_sure));
+  endtask
+
+  // stimulus
+  function automatic arw_tb_desc send(input int group, input int sa, input bit [31:0] seq, input longint at);
+    arw_tb_desc item;
+
+    item = new();
+    item.id = next_id;
+    next_id++;
+    item.group = group;
+    item.data = make_desc(sa, seq, item.id, 1'b1, 1'b1);
+    item.earliest = at;
+    item.icv_delay = icv_delay_default;
+    send_queue[group].push_back(item);
+    return item;
+  endfunction
+
+  function automatic bit quiet_now();
+    for (int g = 0; g < 4; g++)
+      if (send_queue[g].size() > 0 || current[g] != null || expect_queue[g].size() > 0)
+        return 0;
+    return icv_plan.size() == 0 && model.unanswered() == 0 && model.icv_queue_edge.size() == 0;
+  endfunction
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles)
+      @(negedge clk);
+  endtask
+
+  task automatic drain(input int settle);
+    int waited;
+
+    waited = 0;
+    while (!quiet_now() && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!quiet_now())
+      fail("traffic did not drain: descriptors, verdicts or ICV results still outstanding");
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+
+    waited = 0;
+    while (desc_ready !== 4'b1111 && waited < SWEEP_WORDS + 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (desc_ready !== 4'b1111)
+      fail("descriptor ready did not rise after reset");
+  endtask
+
+  task automatic case_begin();
+    case_errors = arw_ref_log::errors;
+  endtask
+
+  task automatic case_end(input string name);
+    if (arw_ref_log::errors == case_errors)
+      $display("CASE %s ok", name);
+    else
+      $display("CASE %s failed", name);
+  endtask
+
+  function automatic arw_ref_copy copy_of(arw_tb_desc item);
+    if (item_copy.exists(item.id))
+      return item_copy[item.id];
+    return null;
+  endfunction
+
+  function automatic int rate_per_kcycle(int first, int last);
+    if (last <= first || last >= verdict_edges.size())
+      return 0;
+    return int'((longint'(last - first) * 1000) / (verdict_edges[last] - verdict_edges[first]));
+  endfunction
+
+  task automatic counter_reader();
+    bit [31:0] value;
+    bit [31:0] previous;
+
+    previous = 0;
+    reader_done = 0;
+    while (reader_run) begin
+      reg_read(REG_COMMITS, value);
+      if (value < previous)
+        fail("COMMITS counter went backwards");
+      previous = value;
+      commit_sample_edge.push_back(last_read_edge);
+      commit_sample_value.push_back(longint'(value));
+      reg_read(REG_VERDICTS, value);
+      reg_read(REG_GROUP + 12'h8, value);
+      reg_read(REG_RELEASES, value);
+    end
+    reader_done = 1;
+  endtask
+
+  // bring-up shared by every run
+  task automatic power_on(input int core_cycles);
+    rst_n = 0;
+    axi_rst_n = 0;
+    while (edge_count < core_cycles)
+      @(negedge clk);
+    rst_n = 1;
+    axi_rst_n = 1;
+    wait_ready();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONFIG, {19'b0, 5'(COMMIT_ENTRIES), 3'b0, 5'(PENDING_ENTRIES)}, "CONFIG");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+  endtask
+
+  // commits wait in the merge for bank slots, so a run settles on the counters
+  task automatic wait_commits();
+    bit [31:0] commits;
+    bit [31:0] releases;
+    int polls;
+
+    polls = 0;
+    do begin
+      reg_read(REG_COMMITS, commits);
+      reg_read(REG_RELEASES, releases);
+      polls++;
+    end while (commits + releases != 32'(model.passes_applied) && polls < 200);
+  endtask
+
+  task automatic finish_run();
+    drain(SETTLE_EDGES + 60);
+    wait_commits();
+    check_counters();
+    model.resolve_all();
+    if (model.unresolved.size() != 0)
+      fail($sformatf("%0d copies left without a receiver decision", model.unresolved.size()));
+    $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    $display("NOTE largest latency including contention %0d cycles, %0d descriptors, %0d kept by the receiver",
+             latency_all_max, next_id, model.kept_count);
+    $display("NOTE %0d verdicts had one allowed outcome, %0d raced a commit or install, %0d AXI responses were SLVERR",
+             model.exact_checks, model.raced_checks, slverr_count);
+    if (arw_ref_log::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", arw_ref_log::errors);
+    $finish;
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": t_workload();
+      "line_rate": t_line_rate();
+      "idle": t_idle();
+      "hot_sa": t_hot_sa();
+      "bank_thrash": t_bank_thrash();
+      "duplicates": t_duplicates();
+      "reorder": t_reorder();
+      "icv": t_icv();
+      "rekey": t_rekey();
+      "inference": t_inference();
+      "resets": t_resets();
+      "idle_restart": t_idle_restart();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  function automatic arw_tb_desc probe(input int group, input int sa, input bit [31:0] seq,
+                                       input longint at, input int expect_code);
+    arw_tb_desc item;
+
+    item = send(group, sa, seq, at);
+    item.icv_pass = 0;
+    item.icv_delay = 4;
+    item.expect_code = expect_code;
+    return item;
+  endfunction
+
+  function automatic int window_count(longint first, longint last);
+    int count;
+
+    count = 0;
+    foreach (verdict_edges[i])
+      if (verdict_edges[i] >= first && verdict_edges[i] < last)
+        count++;
+    return count;
+  endfunction
+
+  // checks are counted as verdicts at the ports, one per admitted check, and
+  // commits as the COMMITS counter read over AXI at the window's edges
+  task automatic t_workload();
+    bit [63:0] t0;
+    longint start;
+    int j;
+    bit [31:0] first;
+    bit [31:0] seq;
+    int jumps [5];
+    arw_tb_desc item;
+    int checks_rate;
+    int commits_rate;
+    int low;
+    int high;
+
+    watchdog_edges = 120000;
+    power_on(8);
+    t0 = 64'h0000_0001_ffff_ff00;
+    sa_load(make_entry(t0, 256, 1'b1, 0, 0));
+    for (int sa = 0; sa < 1024; sa++) begin
+      sa_select(sa);
+      reg_write(REG_SA_COMMAND, SA_INSTALL, RESP_OKAY);
+      sa_wait_idle(sa);
+    end
+
+    // every sa in turn, sixteen numbers each with one right-edge jump,
+    // stripes rotating 0 to 3 over consecutive descriptors
+    // one descriptor alone, for the latency figure
+    void'(probe(0, 0, t0[31:0] + 32'd600, edge_count + 2, CODE_NEW));
+    drain(10);
+
+    jumps = '{257, 129, 65, 253, 5};
+    exact_icv_delay = 1;
+    icv_delay_default = ICV_FULL_RATE_DELAY;
+    void'($value$plusargs("icv_delay=%d", icv_delay_default));
+    start = edge_count + 20;
+    j = 0;
+    for (int sa = 0; sa < 1024; sa++) begin
+      first = t0[31:0] + 32'd1 + 32'((sa * 37) % 200);
+      for (int i = 0; i < 16; i++) begin
+        seq = (i < 8) ? first + 32'(i) : first + 32'(7 + jumps[sa % 5] + i - 8);
+        item = send(j % 4, sa, seq, start);
+        item.icv_lane = (j + sa) % 4;
+        j++;
+      end
+    end
+    case_begin();
+    window_start = start + 300;
+    window_end = start + 16384 - 64;
+    record_verdicts = 1;
+    reader_run = 1;
+    fork
+      counter_reader();
+    join_none
+    drain(10);
+    reader_run = 0;
+    wait (reader_done);
+    record_verdicts = 0;
+    exact_icv_delay = 0;
+
+    checks_rate = int'((longint'(window_count(window_start, window_end)) * 1000) / (window_end - window_start));
+    low = -1;
+    high = -1;
+    foreach (commit_sample_edge[i]) begin
+      if (low < 0 && commit_sample_edge[i] >= window_start)
+        low = i;
+      if (commit_sample_edge[i] <= window_end)
+        high = i;
+    end
+    commits_rate = 0;
+    if (low >= 0 && high > low)
+      commits_rate = int'(((commit_sample_value[high] - commit_sample_value[low]) * 1000) /
+                          (commit_sample_edge[high] - commit_sample_edge[low]));
+    $display("FIGURE checks_per_kcycle %0d", checks_rate);
+    $display("FIGURE commits_per_kcycle %0d", commits_rate);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
+    if (checks_rate < 1000 || commits_rate < 1000)
+      fail($sformatf("full rate not sustained: %0d checks and %0d commits per 1000 cycles", checks_rate, commits_rate));
+    case_end("review03_sustained_credits");
+    case_end("review07_merge_refill_many_sa");
+  endtask
+
+  task automatic t_line_rate();
+    longint start;
+    int count;
+    bit [31:0] next_seq [64];
+    arw_tb_desc item;
+    int sa;
+
+    watchdog_edges = 30000;
+    power_on(8);
+    for (int i = 0; i < 64; i++) begin
+      sa_install(i, 64'h100, 256, 1'b1);
+      next_seq[i] = 32'h101;
+    end
+    count = 6000;
+    start = edge_count + 20;
+    for (int j = 0; j < count; j++) begin
+      sa = (j / 8) % 64;
+      item = send(j % 4, sa, next_seq[sa], start + (3 * j) / 2);
+      item.icv_delay = 30 + (j % 7) * 3;
+      next_seq[sa]++;
+    end
+    window_start = start + 300;
+    window_end = start + (3 * count) / 2 - 64;
+    record_verdicts = 1;
+    drain(10);
+    record_verdicts = 0;
+    $display("FIGURE line_rate_checks_per_kcycle %0d",
+             int'((longint'(window_count(window_start, window_end)) * 1000) / (window_end - window_start)));
+    $display("FIGURE line_rate_start_ns %0.1f", window_start_ns);
+    $display("FIGURE line_rate_end_ns %0.1f", window_end_ns);
+  endtask
+
+  task automatic t_idle();
+    longint start;
+
+    watchdog_edges = 20000;
+    power_on(8);
+    for (int sa = 0; sa < 8; sa++)
+      sa_install(sa, 64'd1000, 256, 1'b1);
+    start = edge_count + 10;
+    for (int j = 0; j < 64; j++)
+      void'(send(j % 4, j % 8, 32'(1001 + j / 8), start + j));
+    drain(200);
+
+    window_start = edge_count + 1;
+    window_end = window_start + 3000;
+    while (edge_count <= window_end)
+      @(negedge clk);
+    $display("FIGURE idle_start_ns %0.1f", window_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", window_end_ns);
+
+    case_begin();
+    void'(probe(1, 3, 32'd2000, edge_count + 1, CODE_NEW));
+    drain(20);
+    if (latency_max != 11)
+      fail($sformatf("latency from presentation %0d, expected 11", latency_max));
+    case_end("review12_latency_from_presentation");
+  endtask
+
+  task automatic t_hot_sa();
+    longint start;
+    int rotation [8];
+    arw_tb_desc item;
+
+    watchdog_edges = 30000;
+    power_on(8);
+    sa_install(5, 64'd1000, 256, 1'b1);
+    void'(probe(0, 5, 32'd6000, edge_count + 2, CODE_NEW));
+    drain(10);
+    rotation = '{7, 3, 5, 1, 6, 2, 4, 0};
+    start = edge_count + 20;
+    case_begin();
+    for (int j = 0; j < 4096; j++) begin
+      item = send(j % 4, 5, 32'(1001 + j), start);
+      item.icv_delay = 30 + rotation[j % 8];
+      if (j % 61 == 60) begin
+        item = send((j + 2) % 4, 5, 32'(1001 + j - (j % 40) - 1), start);
+        item.icv_delay = 25;
+      end
+    end
+    record_verdicts = 1;
+    drain(10);
+    record_verdicts = 0;
+    $display("FIGURE hot_sa_checks_per_kcycle %0d", rate_per_kcycle(200, verdict_edges.size() - 200));
+    verdict_edges.delete();
+    case_end("review08_hot_sa_rotated_commits");
+  endtask
+
+  task automatic t_bank_thrash();
+    longint start;
+    bit [31:0] next_seq [16];
+    bit [31:0] commits_before;
+    bit [31:0] releases_before;
+    bit [31:0] commits_after;
+    bit [31:0] releases_after;
+    int permutation [8];
+    arw_tb_desc item;
+    arw_tb_desc sent [$];
+    int sa;
+
+    watchdog_edges = 40000;
+    power_on(8);
+
+    // nine sas of association bank 0 committing in turn
+    case_begin();
+    for (int i = 0; i < 9; i++) begin
+      sa_install(4 * (i + 1), 64'd1000, 256, 1'b1);
+      next_seq[i] = 32'd1001;
+    end
+    start = edge_count + 20;
+    for (int j = 0; j < 1800; j++) begin
+      item = send(j % 4, 4 * (j % 9 + 1), next_seq[j % 9], start);
+      next_seq[j % 9]++;
+    end
+    record_verdicts = 1;
+    drain(SETTLE_EDGES + 40);
+    record_verdicts = 0;
+    $display("FIGURE bank_thrash_checks_per_kcycle %0d", rate_per_kcycle(200, 1600));
+    verdict_edges.delete();
+    for (int i = 0; i < 9; i++)
+      sa_check(4 * (i + 1), 1'b1);
+    case_end("review11_nine_sa_bank_rate");
+    case_end("review07_merge_refill");
+
+    // sixteen sas of bank 1 at line rate: every commit is recorded
+    case_begin();
+    for (int i = 0; i < 16; i++) begin
+      sa_install(1 + 4 * i, 64'd5000, 256, 1'b1);
+      next_seq[i] = 32'd5001;
+    end
+    reg_read(REG_COMMITS, commits_before);
+    reg_read(REG_RELEASES, releases_before);
+    start = edge_count + 20;
+    for (int j = 0; j < 1600; j++) begin
+      item = send(j % 4, 1 + 4 * (j % 16), next_seq[j % 16], start + (3 * j) / 2);
+      item.icv_delay = 30 + (j % 5) * 4;
+      next_seq[j % 16]++;
+    end
+    drain(SETTLE_EDGES + 40);
+    wait_commits();
+    reg_read(REG_COMMITS, commits_after);
+    reg_read(REG_RELEASES, releases_after);
+    if (commits_after - commits_before != 32'd1600 || releases_after != releases_before)
+      fail($sformatf("sixteen sas of one bank: %0d commits recorded and %0d released of 1600",
+                     commits_after - commits_before, releases_after - releases_before));
+    for (int i = 0; i < 16; i++)
+      sa_check(1 + 4 * i, 1'b1);
+    case_end("second2_commit_list_bound_sixteen_sa");
+
+    // two sas of bank 2 alternating with reordered results, then every number again
+    case_begin();
+    sa_install(2, 64'd3000, 256, 1'b1);
+    sa_install(6, 64'd3000, 256, 1'b1);
+    permutation = '{5, 2, 7, 0, 3, 6, 1, 4};
+    start = edge_count + 20;
+    for (int j = 0; j < 512; j++) begin
+      sa = (j % 2 == 1) ? 6 : 2;
+      item = send(j % 4, sa, 32'(3001 + j / 2), start);
+      item.icv_delay = 8 + permutation[j % 8] * 4;
+      item.icv_pass = (j % 7 != 3);
+      sent.push_back(item);
+    end
+    drain(SETTLE_EDGES + 40);
+    start = edge_count + 20;
+    foreach (sent[j]) begin
+      sa = (j % 2 == 1) ? 6 : 2;
+      void'(probe(j % 4, sa, 32'(3001 + j / 2), start + j / 2,
+                  sent[j].icv_pass ? CODE_DUPLICATE : CODE_NEW));
+    end
+    drain(SETTLE_EDGES + 40);
+    sa_check(2, 1'b1);
+    sa_check(6, 1'b1);
+    case_end("second3_two_sa_one_bank_alternating");
+  endtask
+
+  task automatic t_duplicates();
+    longint base;
+    bit [31:0] n;
+    arw_tb_desc first;
+    arw_tb_desc second;
+    arw_tb_desc third;
+    arw_tb_desc fourth;
+    arw_ref_copy copy;
+
+    watchdog_edges = 30000;
+    power_on(8);
+    sa_install(9, 64'd1000, 256, 1'b1);
+    n = 2000;
+
+    // a second copy on another queue 0 to 8 cycles later, the first passing or failing
+    case_begin();
+    for (int pass = 1; pass >= 0; pass--) begin
+      for (int d = 0; d <= 8; d++) begin
+        base = edge_count + 10;
+        first = send(d % 4, 9, n, base);
+        first.icv_delay = 16;
+        first.icv_pass = pass[0];
+        second = send((d + 1) % 4, 9, n, base + d);
+        second.icv_delay = 16;
+        drain(4);
+        n += 5;
+      end
+    end
+
+    // a third copy
+    for (int d = 0; d <= 8; d++) begin
+      base = edge_count + 10;
+      first = send(d % 4, 9, n, base);
+      first.icv_delay = 20;
+      second = send((d + 1) % 4, 9, n, base + d);
+      second.icv_delay = 20;
+      third = send((d + 2) % 4, 9, n, base + 2 * d);
+      third.icv_delay = 3;
+      drain(4);
+      n += 5;
+    end
+
+    // copies around the edge where the first result is applied
+    for (int pass = 1; pass >= 0; pass--) begin
+      for (int offset = 5; offset <= 16; offset++) begin
+        base = edge_count + 10;
+        first = send(0, 9, n, base);
+        first.icv_delay = 3;
+        first.icv_pass = pass[0];
+        second = send(1, 9, n, base + offset);
+        second.icv_pass = 0;
+        drain(4);
+        n += 5;
+      end
+    end
+    case_end("review01_dup_spacing_0_to_8");
+
+    // forged first copy, then the genuine one, then a third, then a late one
+    case_begin();
+    base = edge_count + 10;
+    first = send(0, 9, n, base);
+    first.icv_pass = 0;
+    first.icv_delay = 30;
+    first.expect_code = CODE_NEW;
+    second = send(1, 9, n, base + 3);
+    second.icv_delay = 10;
+    second.expect_code = CODE_CONDITIONAL;
+    third = send(2, 9, n, base + 6);
+    third.icv_delay = 12;
+    third.expect_code = CODE_CONDITIONAL;
+    fourth = send(3, 9, n, base + 60);
+    fourth.expect_code = CODE_DUPLICATE;
+    drain(SETTLE_EDGES + 20);
+    model.resolve_all();
+    copy = copy_of(second);
+    if (copy == null || copy.ref_copy != copy_of(first) || !copy.kept)
+      fail("genuine copy after a forged one is not CONDITIONAL on it and kept");
+    copy = copy_of(third);
+    if (copy == null || copy.ref_copy != copy_of(second) || copy.kept)
+      fail("third copy does not name the youngest waiting copy, or is kept");
+    copy = copy_of(first);
+    if (copy == null || copy.kept)
+      fail("forged copy is kept");
+    void'(probe(0, 9, n, edge_count + 2, CODE_DUPLICATE));
+    drain(10);
+    case_end("second4_forged_then_genuine");
+  endtask
+
+  task automatic t_reorder();
+    longint base;
+    bit [63:0] t;
+    bit [63:0] n;
+    int jumps [7];
+    bit [63:0] probes [8];
+    arw_tb_desc item;
+
+    watchdog_edges = 40000;
+    power_on(8);
+
+    // right-edge jumps
+    case_begin();
+    sa_install(12, 64'd5000, 256, 1'b1);
+    t = 5000;
+    jumps = '{1, 2, 255, 256, 257, 1000, 3};
+    foreach (jumps[i]) begin
+      n = t + 64'(jumps[i]);
+      item = send(0, 12, n[31:0], edge_count + 4);
+      item.icv_delay = 6;
+      drain(SETTLE_EDGES + 10);
+      probes = '{n, n - 1, t, n - 64'(jumps[i]) + 1, n - 255, n - 256, n + 1, t - 1};
+      base = edge_count + 4;
+      foreach (probes[p])
+        void'(probe(p % 4, 12, probes[p][31:0], base + 2 * p, -1));
+      drain(10);
+      t = n;
+    end
+
+    // reordered commits
+    base = edge_count + 4;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        item = send((8 * b + i) % 4, 12, 32'(t + 64'(8 * b + 8 - i)), base);
+        item.icv_delay = 10 + (i * 3) % 8;
+      end
+    end
+    drain(SETTLE_EDGES + 10);
+    base = edge_count + 4;
+    for (int i = 1; i <= 33; i++)
+      void'(probe(i % 4, 12, 32'(t + 64'(i)), base, (i == 33) ? CODE_NEW : CODE_DUPLICATE));
+    drain(10);
+    case_end("reorder_and_jumps");
+
+    // replays of in-window numbers while a commit moves T past them
+    case_begin();
+    sa_install(13, 64'd44, 256, 1'b1);
+    base = edge_count + 4;
+    for (int s = 45; s <= 300; s++)
+      void'(send(s % 4, 13, 32'(s), base));
+    drain(SETTLE_EDGES + 10);
+    for (int r = 0; r < 8; r++) begin
+      base = edge_count + 4;
+      item = send(0, 13, 32'(310 + 10 * r), base);
+      item.icv_delay = 8 + r;
+      for (int offset = 0; offset < 48; offset++) begin
+        item = send(1 + offset % 3, 13, 32'(45 + 10 * r + offset % 10), base + offset);
+        item.icv_pass = 0;
+      end
+      drain(SETTLE_EDGES + 10);
+    end
+    case_end("second1_replay_against_t_move");
+
+    // a number just below a moving right edge
+    case_begin();
+    sa_install(14, 64'd1000, 256, 1'b1);
+    t = 1000;
+    for (int r = 0; r < 24; r++) begin
+      base = edge_count + 4;
+      item = send(0, 14, 32'(t + 2), base);
+      item.icv_delay = 4 + r % 6;
+      void'(probe(1 + r % 3, 14, 32'(t + 1), base + 2 * r, CODE_NEW));
+      drain(SETTLE_EDGES);
+      t = t + 2;
+    end
+    case_end("review02_t_jump_race");
+
+    // checks of the word that a commit is updating
+    case_begin();
+    sa_install(15, 64'd2000, 256, 1'b1);
+    t = 2000;
+    for (int r = 0; r < 16; r++) begin
+      n = t + 8;
+      base = edge_count + 4;
+      item = send(0, 15, n[31:0], base);
+      item.icv_delay = 5;
+      void'(probe(1, 15, 32'(n - 4), base + 8 + r, CODE_NEW));
+      void'(probe(2, 15, 32'(n + 4), base + 9 + r, CODE_NEW));
+      void'(probe(3, 15, 32'(t), base + 10 + r, (r == 0) ? CODE_NEW : CODE_DUPLICATE));
+      drain(SETTLE_EDGES);
+      t = n;
+    end
+    case_end("same_word_race");
+  endtask
+
+  task automatic t_icv();
+    longint base;
+    arw_tb_desc item;
+    arw_tb_desc sent [$];
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+
+    watchdog_edges = 30000;
+    power_on(8);
+    for (int sa = 20; sa < 24; sa++)
+      sa_install(sa, 64'd1000, 256, 1'b1);
+
+    // failed results leave the number free
+    case_begin();
+    base = edge_count + 4;
+    for (int j = 0; j < 64; j++) begin
+      item = send(j % 4, 20 + j % 4, 32'(1001 + j), base + j / 2);
+      item.icv_pass = (j % 3 != 0);
+      item.icv_delay = 10 + j % 7;
+      sent.push_back(item);
+    end
+    drain(SETTLE_EDGES + 10);
+    base = edge_count + 4;
+    foreach (sent[j])
+      void'(probe(j % 4, 20 + j % 4, 32'(1001 + j), base + j / 2,
+                  sent[j].icv_pass ? CODE_DUPLICATE : CODE_NEW));
+    drain(10);
+    case_end("icv_fail");
+
+    // four results for one stripe in one cycle, twice
+    case_begin();
+    for (int round = 0; round < 2; round++) begin
+      base = edge_count + 4;
+      for (int i = 0; i < 4; i++) begin
+        item = send(i, 21, 32'(2000 + 16 * round + 4 * i), base + i);
+        item.icv_at = base + 40;
+        item.icv_lane = i;
+        item.icv_pass = (round == 0) || (i % 2 == 0);
+      end
+      drain(SETTLE_EDGES + 10);
+    end
+    base = edge_count + 4;
+    for (int i = 0; i < 4; i++) begin
+      void'(probe(i, 21, 32'(2000 + 4 * i), base + i, CODE_DUPLICATE));
+      void'(probe(i, 21, 32'(2016 + 4 * i), base + 4 + i, (i % 2 == 0) ? CODE_DUPLICATE : CODE_NEW));
+    end
+    drain(10);
+    case_end("review09_four_icv_one_stripe");
+
+    // orphans: two lanes on one slot, wrong epoch, repeated result, free slot
+    case_begin();
+    base = edge_count + 4;
+    item = send(0, 22, 32'd3001, base);
+    item.icv_lane = 1;
+    item.twin_lane = 3;
+    item.twin_pass = 0;
+    item = send(1, 22, 32'd3005, base + 2);
+    item.icv_lane = 0;
+    item.icv_pass = 0;
+    item.twin_lane = 2;
+    item.twin_pass = 1;
+    item = send(2, 22, 32'd3009, base + 4);
+    item.orphan_epoch_first = 1;
+    item = send(3, 22, 32'd3013, base + 6);
+    item.repeat_after = 6;
+    drain(SETTLE_EDGES + 10);
+    data = '0;
+    data[0] = 1'b1;
+    data[3:2] = 2'd2;
+    data[8:4] = 5'(SLOT_ENTRIES - 1);
+    plan_icv(edge_count + 3, 0, data);
+    data[1] = 1'b1;
+    plan_icv(edge_count + 3, 1, data);
+    drain(20);
+    base = edge_count + 4;
+    void'(probe(0, 22, 32'd3001, base, CODE_DUPLICATE));
+    void'(probe(1, 22, 32'd3005, base + 1, CODE_NEW));
+    void'(probe(2, 22, 32'd3009, base + 2, CODE_DUPLICATE));
+    void'(probe(3, 22, 32'd3013, base + 3, CODE_DUPLICATE));
+    drain(10);
+    case_end("icv_orphans");
+
+    // error responses
+    case_begin();
+    reg_write(REG_ID, 32'h0, RESP_SLVERR);
+    reg_write(REG_VERDICTS, 32'h0, RESP_SLVERR);
+    axi_read(12'h100, data, resp, done);
+    if (!done || resp !== RESP_SLVERR)
+      fail($sformatf("read of unmapped 0x100 answered 0x%0h", resp));
+    reg_expect(REG_ID, ID_VALUE, "ID after error responses");
+    case_end("axi_error_responses");
+  endtask
+
+  task automatic t_rekey();
+    longint base;
+    longint start;
+    bit [31:0] next_a;
+    bit [31:0] next_b;
+    arw_tb_desc item;
+    int round;
+
+    watchdog_edges = 40000;
+    power_on(8);
+
+    // a full window, removed and installed again with T = 1000
+    case_begin();
+    sa_install(30, 64'd744, 256, 1'b1);
+    base = edge_count + 4;
+    for (int s = 745; s <= 1000; s++)
+      void'(send(s % 4, 30, 32'(s), base));
+    drain(SETTLE_EDGES + 10);
+    void'(probe(2, 30, 32'd990, edge_count + 2, CODE_DUPLICATE));
+    drain(10);
+    sa_remove(30);
+    void'(probe(2, 30, 32'd990, edge_count + 2, CODE_SA_INVALID));
+    drain(10);
+    sa_install(30, 64'd1000, 256, 1'b1);
+    base = edge_count + 4;
+    void'(probe(2, 30, 32'd990, base, CODE_NEW));
+    void'(probe(0, 30, 32'd1000, base + 1, CODE_NEW));
+    void'(probe(1, 30, 32'd745, base + 2, CODE_NEW));
+    void'(probe(3, 30, 32'd744, base + 3, CODE_NEW));
+    void'(probe(1, 30, 32'd1001, base + 4, CODE_NEW));
+    drain(10);
+    sa_check(30, 1'b1);
+    case_end("second5_reinstall_leaves_no_old_bits");
+
+    // installs and removes under traffic with commits in flight
+    case_begin();
+    sa_install(31, 64'd10000, 256, 1'b1);
+    sa_install(32, 64'd20000, 256, 1'b1);
+    next_a = 10001;
+    next_b = 20001;
+    start = edge_count + 20;
+    for (int j = 0; j < 2400; j++) begin
+      if (j % 3 == 2) begin
+        item = send(j % 4, 32, next_b, start + j);
+        next_b++;
+      end else begin
+        item = send(j % 4, 31, next_a, start + j);
+        next_a++;
+      end
+      item.icv_delay = 40;
+    end
+    round = 0;
+    while (edge_count < start + 2400) begin
+      wait_cycles(100);
+      if (round % 3 == 1)
+        sa_remove(31);
+      else
+        sa_install(31, 64'(10001 + (edge_count - start) * 2 / 3 - 100), 256, 1'b1);
+      sa_check(32, 1'b0);
+      round++;
+    end
+    sa_install(31, 64'(next_a), 256, 1'b1);
+    drain(SETTLE_EDGES + 10);
+    base = edge_count + 4;
+    for (int i = 0; i < 64; i++) begin
+      item = send(i % 4, 31, next_a + 32'(i + 1), base);
+      item.icv_delay = ICV_FULL_RATE_DELAY;
+    end
+    drain(SETTLE_EDGES + 10);
+    sa_check(31, 1'b1);
+    sa_check(32, 1'b1);
+    case_end("review04_release_on_dropped_commit");
+    case_end("review10_generation_rekey");
+  endtask
+
+  task automatic inference_case(input int sa, input bit [63:0] t, input int window, input bit esn_on,
+                                input bit [31:0] seqs [], input int codes []);
+    longint base;
+
+    sa_install(sa, t, window, esn_on);
+    base = edge_count + 4;
+    foreach (seqs[i])
+      void'(probe(i % 4, sa, seqs[i], base + 2 * i, codes[i]));
+    drain(10);
+  endtask
+
+  task automatic t_inference();
+    arw_tb_desc item;
+    longint base;
+
+    watchdog_edges = 30000;
+    power_on(8);
+    case_begin();
+
+    // esn on, window inside one half: Tl >= W - 1
+    inference_case(40, 64'h5_0000_1000, 256, 1'b1,
+                   '{32'h1000, 32'h0f01, 32'h0f00, 32'h1001, 32'hffff_ffff},
+                   '{CODE_NEW, CODE_NEW, CODE_NEW, CODE_NEW, CODE_NEW});
+
+    // window across the low-half wrap: Tl < W - 1
+    inference_case(41, 64'h5_0000_0010, 256, 1'b1,
+                   '{32'hffff_ff11, 32'hffff_ff10, 32'h5, 32'h11, 32'hffff_ffff},
+                   '{CODE_NEW, CODE_NEW, CODE_NEW, CODE_NEW, CODE_NEW});
+
+    // high half would go below zero, and esn 0
+    inference_case(42, 64'h0_0000_0010, 256, 1'b1,
+                   '{32'hffff_fff0, 32'h0, 32'h5, 32'h20},
+                   '{CODE_TOO_OLD, CODE_TOO_OLD, CODE_NEW, CODE_NEW});
+
+    // window of 64 near the top of a half, forward wrap
+    inference_case(43, 64'h1_ffff_fff0, 64, 1'b1,
+                   '{32'h5, 32'hffff_ffb1, 32'hffff_ffb0, 32'hffff_fff0},
+                   '{CODE_NEW, CODE_NEW, CODE_NEW, CODE_NEW});
+
+    // window of 64 just past a wrap, backward inference
+    inference_case(44, 64'h2_0000_0005, 64, 1'b1,
+                   '{32'hffff_fff0, 32'hffff_ffc5, 32'hffff_ffc6, 32'h5},
+                   '{CODE_NEW, CODE_NEW, CODE_NEW, CODE_NEW});
+
+    // window of one
+    inference_case(45, 64'h100, 1, 1'b1,
+                   '{32'h100, 32'hff, 32'h101},
+                   '{CODE_NEW, CODE_NEW, CODE_NEW});
+
+    // window of 64, bottom edge
+    inference_case(46, 64'h3_0000_0100, 64, 1'b1,
+                   '{32'hc1, 32'hc0, 32'h100},
+                   '{CODE_NEW, CODE_NEW, CODE_NEW});
+
+    // esn off
+    inference_case(47, 64'h100, 64, 1'b0,
+                   '{32'h100, 32'hc1, 32'hc0, 32'hffff_ffff, 32'h0, 32'h101},
+                   '{CODE_NEW, CODE_NEW, CODE_TOO_OLD, CODE_NEW, CODE_TOO_OLD, CODE_NEW});
+    inference_case(48, 64'h10, 256, 1'b0,
+                   '{32'h1, 32'h0, 32'hffff_fff0},
+                   '{CODE_NEW, CODE_TOO_OLD, CODE_NEW});
+
+    // a commit that carries T over the wrap, then numbers on both sides
+    sa_install(49, 64'h0_ffff_fff0, 64, 1'b1);
+    item = send(0, 49, 32'h3, edge_count + 4);
+    item.icv_delay = 5;
+    drain(SETTLE_EDGES + 10);
+    base = edge_count + 4;
+    void'(probe(0, 49, 32'hffff_fff8, base, CODE_NEW));
+    void'(probe(1, 49, 32'hffff_fff0, base + 2, CODE_NEW));
+    void'(probe(2, 49, 32'hffff_ffc4, base + 4, CODE_NEW));
+    void'(probe(3, 49, 32'hffff_ffc3, base + 6, CODE_NEW));
+    void'(probe(0, 49, 32'h3, base + 8, CODE_DUPLICATE));
+    void'(probe(1, 49, 32'h4, base + 10, CODE_NEW));
+    drain(10);
+
+    // a commit inferred into the lower half
+    sa_install(50, 64'h2_0000_0010, 256, 1'b1);
+    item = send(2, 50, 32'hffff_fff0, edge_count + 4);
+    item.icv_delay = 5;
+    drain(SETTLE_EDGES + 10);
+    void'(probe(3, 50, 32'hffff_fff0, edge_count + 4, CODE_DUPLICATE));
+    drain(10);
+
+    // esn off commit near the top of the 32-bit range
+    sa_install(51, 64'hffff_ff00, 256, 1'b0);
+    item = send(0, 51, 32'hffff_fff0, edge_count + 4);
+    item.icv_delay = 5;
+    drain(SETTLE_EDGES + 10);
+    base = edge_count + 4;
+    void'(probe(1, 51, 32'hffff_ff00, base, CODE_NEW));
+    void'(probe(2, 51, 32'h5, base + 2, CODE_TOO_OLD));
+    void'(probe(3, 51, 32'hffff_fff0, base + 4, CODE_DUPLICATE));
+    drain(10);
+
+    // malformed and invalid sa
+    base = edge_count + 4;
+    item = send(0, 40, 32'h2000, base);
+    item.data[DESC_ESP_OK] = 1'b0;
+    item.expect_code = CODE_MALFORMED;
+    item = send(1, 40, 32'h2001, base + 1);
+    item.data[DESC_LEN_OK] = 1'b0;
+    item.expect_code = CODE_MALFORMED;
+    void'(probe(2, 60, 32'h10, base + 2, CODE_SA_INVALID));
+    drain(10);
+    for (int sa = 40; sa < 52; sa++)
+      sa_check(sa, 1'b1);
+    case_end("rfc4303_inference");
+  endtask
+
+  // background traffic for the reset cases
+  task automatic reset_traffic(input int sa, inout bit [31:0] next_seq);
+    longint base;
+
+    base = edge_count + 2;
+    for (int j = 0; j < 48; j++) begin
+      void'(send(j % 4, sa, next_seq, base + (3 * j) / 2));
+      next_seq++;
+    end
+  endtask
+
+  task automatic after_reset();
+    sa_index_shadow = -1;
+    sa_data_known = 0;
+  endtask
+
+  task automatic t_resets();
+    bit [31:0] next_seq;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+    longint released;
+    arw_tb_desc item;
+
+    watchdog_edges = 40000;
+
+    // both resets at their minimum lengths from the power-up state
+    case_begin();
+    power_on(4);
+    after_reset();
+    for (int sa = 0; sa < 8; sa++)
+      void'(probe(sa % 4, sa, 32'(100 + sa), edge_count + 2 + sa, CODE_SA_INVALID));
+    drain(10);
+    sa_install(1, 64'd1000, 256, 1'b1);
+    for (int s = 0; s < 8; s++)
+      void'(probe(s % 4, 1, 32'(1000 - 4 * s - s % 4), edge_count + 2 + s, CODE_NEW));
+    drain(10);
+    case_end("review06_reset_sweep");
+
+    // core reset alone in each cycle of an axi read and at both clk phases
+    case_begin();
+    next_seq = 1001;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        sa_install(1, 64'(next_seq - 1), 256, 1'b1);
+        reset_traffic(1, next_seq);
+        wait_cycles(20);
+        fork
+          axi_read(REG_VERDICTS, data, resp, done);
+        join_none
+        while (s_axi_arvalid !== 1'b1)
+          @(negedge clk);
+        repeat (offset)
+          axi_step();
+        if (phase == 1)
+          @(negedge clk);
+        rst_n = 0;
+        wait_cycles(4);
+        rst_n = 1;
+        released = edge_count;
+
+        // a descriptor and an axi access in the first cycle after the reset
+        item = probe(phase + offset % 3, 1, 32'd5, released + 1, CODE_SA_INVALID);
+        reg_expect(REG_ID, ID_VALUE, "ID just after core reset");
+        wait (!read_busy);
+        after_reset();
+        wait_ready();
+        drain(10);
+      end
+    end
+    case_end("review05_core_reset_cuts_axi");
+
+    // axi reset alone during a read and during a write, core traffic going on
+    case_begin();
+    sa_install(1, 64'(next_seq - 1), 256, 1'b1);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        reset_traffic(1, next_seq);
+        wait_cycles(10);
+        fork
+          if (kind == 0)
+            axi_read(REG_COMMITS, data, resp, done);
+          else
+            axi_write(REG_SA_INDEX, 32'd7, resp, done);
+        join_none
+        while (s_axi_arvalid !== 1'b1 && s_axi_awvalid !== 1'b1)
+          @(negedge clk);
+        repeat (offset)
+          axi_step();
+        axi_abort = 1;
+        axi_step();
+        axi_rst_n = 0;
+        axi_step();
+        axi_step();
+        axi_rst_n = 1;
+        axi_abort = 0;
+        wait (!read_busy && !write_busy);
+        after_reset();
+        reg_expect(REG_ID, ID_VALUE, "ID just after AXI reset");
+        drain(10);
+      end
+    end
+    sa_check(1, 1'b1);
+    case_end("review05_axi_reset");
+
+    // both resets together in mid-traffic
+    case_begin();
+    for (int offset = 0; offset < 4; offset++) begin
+      sa_install(1, 64'(next_seq - 1), 256, 1'b1);
+      reset_traffic(1, next_seq);
+      wait_cycles(25);
+      fork
+        axi_read(REG_COMMITS, data, resp, done);
+      join_none
+      while (s_axi_arvalid !== 1'b1)
+        @(negedge clk);
+      repeat (offset)
+        axi_step();
+      axi_abort = 1;
+      axi_step();
+      rst_n = 0;
+      axi_rst_n = 0;
+      axi_step();
+      axi_step();
+      rst_n = 1;
+      axi_rst_n = 1;
+      axi_abort = 0;
+      released = edge_count;
+      item = probe(offset % 4, 1, 32'd7, released + 1, CODE_SA_INVALID);
+      wait (!read_busy);
+      reg_expect(REG_ID, ID_VALUE, "ID just after both resets");
+      after_reset();
+      wait_ready();
+      drain(10);
+    end
+    case_end("review05_both_resets");
+
+    // an sa command cut by a core reset
+    case_begin();
+    sa_load(make_entry(64'd1000, 256, 1'b1, 0, 0));
+    sa_select(2);
+    fork
+      axi_write(REG_SA_COMMAND, SA_INSTALL, resp, done);
+    join_none
+    while (s_axi_awvalid !== 1'b1)
+      @(negedge clk);
+    axi_step();
+    rst_n = 0;
+    wait_cycles(4);
+    rst_n = 1;
+    wait (!write_busy);
+    after_reset();
+    wait_ready();
+    void'(probe(0, 2, 32'd1001, edge_count + 2, CODE_SA_INVALID));
+    drain(10);
+    case_end("review05_sa_command_cut");
+  endtask
+
+  task automatic t_idle_restart();
+    bit [31:0] next_seq [4];
+    int idle_cycles [3];
+    longint base;
+    arw_tb_desc item;
+
+    watchdog_edges = 30000;
+    power_on(8);
+    for (int sa = 0; sa < 4; sa++) begin
+      sa_install(sa, 64'd1000, 256, 1'b1);
+      next_seq[sa] = 1001;
+    end
+    idle_cycles = '{200, 600, 1500};
+    case_begin();
+    foreach (idle_cycles[r]) begin
+      drain(0);
+      wait_cycles(idle_cycles[r]);
+
+      // four descriptors in the first cycle after idle, then a burst
+      base = edge_count + 1;
+      for (int j = 0; j < 68; j++) begin
+        item = send(j % 4, j % 4, next_seq[j % 4], base + ((j < 4) ? 0 : j - 3));
+        item.icv_delay = (j % 5 == 0) ? 3 : 30;
+        item.icv_pass = (j % 11 != 5);
+        if (j < 4)
+          item.expect_code = CODE_NEW;
+        next_seq[j % 4]++;
+      end
+      drain(SETTLE_EDGES + 10);
+      reg_expect(REG_ID, ID_VALUE, "ID after idle");
+    end
+
+    // a result that arrives long after its verdict
+    wait_cycles(300);
+    item = send(2, 2, next_seq[2], edge_count + 1);
+    item.icv_delay = 900;
+    next_seq[2]++;
+    drain(SETTLE_EDGES + 10);
+    void'(probe(2, 2, next_seq[2] - 1, edge_count + 2, CODE_DUPLICATE));
+    drain(10);
+    if (latency_max != 11)
+      fail($sformatf("latency from presentation %0d, expected 11", latency_max));
+    case_end("review06_idle_restart");
+    case_end("review12_latency_from_presentation");
+  endtask
+
+  initial begin
+    rst_n = 0;
+    axi_rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    desc_valid = '0;
+    icv_valid = '0;
+    for (int g = 0; g < 4; g++) begin
+      desc_data[g] = '0;
+      icv_data[g] = '0;
+      current[g] = null;
+      transfer[g] = 0;
+      ready_seen[g] = 0;
+    end
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1;
+    next_id = 0;
+    icv_rotate = 0;
+    icv_delay_default = 20;
+    exact_icv_delay = 0;
+    latency_max = 0;
+    latency_all_max = 0;
+    record_verdicts = 0;
+    last_present_edge = 0;
+    window_start = -1;
+    window_end = -1;
+    window_start_ns = 0.0;
+    window_end_ns = 0.0;
+    reader_run = 0;
+    reader_done = 1;
+    write_busy = 0;
+    read_busy = 0;
+    axi_abort = 0;
+    model_commands = 1;
+    last_read_edge = 0;
+    sa_index_shadow = -1;
+    sa_data_shadow = '0;
+    sa_data_known = 0;
+    aw_pending = 0;
+    w_pending = 0;
+    command_read_edge = 0;
+    case_errors = 0;
+    slverr_count = 0;
+    arw_ref_log::errors = 0;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    run_test();
+  end
+
+endmodule
