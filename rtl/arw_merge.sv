@@ -250,7 +250,6 @@ module arw_merge
   logic [ENTRIES-1:0]                 alloc_index;
   logic [ENTRIES-1:0]                 write_index;
   logic                               miss_wait;
-  logic [ENTRIES-1:0]                 filling;
   logic [ENTRIES-1:0]                 in_flight;
   logic [ENTRIES-1:0]                 reusable;
   logic [ENTRIES-1:0]                 candidate;
@@ -261,7 +260,6 @@ module arw_merge
   logic                               victim_ok_next;
   logic                               victim_spare;
   logic                               victim_spare_next;
-  logic                               victim_blocked;
   logic [ENTRIES-1:0]                 spill;
   logic [ENTRIES-1:0]                 spill_next;
   logic                               spill_ok;
@@ -338,6 +336,7 @@ module arw_merge
   end
 
   assign cmd_in_pipe = (m1_valid && m1_kind == KIND_COMMAND) || (m2_valid && m2_kind == KIND_COMMAND) || (m3_valid && m3_kind == KIND_COMMAND);
+
   // the command is still valid in the cycle of its done pulse, so it is not taken again then
   assign command_ready = sa_cmd_valid && !cmd_taken && !sa_cmd_done;
   assign drop_ready = drop_count != '0;
@@ -476,7 +475,7 @@ module arw_merge
     end
   end
 
-  // right edge against the number, twice: the update ahead may still move it
+  // right edge against the number, and against the update ahead, which may still move it
   assign m2_chain = m3_advance && |(m2_index & m3_index);
   assign {buffer_borrow, buffer_diff} = {1'b0, m2_edge} - {1'b0, m2_esn};
   assign {chain_borrow, chain_diff} = {1'b0, m3_esn} - {1'b0, m2_esn};
@@ -658,8 +657,9 @@ module arw_merge
     end
   end
 
-  // victim and write-back choice, registered for use in the next cycle
-  assign filling = tag_valid & ~present;
+  // The victim is chosen a cycle before it is used. It leaves out every entry in the pipeline and
+  // every entry that may be written at this edge, so it is still clean and idle when used, and a
+  // lookup in that cycle is masked from it.
   assign in_flight = (m1_valid ? look_match : '0) | (m2_valid ? m2_index : '0) | (m3_valid ? m3_index : '0);
   assign reusable = ~tag_valid | (present & ~dirty);
   assign candidate = reusable & ~in_flight & ~look_mask;
@@ -704,8 +704,6 @@ module arw_merge
     end
   end
 
-  // the choice is a cycle old, so check it again against the stages behind the lookup
-  assign victim_blocked = |(victim & (dirty | filling | (m2_valid ? m2_index : '0) | (m3_valid ? m3_index : '0)));
   assign spill_dirty = |(spill & dirty);
   always_comb begin
     int reusable_count;
@@ -719,10 +717,10 @@ module arw_merge
 
   // allocation, a check-time fill never replaces another that is still waiting for its first use
   assign probe_sa = alloc_state == ALLOC_PICK ? alloc_sa : pf_sa;
-  assign pf_take = pf_window && pf_entry[ENTRY_VALID] && core_ready && !victim_blocked && !probe_hit;
+  assign pf_take = pf_window && pf_entry[ENTRY_VALID] && core_ready && !probe_hit;
   // a miss writes a dirty entry back rather than replace one loaded ahead
   assign pick_spill = alloc_state == ALLOC_PICK && !probe_hit && !(victim_ok && victim_spare) && spill_ok && spill_dirty;
-  assign pick_claim = alloc_state == ALLOC_PICK && !probe_hit && !pick_spill && victim_ok && !victim_blocked;
+  assign pick_claim = alloc_state == ALLOC_PICK && !probe_hit && !pick_spill && victim_ok;
   assign clean_start = core_ready && !m1_miss && spill_ok && spill_dirty && ((few_reusable && spill_stale) || quiet);
 
   always_ff @(posedge clk) begin

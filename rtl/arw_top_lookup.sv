@@ -62,10 +62,18 @@ module arw_top_lookup
     end
   end
 
+  // the merge reads ovr_sa every cycle for its recency order, so it must never be unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ovr_sa <= '0;
+    end else if (check_valid) begin
+      ovr_sa <= front_sa;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (check_valid) begin
       read_group <= check_group;
-      ovr_sa <= front_sa;
       read_seq <= front_seq;
       read_malformed <= front_malformed;
     end

@@ -691,7 +691,7 @@ module mouhoun_arw
     .part_enable    (part_enable),
     .merge_wake     (read_valid | response_due),
     .merge_busy     (merge_busy),
-    .merge_transfer ((|cmt_valid) | sa_cmd_valid),
+    .merge_transfer ((|cmt_valid) | sa_cmd_valid | drop_valid),
     .merge_enable   (merge_enable)
   );
 
