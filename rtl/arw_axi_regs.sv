@@ -186,11 +186,16 @@ module arw_axi_regs
   end
 
   // partition counter select
+  // A fixed slice per group, because a write at a variable offset becomes a
+  // select with a negative base in the netlist, which Verilator 5.046 computes
+  // wrongly.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      cnt_sel <= '0;
-    end else if (count_start) begin
-      cnt_sel[3*group +: 3] <= group_select;
+    for (int g = 0; g < 4; g++) begin
+      if (!core_rst_n) begin
+        cnt_sel[3*g +: 3] <= 3'd0;
+      end else if (count_start && group == 2'(g)) begin
+        cnt_sel[3*g +: 3] <= group_select;
+      end
     end
   end
 
