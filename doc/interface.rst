@@ -134,7 +134,10 @@ bits         field         meaning
 ===========  ============  ==========================================================
 
 The decryptor must report exactly one result for every verdict NEW or
-CONDITIONAL, on any lane. A result is sampled at an edge where
+CONDITIONAL, on any lane, within 1,024 cycles of the verdict, and none for a
+verdict given before the last core reset. Each SA command takes at least 8
+core cycles, so the 8-bit generation cannot wrap while a packet of the SA is
+waiting. A result is sampled at an edge where
 ``icv<g>_valid`` is 1. Results for the same stripe may arrive on all four
 lanes in one cycle. A result whose slot is not waiting, or whose epoch
 differs from the slot's, is an orphan: it changes nothing and is counted. Of
@@ -254,7 +257,8 @@ together, in any cycle.
 
 A core reset clears every pipeline, slot, queue and counter of the core,
 drops every descriptor and ICV result in flight, and holds ``desc<g>_ready``
-low. After the reset ends, the engine clears every association entry to
+low. The decryptor must discard its outstanding checks at the same time,
+because a slot may be given again with the same epoch after the reset. After the reset ends, the engine clears every association entry to
 invalid and every window word to empty, which takes 256 cycles, and then
 sets STATUS.ready and raises ``desc<g>_ready``. An AXI request that had been
 accepted before or during a core reset gets SLVERR, and the AXI slave
