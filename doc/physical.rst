@@ -1,0 +1,296 @@
+Physical design
+===============
+
+Mouhoun-ARW is built as one hardened partition, ``arw_partition``, placed
+four times around a horizontal spine in the top level, ``mouhoun_arw``. The
+partition holds its four window banks (``fakeram_256x64``) and routes on M1 to
+M6. The top holds the four association banks (``fakeram_256x128``), the port
+registers, admission, inference, both crossbars, the merge and the AXI slave,
+and routes on M1 to M7. M8 and M9 carry only power. Both levels are built by
+``make`` on OpenROAD-flow-scripts with the project's own scripts in
+``flow/``, and the constraints of each mode are in ``constraints/``.
+
+Figures marked *(place)* come from the partition run of ``make
+place-partition`` at ``PENDING_ENTRIES`` = 16, read by ``make
+report-partition``, and figures marked *(synth)* from the same run's
+synthesis. Figures marked *(top)* come from ``make place-top`` on that
+partition's views, read by ``make report-top``.
+
+Partition floorplan
+-------------------
+
+Size
+~~~~
+
+The core is sized from the placed area at 53% utilization, where
+utilization counts standard cells, tap cells and macros over the core, as
+sign-off does.
+
+==========================================  ==================  ==========
+item                                        value               source
+==========================================  ==================  ==========
+cells as synthesized, banks included        24,522              (synth)
+standard cells and taps as placed           3,400 um2           (place)
+four ``fakeram_256x64`` (16.72 x 42 um)     2,809 um2           LEF
+placed total                                6,209 um2           (place)
+core at 52.5%                               11,830 um2
+core, W x H                                 118.42 x 99.90 um
+die, with 0.54 um on every side             119.50 x 100.98 um
+==========================================  ==================  ==========
+
+The target is 52.5% and not 53% because the scan flops (``SDFHx1`` in place
+of ``DFFHQNx1``) and the hold buffers of the bank inputs are added after
+placement. The height is set first, since it must hold two banks one above
+the other (84.12 um, a 0.12 um gap keeps both on the row grid) and a strip
+of logic below them. The width then follows from the area, and the core
+is 1.19 times as wide as it is high. ``scripts/check_floorplan.tcl`` holds
+the placed partition to 53% +- 3 and to 1.2 of square.
+
+When ``PENDING_ENTRIES`` changes, the core is derived again in the same way
+from the new placed area, and ``DIE_AREA`` and ``CORE_AREA`` in
+``flow/arw_partition/config.mk`` are updated together with the top's die.
+
+Window banks
+~~~~~~~~~~~~
+
+Every check reads one window word, forwards the queued and buffered
+operations onto it and selects one bit of 64 in the same cycle, so the
+stripe controller sits between the banks and the bank pins face it. The
+banks stand as two stacked pairs against the west and east core edges and
+against the north edge, away from the pins. Banks 0 and 1 are on the west
+side and mirrored (``MY``), so that their pins, which are all on the
+macro's left edge on M4, face east. Banks 2 and 3 are on the east side in
+``R0`` with their pins facing west. Each bank has a 2 um keep-out on every
+side, where tapcell cuts the rows, and which leaves room for the pins'
+escape on M3 to M5. The strip of 15.7 um below the banks and the middle
+column take the pending-commit table and the front end, between the stripe
+controller and the pins.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge on M5, four tracks (0.192 um) apart,
+with 1.152 um between interface groups. The south edge faces the spine when
+the partition is placed in ``R0`` at the north-west corner of the die, and
+the top mirrors the other three instances so that every partition faces the
+spine. After mirroring, the east end of each partition lies next to the
+die's vertical centre line, so the groups that meet the association banks,
+the merge and the clock root take that end.
+
+=================  =====  =====================================================
+group              pins   order from the west end
+=================  =====  =====================================================
+front end in       45     ``fe_in_*``
+credits            6      ``wait_credit_return``, ``slot_credit_return``
+check              86     ``chk_*``
+response           15     ``rsp_*``
+ICV                68     ``icv_valid``, ``icv_data``
+status             37     ``busy``, ``ready``, ``cnt_*``
+commit             89     ``cmt_*``
+operations         39     ``op_*``
+front end out      44     ``fe_out_*``
+clock and test     19     ``clk``, ``rst_n``, ``scan_*``
+=================  =====  =====================================================
+
+The 448 pins span 94.5 um of the 119.5 um edge. The supply pins are the M6
+straps of the partition's grid.
+
+Top floorplan
+-------------
+
+The top has no horizontal routing layer above a partition, since M7 is
+vertical and M8 and M9 carry power. Every horizontal connection between the
+west ports, the east ports and the partitions therefore runs in the spine,
+which crosses the die from west to east between the two rows of partitions.
+
+=========================================  ======================================
+item                                       value
+=========================================  ======================================
+die, W x H                                 255.00 x 303.96 um (1.19 of square)
+channel to the die edge                    5.0 um on every side
+channel between east and west partitions   6.0 um
+spine height                               92.0 um
+``u_part0``, ``u_part1``                   north-west ``R0``, north-east ``MY``
+``u_part2``, ``u_part3``                   south-west ``MX``, south-east ``R180``
+=========================================  ======================================
+
+The die follows from the partition: its width is two partitions, two edge
+channels and the middle channel, and its height is two partitions, two edge
+channels and the spine. The spine height is the upright association bank
+(84 um) with 4 um above and below it for the crossbar wires, which cross the
+banks on M5 to M7 because the banks block only M1 to M4.
+
+The four association banks stand in a row at the middle of the spine as two
+back-to-back pairs (``R0`` then ``MY``). The inner pin edges face each other
+across a 20 um logic column, and the outer pin edges face the inference and
+admission logic to the west and the merge to the east. The crossbars run
+along the north and south edges of the spine, next to the partition pins.
+
+==============================  =====  ======  ==================================
+ports                           edge   layers  place
+==============================  =====  ======  ==================================
+descriptors and verdicts        west   M4, M6  the spine's height, group 0 north
+ICV results                     east   M4, M6  the middle of the spine's height
+AXI4-Lite slave                 north  M5, M7  the middle third, split around
+                                               the clock and test pins
+clocks, resets and scan         north  M5, M7  6 um at the centre, over the
+                                               middle channel
+==============================  =====  ======  ==================================
+
+The 716 west pins take 92 um at 0.128 um, alternating between M4 and M6, so
+each layer has a pin every 0.256 um. The AXI pins come down on M7 over the
+north partitions and on M5 and M7 in the middle channel.
+
+Clocking
+--------
+
+Each partition's clock pin is driven by a root clock gate at the top
+(``arw_clock_gate``, one ``ICGx1_ASAP7_75t_R`` with SE on ``scan_en``),
+placed in the spine next to the clock root, and each top unit has its own
+root gate. Registers that share an enable get an ICG from synthesis
+(Yosys ``clockgate`` ahead of flop mapping). Their SE is tied low in the
+netlist and is joined to ``scan_en`` when the chains are stitched. A
+partition has 45 such gates over 4,880 flops (synth).
+
+The tree is built after placement. Clock wires are estimated on M5, the
+layer that the tree uses, and the tree is built from ``BUFx12``. The bank
+clock pins are taken off the net while the tree is built and joined to the
+register tree afterwards, so that the banks are clocked with their flops and
+not on a macro tree of their own. The top is balanced to the clock latency
+that the partition's timing views give.
+
+Power grid
+----------
+
+==========  ========  ============  ==========  ============================
+level       layer     width (um)    pitch (um)  use
+==========  ========  ============  ==========  ============================
+both        M1, M2    0.018         0.54        rails
+both        M5        0.120         2.16        straps, banks' M4 pins join
+both        M6        0.288         4.32        straps; partition supply pins
+top         M7        0.544         5.40        straps over everything, join
+                                                the partitions' M6 pins
+top         M8, M9    1.600         12.0        mesh under the bumps
+==========  ========  ============  ==========  ============================
+
+Each pitch holds one VDD and one VSS strap. Bumps are on a 48 um grid over
+the whole die, centred on it (5 x 6 bumps on the present die), with VDD and
+VSS alternating in a checkerboard. Each bump feeds sign-off through three
+points on every M9 strap of its net under its 20 um pad. ``scripts/bump_sources.tcl`` reads the
+M9 straps from the top's floorplan and writes these points into
+``signoff/mouhoun_arw.toml``.
+
+The IR limit is 3% per rail at 1.25 times power-virus power. Static drop is
+proportional to current, so at the power-virus power itself the limit is
+2.4%. It is split between the levels because their drops add:
+
+==============================================  ========  ==================
+share                                           limit     at 0.7 V (typical)
+==============================================  ========  ==================
+top, bump to partition pins and to top cells    2.0%      14.0 mV
+partition, supply pin to cell                   0.4%      2.8 mV
+==============================================  ========  ==================
+
+The plan's estimate of 60 to 90 mW over the die gives 0.9 to 1.4 W/mm2, so
+the top's M7 to M9 mesh is dense from the first floorplan. Sign-off ``ir``
+adds 0.8 mW to each ``fakeram_256x128``, the difference between the 2.0 mW
+of an access a cycle and the 1.2 mW that its Liberty clock energy gives.
+
+Port budgets
+------------
+
+A crossing between the partition and the top is one cycle (1,119.8 ps). The
+sending level owns 45% of it, the receiving level 45%, and the top's wire
+10%.
+
+==================  ==========  ==========  ==================================
+partition port      delay       share       meaning
+==================  ==========  ==========  ==================================
+input               616 ps      55%         arrives after the top's 45% and
+                                            the wire's 10%
+output              616 ps      55%         must leave within the partition's
+                                            own 45% (504 ps)
+==================  ==========  ==========  ==================================
+
+Every partition port is such a crossing, the reset, the counter select and
+the scan ports included. Both delays count from the mean clock arrival at
+the partition's registers (``at_mean_arrival``), and the minimum delays are
+0. The top's port budgets are those of the statement of work and are set in
+``constraints/mouhoun_arw.func.sdc``.
+
+In shift mode both clocks run at 10 ns with ``scan_en`` held at 1, and every
+port has 4 ns. The flow times with ``scan_en`` free so that the scan paths
+get hold repair, and sign-off holds it at 0 or 1 in each mode.
+
+Placement results
+-----------------
+
+Timing at placement is read with ideal clocks and placement parasitics,
+with the derates and uncertainties of the functional mode.
+
+==============================  ============  ==========
+figure                          value         source
+==============================  ============  ==========
+placed cells, banks included    23,510        (place)
+utilization                     52.5%         (place)
+setup WNS, slow corner          +26.0 ps      (place)
+setup TNS, slow corner          0 ps          (place)
+hold WNS                        +8.7 ps       (place)
+LVT share of cells              14%           (place)
+SLVT share of cells             0%            (place)
+==============================  ============  ==========
+
+=========================================  ===========
+unit                                       placed cells
+=========================================  ===========
+port registers, status and port buffers    1,727
+queue front end (``u_front_end``)          565
+pending-commit table (``u_pending``)       10,597
+stripe controller (``u_stripe``)           10,621
+total, four banks included                 23,510
+=========================================  ===========
+
+The pending-commit table holds its age matrix (1,374 cells) and ICV lookup
+(701), and the stripe controller its write buffer (6,206) and operation
+queue (2,689). The partition is 1,510 cells over the planned 22,000 before
+the hold buffers and the tree are added.
+
+The worst setup paths start at ``rst_n``. The reset arrives at 616 ps and
+reaches some 1,200 flops through four levels of buffers, and it leaves 26 ps
+at the slow corner::
+
+    616.00  616.00 ^ input external delay
+     46.58  666.25 ^ input259/Y (BUFx8_ASAP7_75t_R)
+     95.64  761.89 ^ place3113/Y (BUFx6f_ASAP7_75t_R)
+    115.37  949.65 ^ place3102/Y (BUFx2_ASAP7_75t_R)
+
+The worst path between registers runs from a window bank's read data
+through forwarding and the 64:1 select into the pending-commit table, with
+about 81 ps to spare. The enables of the input registers (``chk_valid``,
+``fe_in_valid``) fan out to some 100 flops each and keep more than 170 ps.
+
+The top at placement, on the same conditions:
+
+==============================================  ============  ==========
+figure                                          value         source
+==============================================  ============  ==========
+placed cells, partitions and banks included     31,604        (top)
+cell utilization of the spine and channels      19%           (top)
+setup WNS, slow corner                          -40.9 ps      (top)
+setup TNS, slow corner                          -1,080 ps     (top)
+hold WNS                                        -4.4 ps       (top)
+LVT share of cells                              19%           (top)
+==============================================  ============  ==========
+
+The top holds 31,596 cells besides its eight macros, against the 15,000 of
+the plan. The merge with its buffer, commit FIFOs, lanes and drop queue
+takes 17,899 of them, and the AXI slave 4,669.
+
+Three paths miss. The AXI read data register (``u_axi/u_regs/response_data``)
+is reached from the AXI request register on ``axi_clk`` in one ``clk``
+cycle through the address decode and a wide read multiplexer (-40.9 ps).
+The merge buffer's entries (``u_merge/u_buffer/entries``) are reached from
+``u_merge/m3_index`` through a chain of a dozen AND gates, which is a
+ripple structure on the update (-38 ps, 41 endpoints), and
+``u_merge/out_release`` misses by 30 ps. The hold misses are at input ports
+before the clock tree and hold repair.

@@ -1,0 +1,51 @@
+export DESIGN_NAME = arw_partition
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR = $(PROJECT_DIR)/flow/arw_partition
+COMMON_DIR = $(PROJECT_DIR)/flow/common
+
+# sources
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(COMMON_DIR)/design_files $(PROJECT_DIR)/designs/arw_partition.json))
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export SIGNOFF_SDC = $(PROJECT_DIR)/constraints/arw_partition.func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = RVT LVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1119.8
+
+# floorplan
+export DIE_AREA = 0 0 119.502 100.98
+export CORE_AREA = 0.54 0.54 118.962 100.44
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
+export POST_PDN_TCL = $(COMMON_DIR)/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

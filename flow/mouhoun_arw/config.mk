@@ -1,0 +1,51 @@
+export DESIGN_NAME = mouhoun_arw
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR = $(PROJECT_DIR)/flow/mouhoun_arw
+COMMON_DIR = $(PROJECT_DIR)/flow/common
+PARTITION_DIR = $(WORK_HOME)/results/asap7/arw_partition/base
+
+# sources
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(COMMON_DIR)/design_files $(PROJECT_DIR)/designs/mouhoun_arw.json $(PROJECT_DIR)/designs/arw_partition.json))
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export SIGNOFF_SDC = $(PROJECT_DIR)/constraints/mouhoun_arw.func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_DIR)/arw_partition.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/arw_partition_slow.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/arw_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/arw_partition_fast.lib
+export ASAP7_USE_VT = RVT LVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1119.8
+
+# floorplan
+export DIE_AREA = 0 0 255.0 303.96
+export CORE_AREA = 0.54 0.54 254.46 303.42
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
+export POST_PDN_TCL = $(COMMON_DIR)/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

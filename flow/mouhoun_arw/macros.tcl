@@ -1,0 +1,66 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# partitions 2 x 2 around the spine, 5 um from the die edge, pins facing the spine
+set edge 5.0
+set master [[$block findInst u_part0] getMaster]
+set part_width [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+set west_x $edge
+set east_x [expr {$die_width - $edge - $part_width}]
+set south_y $edge
+set north_y [expr {$die_height - $edge - $part_height}]
+
+place_macro -macro_name u_part0 -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_part1 -location [list $east_x $north_y] -orientation MY
+place_macro -macro_name u_part2 -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name u_part3 -location [list $east_x $south_y] -orientation R180
+
+set spine_bottom [expr {$south_y + $part_height}]
+set spine_top $north_y
+puts "macros: channel [format %.2f [expr {$east_x - $west_x - $part_width}]] um between partitions, spine [format %.2f [expr {$spine_top - $spine_bottom}]] um high"
+
+# association banks in bank order
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set banks [lsort -dictionary -index 0 $banks]
+if {[llength $banks] != 4} {
+  error "macros.tcl: expected four fakeram_256x128, found [llength $banks]"
+}
+
+# The banks stand upright in the middle of the spine as two back-to-back pairs.
+# The inner pin edges face each other across a 20 um logic column, the outer ones face the inference logic (west) and the merge (east).
+set width 16.72
+set height 84.0
+set column 20.0
+set centre [expr {$die_width / 2.0}]
+set y [expr {($spine_bottom + $spine_top - $height) / 2.0}]
+set places [list \
+  [list [expr {$centre - $column / 2 - 2 * $width}] R0] \
+  [list [expr {$centre - $column / 2 - $width}] MY] \
+  [list [expr {$centre + $column / 2}] R0] \
+  [list [expr {$centre + $column / 2 + $width}] MY]]
+
+foreach bank $banks place $places {
+  lassign $bank name inst
+  lassign $place x orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  puts "macros: $name at ([format %.3f $x], [format %.3f $y]) $orientation"
+}
+
+# keep-outs, as the rows are cut by tapcell
+set keep_out_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set keep_out_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+    odb::dbBox_create $inst $keep_out_x $keep_out_y $keep_out_x $keep_out_y
+  }
+}
