@@ -38,7 +38,7 @@ verdicts given in :doc:`interface`.
 The decryptor must return exactly one ICV result for every verdict NEW or
 CONDITIONAL, with the tag that the verdict gave. Full rate needs the result
 at the east port within ``4 * PENDING_ENTRIES - 15`` cycles of the verdict
-(49 cycles at the delivered setting). A later result is still applied, and
+(33 cycles at the delivered setting of 12). A later result is still applied, and
 admission slows. A result that names a slot that is not waiting, or carries
 the wrong epoch, is counted as an orphan and ignored.
 

@@ -146,8 +146,8 @@ applied and the other is an orphan.
 
 At one check per cycle, each stripe takes a slot every four cycles, so
 ``PENDING_ENTRIES`` slots sustain full rate when every ICV result is sampled
-at most ``4 * PENDING_ENTRIES - 15`` edges after its verdict was sampled (49
-at 16). A longer delay only slows admission.
+at most ``4 * PENDING_ENTRIES - 15`` edges after its verdict was sampled (33
+at the delivered 12). A longer delay only slows admission.
 
 Window rules
 ------------

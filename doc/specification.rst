@@ -124,9 +124,13 @@ taken at edge 1 and can be used again two edges after the partition returns
 it, which is three edges after the ICV result reaches the partition's input
 register. So ``PENDING_ENTRIES`` waiting credits sustain full rate when the
 ICV result is sampled at the east port at most ``4 * PENDING_ENTRIES - 15``
-edges after the verdict is sampled at the west port. At 16 entries the
-decryptor may take 49 cycles, and the full loop from admission to credit
-return is 64 cycles. ``PENDING_ENTRIES`` may be set from 8 to 20, and
+edges after the verdict is sampled at the west port. The plan's 16
+entries would allow the decryptor 49 cycles. The first placement gave 23,510
+cells per partition at 16, and the pending table costs about 420 cells per
+entry, so ``PENDING_ENTRIES`` is set to 12, which brings the partition
+nearest its planned 22,000 cells. The decryptor may then take 33 cycles,
+and the full loop from admission to credit return is 48 cycles.
+``PENDING_ENTRIES`` may be set from 8 to 20, and
 ``COMMIT_ENTRIES`` (8) slots more hold the passed slots.
 
 Latency

@@ -86,8 +86,22 @@ module arw_partition
   logic                    cmt_credit_q;
   logic [2:0]              cnt_sel_q;
 
+  // Reset is registered at the partition edge, one copy per unit, so that the
+  // port's input budget is not spent on the reset fan-out.
+  logic rst_local_n;
+  logic rst_front_n;
+  logic rst_pending_n;
+  logic rst_stripe_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_local_n <= rst_n;
+    rst_front_n <= rst_n;
+    rst_pending_n <= rst_n;
+    rst_stripe_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
       fe_in_valid_q <= 1'b0;
       chk_valid_q <= 1'b0;
       icv_valid_q <= '0;
@@ -105,7 +119,7 @@ module arw_partition
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       fe_in_desc_q <= '0;
       chk_sa_q <= '0;
       chk_gen_q <= '0;
@@ -158,7 +172,7 @@ module arw_partition
 
   arw_front_end u_front_end (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_front_n),
     .in_valid        (fe_in_valid_q),
     .in_desc         (fe_in_desc_q),
     .out_valid       (fe_out_valid),
@@ -179,7 +193,7 @@ module arw_partition
 
   arw_stripe_ctrl u_stripe (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_stripe_n),
     .chk_valid      (chk_valid_q),
     .chk_sa         (chk_sa_q),
     .chk_bit_index  (chk_esn_q[7:2]),
@@ -209,7 +223,7 @@ module arw_partition
 
   arw_pending_table u_pending (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_pending_n),
     .chk_valid          (chk_valid_q),
     .chk_sa             (chk_sa_q),
     .chk_gen            (chk_gen_q),
@@ -241,7 +255,7 @@ module arw_partition
 
   // status and counters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       busy <= 1'b1;
       ready <= 1'b0;
       cnt_value <= '0;

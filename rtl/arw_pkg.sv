@@ -1,7 +1,7 @@
 package arw_pkg;
 
   // sizing
-  parameter int PENDING_ENTRIES = 16;
+  parameter int PENDING_ENTRIES = 12;
   parameter int COMMIT_ENTRIES = 8;
   parameter int SLOT_ENTRIES = PENDING_ENTRIES + COMMIT_ENTRIES;
   parameter int SLOT_BITS = 5;
