@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. WNS,
+TNS and hold are at the slow corner for setup and the fast corner for hold,
+in ps, with ideal clocks until the clock tree exists. Placement runs have no
+global route, so overflow and DRC are not measured there. Figures on the
+SRAMs rest on their abstract, typical-only models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, utilization
+   * - :doc:`r01_partition_place`
+     - 690ba98
+     - arw_partition
+     - detailed placement
+     - +26.0
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - 23,510, 52.5%
+   * - :doc:`r02_top_place`
+     - 690ba98
+     - mouhoun_arw
+     - detailed placement
+     - -40.9
+     - -1,080
+     - -4.4
+     - not run
+     - not run
+     - 31,604, 75.9%
+   * - :doc:`r03_bench_mutants`
+     - 5405adf
+     - mouhoun_arw
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 30 mutants caught
