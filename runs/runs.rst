@@ -50,3 +50,13 @@ SRAMs rest on their abstract, typical-only models and are estimates.
      - 
      - 
      - 20 of 30 mutants caught
+   * - :doc:`r04_partition_place_p12`
+     - c0fcddb
+     - arw_partition
+     - detailed placement
+     - +146.3
+     - 0
+     - -0.1
+     - not run
+     - not run
+     - 21,701, 50.0%
