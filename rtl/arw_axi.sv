@@ -52,6 +52,7 @@ module arw_axi
   logic        response_error;
   logic [31:0] response_data;
   logic        core_down;
+  logic        port_busy;
 
   // axi_clk side
   arw_axi_port u_port (
@@ -83,7 +84,8 @@ module arw_axi
     .request_wdata(request_wdata),
     .response_toggle(response_toggle),
     .response_error(response_error),
-    .response_data(response_data)
+    .response_data(response_data),
+    .busy(port_busy)
   );
 
   // core side
@@ -133,6 +135,7 @@ module arw_axi
     .busy(events_busy)
   );
 
-  assign busy = regs_busy || events_busy;
+  // busy feeds the root clock gates directly, so each term comes from a register
+  assign busy = port_busy || regs_busy || events_busy;
 
 endmodule

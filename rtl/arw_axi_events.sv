@@ -94,10 +94,21 @@ module arw_axi_events (
     .value(release_count)
   );
 
+  logic busy_next;
+
   always_comb begin
-    busy = |event_valid || event_commit || event_release || commit_step || release_step;
+    busy_next = |verdict_valid || commit_recorded || commit_released;
+    busy_next = busy_next || |event_valid || event_commit || event_release || commit_step || release_step;
     for (int c = 0; c < 6; c++) begin
-      busy = busy || code_step[c] != 3'd0;
+      busy_next = busy_next || code_sum[c] != 3'd0 || code_step[c] != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= busy_next;
     end
   end
 

@@ -30,7 +30,8 @@ module arw_axi_port (
   output logic [31:0] request_wdata,
   input  logic        response_toggle,
   input  logic        response_error,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+  output logic        busy
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -154,6 +155,9 @@ module arw_axi_port (
       request_write <= write_issue;
     end
   end
+
+  // a request in flight wakes the core side, and so does a reset so that its toggles clear
+  assign busy = !rst_q || write_phase == WAIT || read_phase == WAIT;
 
   assign request_addr = request_write ? aw_addr : ar_addr;
   assign request_wdata = w_data;

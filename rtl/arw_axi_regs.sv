@@ -78,24 +78,17 @@ module arw_axi_regs
   logic [9:0]  word;
   logic        aligned;
   logic        group_hit;
-  logic [1:0]  group;
-  logic [2:0]  group_select;
-  logic        read_hit;
-  logic [31:0] read_value;
-  logic        write_hit;
-  logic        command_hit;
-  logic        command_legal;
-  logic [3:0]  data_hit;
   logic        index_hit;
+  logic        command_hit;
+  logic        command_value;
+  logic [3:0]  data_hit;
 
   assign word = request_addr[11:2];
   assign aligned = request_addr[1:0] == 2'd0;
   assign group_hit = word[9:5] == 5'd1 && word[2:0] <= 3'd4;
-  assign group = word[4:3];
-  assign group_select = word[2:0];
   assign index_hit = word == WORD_SA_INDEX;
   assign command_hit = word == WORD_SA_COMMAND;
-  assign command_legal = request_wdata[31:2] == 30'd0 && request_wdata[1:0] != 2'd0 && !sa_cmd_valid;
+  assign command_value = request_wdata[31:2] == 30'd0 && request_wdata[1:0] != 2'd0;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -103,59 +96,129 @@ module arw_axi_regs
     end
   end
 
-  logic [SA_BITS-1:0] sa_index;
-  logic [31:0]        sa_data [4];
+  // read sources, one select bit each
+  localparam int SOURCES = 17;
+
+  logic [9:0]  source_word [SOURCES];
+  logic [31:0] source_value [SOURCES];
+  logic [SOURCES-1:0] source_hit;
+
+  assign source_word[0] = WORD_ID;
+  assign source_word[1] = WORD_STATUS;
+  assign source_word[2] = WORD_CONFIG;
+  assign source_word[3] = WORD_SA_INDEX;
+  assign source_word[4] = WORD_SA_COMMAND;
+  assign source_word[5] = WORD_SA_DATA0;
+  assign source_word[6] = WORD_SA_DATA1;
+  assign source_word[7] = WORD_SA_DATA2;
+  assign source_word[8] = WORD_SA_DATA3;
+  assign source_word[9] = WORD_VERDICTS0;
+  assign source_word[10] = WORD_VERDICTS1;
+  assign source_word[11] = WORD_VERDICTS2;
+  assign source_word[12] = WORD_VERDICTS3;
+  assign source_word[13] = WORD_VERDICTS4;
+  assign source_word[14] = WORD_VERDICTS5;
+  assign source_word[15] = WORD_COMMITS;
+  assign source_word[16] = WORD_RELEASES;
 
   always_comb begin
-    read_hit = 1'b1;
-    read_value = 32'd0;
-    case (word)
-      WORD_ID: read_value = ID_VALUE;
-      WORD_STATUS: read_value = {30'd0, sa_cmd_valid, !core_down};
-      WORD_CONFIG: read_value = CONFIG_VALUE;
-      WORD_SA_INDEX: read_value = 32'(sa_index);
-      WORD_SA_COMMAND: read_value = 32'd0;
-      WORD_SA_DATA0: read_value = sa_data[0];
-      WORD_SA_DATA1: read_value = sa_data[1];
-      WORD_SA_DATA2: read_value = sa_data[2];
-      WORD_SA_DATA3: read_value = sa_data[3];
-      WORD_VERDICTS0: read_value = verdict_counts[31:0];
-      WORD_VERDICTS1: read_value = verdict_counts[63:32];
-      WORD_VERDICTS2: read_value = verdict_counts[95:64];
-      WORD_VERDICTS3: read_value = verdict_counts[127:96];
-      WORD_VERDICTS4: read_value = verdict_counts[159:128];
-      WORD_VERDICTS5: read_value = verdict_counts[191:160];
-      WORD_COMMITS: read_value = commit_count;
-      WORD_RELEASES: read_value = release_count;
-      default: read_hit = 1'b0;
-    endcase
+    for (int i = 0; i < SOURCES; i++) begin
+      source_hit[i] = word == source_word[i];
+    end
   end
 
-  assign write_hit = index_hit || (command_hit && command_legal) || (|data_hit);
+  // The request is decoded into registers at the edge that sees it and acted on at the next
+  // one, because the address comes from an axi_clk register and the read multiplexer does not
+  // fit behind the decode in one clk cycle. The port holds the request until its response.
+  logic               request_held;
+  logic               held_write;
+  logic               held_aligned;
+  logic               held_group_hit;
+  logic [1:0]         held_group;
+  logic [2:0]         held_group_select;
+  logic               held_index_hit;
+  logic               held_command_hit;
+  logic               held_command_value;
+  logic [3:0]         held_data_hit;
+  logic [SOURCES-1:0] held_source;
+  logic               counting;
+
+  always_ff @(posedge clk) begin
+    if (!request_held && !counting) begin
+      held_write <= request_write;
+      held_aligned <= aligned;
+      held_group_hit <= group_hit;
+      held_group <= word[4:3];
+      held_group_select <= word[2:0];
+      held_index_hit <= index_hit;
+      held_command_hit <= command_hit;
+      held_command_value <= command_value;
+      held_data_hit <= data_hit;
+      held_source <= source_hit;
+    end
+  end
+
+  logic [SA_BITS-1:0] sa_index;
+  logic [31:0]        sa_data [4];
+  logic               read_hit;
+  logic [31:0]        read_value;
+  logic               command_legal;
+  logic               write_hit;
+
+  assign source_value[0] = ID_VALUE;
+  assign source_value[1] = {30'd0, sa_cmd_valid, !core_down};
+  assign source_value[2] = CONFIG_VALUE;
+  assign source_value[3] = 32'(sa_index);
+  assign source_value[4] = 32'd0;
+  assign source_value[5] = sa_data[0];
+  assign source_value[6] = sa_data[1];
+  assign source_value[7] = sa_data[2];
+  assign source_value[8] = sa_data[3];
+  assign source_value[9] = verdict_counts[31:0];
+  assign source_value[10] = verdict_counts[63:32];
+  assign source_value[11] = verdict_counts[95:64];
+  assign source_value[12] = verdict_counts[127:96];
+  assign source_value[13] = verdict_counts[159:128];
+  assign source_value[14] = verdict_counts[191:160];
+  assign source_value[15] = commit_count;
+  assign source_value[16] = release_count;
+
+  always_comb begin
+    read_value = 32'd0;
+    for (int i = 0; i < SOURCES; i++) begin
+      read_value = read_value | (source_value[i] & {32{held_source[i]}});
+    end
+  end
+
+  assign read_hit = |held_source;
+  assign command_legal = held_command_value && !sa_cmd_valid;
+  assign write_hit = held_index_hit || (held_command_hit && command_legal) || (|held_data_hit);
 
   // request sequencing
-  logic       counting;
   logic       request_ack;
   logic       request_new;
   logic       write_accept;
   logic       count_start;
   logic [1:0] count_wait;
-  logic [1:0] count_group;
 
-  assign request_new = !counting && request_toggle != request_ack && !core_down;
-  assign write_accept = request_new && request_write && aligned && write_hit;
-  assign count_start = request_new && !request_write && aligned && group_hit;
+  assign request_new = !counting && !request_held && request_toggle != request_ack && !core_down;
+  assign write_accept = request_held && held_write && held_aligned && write_hit;
+  assign count_start = request_held && !held_write && held_aligned && held_group_hit;
 
   // both toggles restart from zero whenever either side is in reset, and each
   // side sees the other's reset for at least two clk edges, so they agree
   // again whichever clk edge the reset starts or ends on
   always_ff @(posedge clk) begin
     if (!core_rst_n || !port_up) begin
+      request_held <= 1'b0;
       counting <= 1'b0;
       request_ack <= 1'b0;
       response_toggle <= 1'b0;
     end else if (request_new) begin
+      request_held <= 1'b1;
       request_ack <= request_toggle;
+    end else if (request_held) begin
+      request_held <= 1'b0;
       counting <= count_start;
       if (!count_start) begin
         response_toggle <= !response_toggle;
@@ -171,17 +234,16 @@ module arw_axi_regs
       count_wait <= count_wait - 2'd1;
     end else begin
       count_wait <= COUNT_WAIT;
-      count_group <= group;
     end
   end
 
   // response held until the next request
   always_ff @(posedge clk) begin
-    if (request_new) begin
-      response_data <= request_write ? 32'd0 : read_value;
-      response_error <= !aligned || (request_write ? !write_hit : !(read_hit || group_hit));
+    if (request_held) begin
+      response_data <= held_write ? 32'd0 : read_value;
+      response_error <= !held_aligned || (held_write ? !write_hit : !(read_hit || held_group_hit));
     end else if (counting && count_wait == 2'd0) begin
-      response_data <= cnt_value[32*count_group +: 32];
+      response_data <= cnt_value[32*held_group +: 32];
     end
   end
 
@@ -193,8 +255,8 @@ module arw_axi_regs
     for (int g = 0; g < 4; g++) begin
       if (!core_rst_n) begin
         cnt_sel[3*g +: 3] <= 3'd0;
-      end else if (count_start && group == 2'(g)) begin
-        cnt_sel[3*g +: 3] <= group_select;
+      end else if (count_start && held_group == 2'(g)) begin
+        cnt_sel[3*g +: 3] <= held_group_select;
       end
     end
   end
@@ -203,7 +265,7 @@ module arw_axi_regs
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sa_index <= '0;
-    end else if (write_accept && index_hit) begin
+    end else if (write_accept && held_index_hit) begin
       sa_index <= request_wdata[SA_BITS-1:0];
     end
   end
@@ -213,7 +275,7 @@ module arw_axi_regs
     for (int i = 0; i < 4; i++) begin
       if (!core_rst_n) begin
         sa_data[i] <= 32'd0;
-      end else if (write_accept && data_hit[i]) begin
+      end else if (write_accept && held_data_hit[i]) begin
         sa_data[i] <= request_wdata;
       end else if (sa_cmd_done && sa_cmd_valid) begin
         sa_data[i] <= sa_rsp_data[32*i +: 32];
@@ -227,7 +289,7 @@ module arw_axi_regs
       sa_cmd_valid <= 1'b0;
     end else if (sa_cmd_done) begin
       sa_cmd_valid <= 1'b0;
-    end else if (write_accept && command_hit) begin
+    end else if (write_accept && held_command_hit) begin
       sa_cmd_valid <= 1'b1;
     end
   end
@@ -236,18 +298,25 @@ module arw_axi_regs
     if (!core_rst_n) begin
       sa_cmd_op <= 2'd0;
       sa_cmd_index <= '0;
-    end else if (write_accept && command_hit) begin
+    end else if (write_accept && held_command_hit) begin
       sa_cmd_op <= request_wdata[1:0];
       sa_cmd_index <= sa_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_accept && command_hit) begin
+    if (write_accept && held_command_hit) begin
       sa_cmd_data <= {sa_data[3], sa_data[2], sa_data[1], sa_data[0]};
     end
   end
 
-  assign busy = core_down || sa_cmd_valid || counting || request_toggle != request_ack || !port_up || !port_rst_n;
+  // registered for a short path to the root clock gates, since the port wakes the core side
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= core_down || sa_cmd_valid || counting || request_held || request_toggle != request_ack || !port_up || !port_rst_n;
+    end
+  end
 
 endmodule

@@ -26,6 +26,7 @@ module arw_clock_control (
   logic [UNITS-1:0] transfer;
   logic [UNITS-1:0] enable_q;
   logic [1:0]       hold [UNITS];
+  logic [UNITS-1:0] holding;
   logic             opening;
 
   assign wake = {merge_wake, front_wake | check_wake | {4{icv_wake}}};
@@ -35,20 +36,20 @@ module arw_clock_control (
   // every gate stays open from the reset pin until all sweeps have ended
   assign opening = ~port_rst_n | ~core_ready;
 
+  // The hold count has no enable and its nonzero flag is a register of its own, which keeps
+  // the late wake and transfer inputs one gate from the enable register.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       enable_q <= '1;
+      holding <= '0;
       for (int u = 0; u < UNITS; u++) begin
         hold[u] <= '0;
       end
     end else begin
       for (int u = 0; u < UNITS; u++) begin
-        enable_q[u] <= opening | wake[u] | transfer[u] | busy[u] | (hold[u] != 2'd0);
-        if (wake[u] | transfer[u]) begin
-          hold[u] <= 2'd3;
-        end else if (hold[u] != 2'd0) begin
-          hold[u] <= hold[u] - 2'd1;
-        end
+        enable_q[u] <= opening | wake[u] | transfer[u] | busy[u] | holding[u];
+        holding[u] <= wake[u] | transfer[u] | (hold[u] > 2'd1);
+        hold[u] <= (wake[u] | transfer[u]) ? 2'd3 : hold[u] - 2'(holding[u]);
       end
     end
   end

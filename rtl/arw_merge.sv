@@ -115,7 +115,6 @@ module arw_merge
   logic [ENTRIES-1:0]                 look_match;
   logic [ENTRIES-1:0]                 look_hit;
   logic [ENTRY_VALID:0]               look_data;
-  logic [SA_BITS-1:0]                 probe_sa;
   logic                               probe_hit;
   logic [ENTRY_BITS-1:ENTRY_GEN_LSB]  upper_data;
   logic [ENTRIES-1:0]                 full_sel;
@@ -203,6 +202,9 @@ module arw_merge
   logic                               m3_too_old;
   logic [1:0]                         m3_command;
   logic [ENTRIES-1:0]                 m3_index;
+  logic [ENTRY_BITS-1:ENTRY_GEN_LSB]  m3_upper;
+  logic [ENTRY_BITS-1:ENTRY_GEN_LSB]  m3_upper_written;
+  logic                               m2_forward;
   logic [63:0]                        m3_behind;
   logic                               m3_ahead;
   logic                               m3_match;
@@ -274,6 +276,8 @@ module arw_merge
   logic                               pick_claim;
   logic                               pick_spill;
   logic                               clean_start;
+  logic                               write_enter;
+  logic                               write_stay;
 
   // commit fifos
   for (genvar s = 0; s < 4; s++) begin : g_commit_fifo
@@ -409,9 +413,10 @@ module arw_merge
     .look_match,
     .look_hit,
     .look_data,
-    .probe_sa,
+    .probe_pick(alloc_state == ALLOC_PICK),
+    .probe_sa(pf_sa),
     .probe_hit,
-    .upper_sel(m3_index),
+    .upper_sel(m2_index),
     .upper_data,
     .full_sel,
     .full_sa,
@@ -475,6 +480,11 @@ module arw_merge
     end
   end
 
+  // The update stage works from its own copy of the upper half, read a cycle early, so the
+  // buffer read is off its path. An update of that entry at this edge is forwarded.
+  assign m2_forward = |(update_sel & m2_index);
+  assign m3_upper_written = (m3_upper & ~update_mask[ENTRY_BITS-1:ENTRY_GEN_LSB]) | (update_data[ENTRY_BITS-1:ENTRY_GEN_LSB] & update_mask[ENTRY_BITS-1:ENTRY_GEN_LSB]);
+
   // right edge against the number, and against the update ahead, which may still move it
   assign m2_chain = m3_advance && |(m2_index & m3_index);
   assign {buffer_borrow, buffer_diff} = {1'b0, m2_edge} - {1'b0, m2_esn};
@@ -503,6 +513,7 @@ module arw_merge
       m3_edge_low <= m2_chain ? m3_esn[7:0] : m2_edge[7:0];
       m3_match <= m2_entry_valid && m2_entry_gen == m2_gen;
       m3_esn_zero <= m2_esn_zero;
+      m3_upper <= m2_forward ? m3_upper_written : upper_data;
     end
   end
 
@@ -514,11 +525,11 @@ module arw_merge
   assign remove = is_command && m3_command == CMD_REMOVE;
   assign wipe = install || remove;
   assign m3_advance = is_commit && m3_match && m3_ahead;
-  assign outside = |m3_behind[63:8] || m3_behind[7:0] > upper_data[ENTRY_WINDOW_LSB +: 8] || m3_esn_zero;
+  assign outside = |m3_behind[63:8] || m3_behind[7:0] > m3_upper[ENTRY_WINDOW_LSB +: 8] || m3_esn_zero;
   assign record = is_commit && m3_match && (m3_ahead || !outside);
   assign release_slot = is_commit && !record;
-  assign count_duplicate = is_drop && upper_data[ENTRY_VALID] && !m3_too_old;
-  assign count_too_old = is_drop && upper_data[ENTRY_VALID] && m3_too_old;
+  assign count_duplicate = is_drop && m3_upper[ENTRY_VALID] && !m3_too_old;
+  assign count_too_old = is_drop && m3_upper[ENTRY_VALID] && m3_too_old;
 
   // credits, counted as if the lane stage sends on every lane
   assign out_sends = out_valid && (out_release || out_record || out_wipe);
@@ -544,7 +555,7 @@ module arw_merge
   end
 
   // entry update
-  assign next_gen = upper_data[ENTRY_GEN_LSB +: GEN_BITS] + 1'b1;
+  assign next_gen = m3_upper[ENTRY_GEN_LSB +: GEN_BITS] + 1'b1;
   assign update_sel = (m3_go && (m3_advance || wipe || count_duplicate || count_too_old)) ? m3_index : '0;
 
   always_comb begin
@@ -564,14 +575,12 @@ module arw_merge
     update_data[ENTRY_VALID] = install && sa_cmd_data[ENTRY_VALID];
     if (!install) begin
       update_data[ENTRY_T_LSB +: 64] = m3_esn;
-      update_data[ENTRY_DUP_LSB +: DROP_COUNT_BITS] = upper_data[ENTRY_DUP_LSB +: DROP_COUNT_BITS] + 1'b1;
-      update_data[ENTRY_OLD_LSB +: DROP_COUNT_BITS] = upper_data[ENTRY_OLD_LSB +: DROP_COUNT_BITS] + 1'b1;
+      update_data[ENTRY_DUP_LSB +: DROP_COUNT_BITS] = m3_upper[ENTRY_DUP_LSB +: DROP_COUNT_BITS] + 1'b1;
+      update_data[ENTRY_OLD_LSB +: DROP_COUNT_BITS] = m3_upper[ENTRY_OLD_LSB +: DROP_COUNT_BITS] + 1'b1;
     end
   end
 
   // command response, the entry as the command leaves it
-  assign full_sel = alloc_state == ALLOC_WRITE ? write_index : m3_index;
-
   always_comb begin
     response = install ? sa_cmd_data : full_data;
     if (wipe) begin
@@ -716,7 +725,6 @@ module arw_merge
   assign quiet = !commit_ready && !drop_ready && !sa_cmd_valid && !m1_valid && !m2_valid && !m3_valid && !out_valid;
 
   // allocation, a check-time fill never replaces another that is still waiting for its first use
-  assign probe_sa = alloc_state == ALLOC_PICK ? alloc_sa : pf_sa;
   assign pf_take = pf_window && pf_entry[ENTRY_VALID] && core_ready && !probe_hit;
   // a miss writes a dirty entry back rather than replace one loaded ahead
   assign pick_spill = alloc_state == ALLOC_PICK && !probe_hit && !(victim_ok && victim_spare) && spill_ok && spill_dirty;
@@ -761,6 +769,17 @@ module arw_merge
     end
   end
 
+  // A miss holds the lookup stage until the pick, so the pick probes the buffer with the lookup SA
+  // and saves a multiplexer ahead of the tag compare.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (alloc_state != ALLOC_PICK || (m1_valid && m1_sa == alloc_sa));
+    end
+  end
+
+  assign write_enter = (alloc_state == ALLOC_IDLE && !m1_miss && clean_start) || pick_spill;
+  assign write_stay = alloc_state == ALLOC_WRITE && !mb_gnt;
+
   always_ff @(posedge clk) begin
     if (alloc_state == ALLOC_IDLE && m1_miss) begin
       alloc_sa <= m1_sa;
@@ -768,8 +787,25 @@ module arw_merge
     if (pick_claim) begin
       alloc_index <= victim;
     end
-    if ((alloc_state == ALLOC_IDLE && !m1_miss && clean_start) || pick_spill) begin
+    if (write_enter) begin
       write_index <= spill;
+    end
+  end
+
+  // The whole-entry read selects the write-back entry while writing and the update stage entry
+  // otherwise. Its select is kept as a register of its own, because it fans out to every bit of
+  // the buffer and feeds the bank write data.
+  always_ff @(posedge clk) begin
+    if (write_enter) begin
+      full_sel <= spill;
+    end else if (!write_stay) begin
+      full_sel <= (!stall && m2_valid) ? m2_index : m3_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (alloc_state == ALLOC_WRITE ? full_sel == write_index : (!m3_valid || full_sel == m3_index));
     end
   end
 

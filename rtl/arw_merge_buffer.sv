@@ -16,11 +16,12 @@ module arw_merge_buffer
   output logic [MERGE_ENTRIES-1:0]                 look_hit,
   output logic [ENTRY_VALID:0]                     look_data,
 
-  // allocation probe, also matches an entry that is being filled
+  // allocation probe, also matches an entry that is being filled, against the lookup SA or the fill SA
+  input  logic                                     probe_pick,
   input  logic [SA_BITS-1:0]                       probe_sa,
   output logic                                     probe_hit,
 
-  // upper half of the entry for the update stage
+  // upper half of the entry, read for the update stage
   input  logic [MERGE_ENTRIES-1:0]                 upper_sel,
   output logic [ENTRY_BITS-1:ENTRY_GEN_LSB]        upper_data,
 
@@ -62,6 +63,8 @@ module arw_merge_buffer
   logic [MERGE_ENTRIES-1:0][SA_BITS-1:0]    tags;
   logic [MERGE_ENTRIES-1:0][ENTRY_BITS-1:0] entries;
   logic [MERGE_ENTRIES-1:0]                 ovr_match;
+  logic [MERGE_ENTRIES-1:0]                 look_equal;
+  logic [MERGE_ENTRIES-1:0]                 probe_equal;
   logic [MERGE_ENTRIES-1:0]                 probe_match;
   logic [MERGE_ENTRIES-1:0]                 used;
 
@@ -159,9 +162,11 @@ module arw_merge_buffer
   always_comb begin
     for (int e = 0; e < MERGE_ENTRIES; e++) begin
       ovr_match[e] = tag_valid[e] && present[e] && tags[e] == ovr_sa;
-      look_match[e] = tag_valid[e] && present[e] && tags[e] == look_sa;
+      look_equal[e] = tags[e] == look_sa;
+      look_match[e] = tag_valid[e] && present[e] && look_equal[e];
       look_hit[e] = look_match[e] && !look_mask[e];
-      probe_match[e] = tag_valid[e] && tags[e] == probe_sa;
+      probe_equal[e] = tags[e] == probe_sa;
+      probe_match[e] = tag_valid[e] && (probe_pick ? look_equal[e] : probe_equal[e]);
     end
   end
 
