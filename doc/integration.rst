@@ -69,5 +69,7 @@ power, so the chip's own drop to the bumps comes on top of it.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty for each corner, the netlist,
-the SPEF and the SDC of each level under ``build/handoff``.
+The hand-off views of each level are the GDS, LEF, Liberty for each corner,
+netlist, SPEF and SDC. The flow builds them once the levels are routed, and
+until then only the placed partition's LEF and Liberty exist, as the views
+that the top is placed with.

@@ -3,39 +3,63 @@
 Mouhoun-ARW is the inbound IPsec ESP anti-replay engine of one 400 Gb/s NIC
 port, in ASAP7 at 893 MHz. It infers the 64-bit extended sequence number of
 each packet, tests it against a 256-packet window of its security association,
-returns a verdict in 11 cycles, and records the number once the decryptor
-reports a good ICV. It serves 1,024 associations at one check and one commit
-per cycle over four queue groups. The design is one hardened partition,
-`arw_partition`, placed four times in a 2 x 2 arrangement around the spine of
-the top level, `mouhoun_arw`, which holds the association table, the
-crossbars and the right-edge merge.
+returns a verdict 11 cycles after the descriptor is presented, and records the
+number once the decryptor reports a good ICV. It serves 1,024 associations at
+one check and one commit per cycle over four queue groups. The design is one
+hardened partition, `arw_partition`, placed four times in a 2 x 2 arrangement
+around the spine of the top level, `mouhoun_arw`, which holds the association
+table, the crossbars and the right-edge merge.
 
-The layout picture is added with the first placed top.
+![placed partition](doc/images/arw_partition_place.png)
+
+The placed partition (run r04): window banks on the west and east edges,
+stripe controller (blue) between them, pending-commit table (orange) and
+front end (green) toward the pins on the south edge, which faces the spine.
 
 ## Targets
 
+Figures come from the runs named in `runs/runs.rst`, at the commit each run
+names. Nothing is routed yet, so the layout targets are not measured.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power | 3% | not run yet | |
-| setup and hold in every mode | met | not run yet | |
-| idle power / sustained line-rate power (standard cells) | 15% | not run yet | |
-| SLVT share of instances | 25% | not run yet | |
-| verdict latency, descriptor to verdict | 14 cycles | 11 by design, bench not run yet | |
+| static IR drop per rail at 1.25 x power-virus power | 3% | not measured, no routed layout | |
+| setup and hold in every mode | met | placement only, ideal clocks, func mode: partition +146 ps, top -41 ps | r04, r02 |
+| idle power / sustained line-rate power (standard cells) | 15% | not measured | |
+| SLVT share of instances | 25% | 0% at placement (RVT and LVT only) | r04, r02 |
+| verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r03 |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r03 |
+| partition cells (plan 22,000) | estimate | 21,701 placed | r04 |
+| top cells (plan 15,000) | estimate | 31,604 placed | r02 |
 
 ## Status
 
-Nothing is signed off. See `signoff/pending` for every open item with its
-figure.
+Closed: specification, interface, review table, protocol models, RTL of
+every unit at full size, the self-checking bench (twelve runs, all passing),
+constraints by mode, the flow through placement at both levels with
+`PENDING_ENTRIES` set to 12.
+
+Open, each with its figure in `signoff/pending`: mutants of the top bench
+(20 of 30 caught in the last full run), scan insertion, clock trees,
+routing, GDS and every layout, timing and deck check of sign-off, IR, power,
+flat timing and the project's own sign-off scripts. Nothing is signed off.
+
+The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
+the partition and 30,000 for the top, twice the specification's 22,000 and
+15,000. The `size` check therefore allows more than the specification does.
+The top is over the specification's estimate in any case, and
+`signoff/pending` lists it under `top_size_against_specification`.
 
 ## Use
 
-    make ci          # the test command: bench, early sign-off, partition placement, floorplan check
+    make ci          # the test command: bench at both levels, partition placement with its checks, early sign-off, floorplan check
     make model       # protocol models in rumur (outside CI)
-    make signoff     # every level from a clean checkout to GDS, then sign-off
+    make place-top   # both levels through placement
 
 The project needs the `signoff` command, OpenROAD with OpenROAD-flow-scripts
-(`$FLOW_HOME`) and its ASAP7 platform, Yosys, Verilator, Icarus Verilog,
-KLayout and rumur.
+(`$FLOW_HOME`) and its ASAP7 platform, Yosys with read_slang, Verilator,
+Icarus Verilog, KLayout and rumur. `.ci/run` installs the Debian packages the
+flow adds to these.
 
 ## Documents
 
