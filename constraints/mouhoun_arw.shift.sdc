@@ -27,9 +27,9 @@ set outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 set clock_ports [get_ports {clk axi_clk}]
 
-# axi ports on the axi clock
-set axi_inputs [concat [get_ports -filter "direction == input" s_axi_*] [get_ports axi_rst_n]]
-set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+# axi ports and the axi_clk scan chain on the axi clock
+set axi_inputs [concat [get_ports -filter "direction == input" s_axi_*] [get_ports {axi_rst_n scan_in[8]}]]
+set axi_outputs [concat [get_ports -filter "direction == output" s_axi_*] [get_ports {scan_out[8]}]]
 set_input_delay {*}$axi_outside -max 4000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 4000 $axi_outputs

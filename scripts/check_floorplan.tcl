@@ -1,4 +1,4 @@
-# usage: openroad -no_init -exit scripts/check_floorplan.tcl, with PARTITION_ODB set and CASE set to a damage script for a test
+# usage: openroad -no_init -exit scripts/check_floorplan.tcl, with PARTITION_ODB set, TOP_ODB set to check the top's chains too, and CASE set to a damage script for a test
 set failed 0
 set open 0
 
@@ -124,11 +124,11 @@ foreach {level layer} {arw_partition M6 mouhoun_arw M7} {
   result [expr {$top_layer eq $layer ? "PASS" : "FAIL"}] layers "$level routes up to $top_layer, wanted $layer"
 }
 
-# scan chains from scan_in to scan_out
-proc chain_end {net seen} {
+# scan chains from scan_in[i] to scan_out[i], every flop in exactly one, one clock each
+proc scan_load {net} {
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return $seen
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
     }
   }
   foreach iterm [$net getITerms] {
@@ -136,41 +136,154 @@ proc chain_end {net seen} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [chain_end [$output getNet] [expr {$seen + 1}]]
-        }
-      }
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+      return [list flop $inst]
     }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [chain_end [$output getNet] $seen]
+    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+      return [list block $inst $index]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        set found [scan_load [$output getNet]]
+        if {$found ne ""} {
+          return $found
         }
       }
     }
   }
-  return -1
+  return ""
 }
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        if {[$inst findITerm $pin] ne "NULL"} {
+          set next [[$inst findITerm $pin] getNet]
+        }
+      }
+    }
+    set net $next
   }
+  return none
 }
-if {$scan_flops == 0} {
-  result OPEN chains "not yet checkable: the database has no scan flops"
-} else {
-  set chains 0
-  foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [chain_end [$bterm getNet] 0] > 0} {
-      incr chains
+
+proc check_chains {level block wanted} {
+  set flops 0
+  set plain 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr flops
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+      incr plain
     }
   }
-  result [expr {$chains == 8 ? "PASS" : "FAIL"}] chains "$chains chains through $scan_flops scan flops, wanted 8"
+  if {$flops == 0} {
+    result FAIL chains "$level has no scan flops"
+    return
+  }
+  if {$plain} {
+    result FAIL chains "$level has $plain flops or latches without scan"
+  }
+
+  set seen [dict create]
+  set lengths {}
+  for {set i 0} {$i < $wanted} {incr i} {
+    set port [$block findBTerm "scan_in\[$i\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      result FAIL chains "$level chain $i has no scan_in\[$i\]"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set blocks {}
+    set clocks {}
+    set end ""
+    while {$net ne "NULL"} {
+      set load [scan_load $net]
+      lassign $load kind object index
+      if {$kind eq "port"} {
+        set end $object
+        break
+      } elseif {$kind eq "block"} {
+        lappend blocks [$object getName]
+        set net [[$object findITerm "scan_out\[$index\]"] getNet]
+      } elseif {$kind eq "flop"} {
+        if {[dict exists $seen [$object getName]]} {
+          set end "a loop at [$object getName]"
+          break
+        }
+        dict set seen [$object getName] $i
+        incr length
+        set clock [clock_port $object]
+        if {$clock ni $clocks} {
+          lappend clocks $clock
+        }
+        set net [[$object findITerm QN] getNet]
+      } else {
+        break
+      }
+    }
+    lappend lengths $length
+    set text "$level chain $i: $length flops, clock [join $clocks {, }]"
+    if {[llength $blocks]} {
+      append text ", through [join $blocks {, }]"
+    }
+    set links {}
+    if {[$block findInst u_part0] ne "NULL" && $i < 8} {
+      set links {u_part0 u_part1 u_part2 u_part3}
+    }
+    if {$end ne "scan_out\[$i\]"} {
+      result FAIL chains "$text, ends [expr {$end eq "" ? "nowhere" : "at $end"}]"
+    } elseif {$blocks ne $links} {
+      result FAIL chains "$text, wanted through [expr {[llength $links] ? [join $links {, }] : "no partition"}]"
+    } elseif {[llength $clocks] != 1} {
+      result FAIL chains "$text, mixes clocks"
+    } else {
+      result PASS chains $text
+    }
+  }
+
+  set missed [expr {$flops - [dict size $seen]}]
+  if {$missed} {
+    result FAIL chains "$level has $missed of $flops scan flops in no chain"
+  } else {
+    result PASS chains "$level has all $flops scan flops in its $wanted chains"
+  }
+  return $lengths
+}
+
+# chain lengths within one flop of each other, the top's axi_clk chain aside
+proc check_balance {level lengths} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result [expr {$spread <= 1 ? "PASS" : "FAIL"}] balance "$level chains $spread flop apart ([join $lengths { }])"
+}
+
+set lengths [check_chains arw_partition $block 8]
+if {[llength $lengths] == 8} {
+  check_balance arw_partition $lengths
+}
+if {[info exists ::env(TOP_ODB)] && $::env(TOP_ODB) ne ""} {
+  set top_db [odb::dbDatabase_create]
+  odb::read_db $top_db $::env(TOP_ODB)
+  set top_block [[$top_db getChip] getBlock]
+  set lengths [check_chains mouhoun_arw $top_block 9]
+  if {[llength $lengths] == 9} {
+    check_balance mouhoun_arw [lrange $lengths 0 7]
+  }
 }
 
 if {$failed} {

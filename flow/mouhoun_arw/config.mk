@@ -45,6 +45,8 @@ export POST_PDN_TCL = $(COMMON_DIR)/check_supply.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan/swap_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan/stitch_chains.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
