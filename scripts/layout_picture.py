@@ -1,4 +1,4 @@
-# usage: python3 scripts/layout_picture.py DUMP PNG TITLE
+# usage: python3 scripts/layout_picture.py DUMP PNG TITLE [WIDTH]
 # Draws the placement dump of scripts/placement_dump.tcl: macros by master,
 # standard cells coloured by the unit that holds them.
 import sys
@@ -6,7 +6,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-dump_file, png_file, title = sys.argv[1:]
+dump_file, png_file, title = sys.argv[1:4]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 800
 
 units = [
     ("u_stripe/", 0x3a7bd5), ("u_pending/", 0xe07b39), ("u_front_end/", 0x5cb85c),
@@ -79,5 +80,5 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 800, int(800 * (die[3] - die[1]) / (die[2] - die[0])))
+view.save_image(png_file, width, int(width * (die[3] - die[1]) / (die[2] - die[0])))
 print(f"{title}: {len(layers)} groups drawn")
