@@ -11,10 +11,12 @@ and routes on M1 to M7. M8 and M9 carry only power. Both levels are built by
 ``flow/``, and the constraints of each mode are in ``constraints/``.
 
 Figures marked *(place)* come from the partition run of ``make
-place-partition`` at ``PENDING_ENTRIES`` = 16, read by ``make
+place-partition`` at ``PENDING_ENTRIES`` = 16 (run r01), read by ``make
 report-partition``, and figures marked *(synth)* from the same run's
 synthesis. Figures marked *(top)* come from ``make place-top`` on that
-partition's views, read by ``make report-top``.
+partition's views (run r02), read by ``make report-top``. The later runs at
+12 entries and with scan (r04, r05) kept these outlines, and their figures
+are in their records.
 
 Partition floorplan
 -------------------

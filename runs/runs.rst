@@ -60,3 +60,23 @@ SRAMs rest on their abstract, typical-only models and are estimates.
      - not run
      - not run
      - 21,701, 50.0%
+   * - :doc:`r05_scan_place`
+     - 0dfb056
+     - arw_partition
+     - detailed placement, scan stitched
+     - +104.3
+     - 0
+     - +8.8
+     - not run
+     - not run
+     - 22,016, 53.0%
+   * - :doc:`r05_scan_place`
+     - 0dfb056
+     - mouhoun_arw
+     - detailed placement, scan stitched
+     - -76.7 (+8.7 after setup repair)
+     - -237
+     - +4.9
+     - not run
+     - not run
+     - 31,222, 76.4%

@@ -10,11 +10,12 @@ hardened partition, `arw_partition`, placed four times in a 2 x 2 arrangement
 around the spine of the top level, `mouhoun_arw`, which holds the association
 table, the crossbars and the right-edge merge.
 
-![placed partition](doc/images/arw_partition_place.png)
+![placed top](doc/images/mouhoun_arw_place.png)
 
-The placed partition (run r04): window banks on the west and east edges,
-stripe controller (blue) between them, pending-commit table (orange) and
-front end (green) toward the pins on the south edge, which faces the spine.
+The placed top (run r05): the four partitions (grey) around the spine, the
+four association banks (dark) in the spine, the merge (red), the association
+lookup (teal), AXI (purple) and inference (orange). The partition's own
+picture is `doc/images/arw_partition_place.png`.
 
 ## Targets
 
@@ -24,25 +25,28 @@ names. Nothing is routed yet, so the layout targets are not measured.
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power | 3% | not measured, no routed layout | |
-| setup and hold in every mode | met | placement only, ideal clocks, func mode: partition +146 ps, top -41 ps | r04, r02 |
+| setup and hold in every mode | met | placement with scan, ideal clocks, func mode: partition +104 ps, top -77 ps before setup repair and +9 ps after it | r05 |
 | idle power / sustained line-rate power (standard cells) | 15% | not measured | |
-| SLVT share of instances | 25% | 0% at placement (RVT and LVT only) | r04, r02 |
+| SLVT share of instances | 25% | 0% at placement (RVT and LVT only) | r05 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r03 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r03 |
-| partition cells (plan 22,000) | estimate | 21,701 placed | r04 |
-| top cells (plan 15,000) | estimate | 31,604 placed | r02 |
+| partition cells (plan 22,000) | estimate | 22,016 placed with scan | r05 |
+| top cells (plan 15,000) | estimate | 31,222 placed with scan | r05 |
 
 ## Status
 
 Closed: specification, interface, review table, protocol models, RTL of
 every unit at full size, the self-checking bench (twelve runs, all passing),
-constraints by mode, the flow through placement at both levels with
-`PENDING_ENTRIES` set to 12.
+constraints by mode, scan insertion with a shift simulation of every chain,
+and the flow through placement at both levels with `PENDING_ENTRIES` set to
+12.
 
 Open, each with its figure in `signoff/pending`: mutants of the top bench
-(20 of 30 caught in the last full run), scan insertion, clock trees,
-routing, GDS and every layout, timing and deck check of sign-off, IR, power,
-flat timing and the project's own sign-off scripts. Nothing is signed off.
+(20 of 30 caught in the last full run), clock trees, routing, GDS and every
+layout, timing and deck check of sign-off, IR, power, flat timing and the
+project's own sign-off scripts. The top floorplan lets the merge spread
+around the association banks and fills the channels with logic (r05).
+Nothing is signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
