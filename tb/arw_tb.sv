@@ -248,6 +248,7 @@ module arw_tb;
     monitor_verdicts(k);
     drive_icv(k);
     drive_descriptors(k);
+    axi_idle_data();
     check_ports(k);
     if (k % 64 == 0)
       model.resolve_all();
@@ -464,7 +465,7 @@ module arw_tb;
     end
     for (int l = 0; l < 4; l++) begin
       icv_valid[l] = (placed[l] != null);
-      icv_data[l] = (placed[l] != null) ? placed[l].data : '0;
+      icv_data[l] = (placed[l] != null) ? placed[l].data : 16'($urandom);
       if (placed[l] != null)
         model.icv_sampled(placed[l].data, k + 1);
     end
@@ -486,7 +487,7 @@ module arw_tb;
           void'(presentations.pop_front());
       end
       desc_valid[g] = (current[g] != null);
-      desc_data[g] = (current[g] != null) ? current[g].data : '0;
+      desc_data[g] = (current[g] != null) ? current[g].data : {$urandom, $urandom, $urandom};
       if (current[g] != null && desc_ready[g] === 1'b1) begin
         transfer[g] = 1;
         expect_queue[g].push_back(current[g]);
@@ -512,6 +513,18 @@ module arw_tb;
         if (!ready_seen[g])
           fail($sformatf("desc%0d_ready did not rise after the sweep", g));
     end
+  endfunction
+
+  // junk on the data of every idle channel
+  function automatic void axi_idle_data();
+    if (s_axi_awvalid !== 1'b1)
+      s_axi_awaddr = 12'($urandom);
+    if (s_axi_wvalid !== 1'b1) begin
+      s_axi_wdata = $urandom;
+      s_axi_wstrb = 4'($urandom);
+    end
+    if (s_axi_arvalid !== 1'b1)
+      s_axi_araddr = 12'($urandom);
   endfunction
 
   // axi protocol monitor at the axi edge
@@ -1143,6 +1156,25 @@ module arw_tb;
     if (latency_max != 11)
       fail($sformatf("latency from presentation %0d, expected 11", latency_max));
     case_end("review12_latency_from_presentation");
+
+    // a partition counter read while an sa command waits for its bank.
+    // checks of absent sas hold association bank 1 in every cycle, so the
+    // command waits for the starved slot while partition 3 is idle.
+    case_begin();
+    reg_expect(REG_GROUP + 12'h70, 32'(model.orphans[3]), "GROUP3 orphans");
+    sa_select(97);
+    start = edge_count + 4;
+    for (int j = 0; j < 120; j++)
+      void'(probe(j % 3, 101 + 4 * (j % 5), 32'(4 * j + j % 3), start, CODE_SA_INVALID));
+    wait_cycles(24);
+    fork
+      reg_write(REG_SA_COMMAND, SA_READ, RESP_OKAY);
+      reg_expect(REG_GROUP + 12'h60, 32'(model.group_desc[3]), "GROUP3 descriptors during an SA command");
+    join
+    sa_wait_idle(97);
+    drain(10);
+    sa_check(97, 1'b1);
+    case_end("counter_read_during_sa_command");
   endtask
 
   task automatic t_hot_sa();
@@ -1186,7 +1218,7 @@ module arw_tb;
     arw_tb_desc sent [$];
     int sa;
 
-    watchdog_edges = 40000;
+    watchdog_edges = 90000;
     power_on(8);
 
     // nine sas of association bank 0 committing in turn
@@ -1259,6 +1291,140 @@ module arw_tb;
     sa_check(2, 1'b1);
     sa_check(6, 1'b1);
     case_end("second3_two_sa_one_bank_alternating");
+
+    for (int stripe = 0; stripe < 4; stripe++)
+      stripe_backlog(stripe);
+  endtask
+
+  function automatic bit [31:0] z_number(input int stripe, input int i);
+    return 32'(8800 + 4 * i + stripe);
+  endfunction
+
+  // with the merge held, the passed slots of stripe a keep their places.
+  // copies of one number take slot 12 and then 11, and the third must name
+  // 11. the copy in slot 16 passes later, when slot 0 holds a waiting copy.
+  function automatic void stalled_slots(input int z, input int a, input longint start);
+    arw_tb_desc item;
+    bit [31:0] number;
+
+    number = z_number(a, 20);
+    for (int i = 0; i < 8; i++) begin
+      item = send(2 + i % 2, z, z_number(a, i), start + 2 * i);
+      item.icv_delay = 4;
+    end
+    for (int i = 8; i < 12; i++) begin
+      item = send(2 + i % 2, z, z_number(a, i), start + 2 * i);
+      item.icv_pass = 0;
+      item.icv_delay = (i == 11) ? 4 : 400;
+    end
+    item = send(2, z, number, start + 24);
+    item.icv_pass = 0;
+    item.icv_delay = 400;
+    item = send(3, z, number, start + 44);
+    item.icv_pass = 0;
+    item.icv_delay = 400;
+    item = send(2, z, number, start + 46);
+    item.icv_pass = 0;
+    item.icv_delay = 400;
+    item.expect_code = CODE_CONDITIONAL;
+    for (int i = 12; i < 15; i++) begin
+      item = send(2 + i % 2, z, z_number(a, i), start + 36 + 2 * i);
+      item.icv_pass = (i == 14);
+      item.icv_delay = (i == 14) ? 250 : 400;
+    end
+    item = send(3, z, z_number(a, 15), start + 270);
+    item.icv_pass = 0;
+    item.icv_delay = 300;
+  endfunction
+
+  // window checks in every other cycle keep one bank of stripe s from
+  // writing back while twenty sas of that bank move t, so their operations,
+  // wrapping past bit 63 and not in turn, back up the write buffer and the
+  // operation queue. every position of the full windows is checked after.
+  task automatic stripe_backlog(input int s);
+    int b;
+    int x;
+    int z;
+    int y [20];
+    bit [31:0] t [20];
+    bit [31:0] c [20];
+    longint base;
+    arw_tb_desc item;
+    bit [31:0] commits;
+    bit [31:0] releases;
+
+    case_begin();
+    b = (s + 1) % 4;
+    x = b + 4 * (64 + s);
+    sa_install(x, 64'd5000, 256, 1'b1);
+    z = (s + 2) % 4 + 4 * (170 + s);
+    sa_install(z, 64'd9000, 256, 1'b1);
+    for (int k = 0; k < 20; k++) begin
+      y[k] = b + 4 * (80 + 20 * s + k);
+      t[k] = 32'(4096 + 512 * k + ((k % 2 == 0) ? 240 : 100) + k % 4);
+      c[k] = t[k] + 32'(20 + (7 * k) % 23);
+      if (k % 4 == 0)
+        c[k] = c[k] + 32'((s - int'(c[k] % 4) + 4) % 4);
+      else if (c[k][1:0] == 2'(s))
+        c[k]++;
+      sa_install(y[k], 64'(t[k]), 256, 1'b1);
+    end
+
+    // every position of stripe s recorded but the one that the jump sets
+    base = edge_count + 4;
+    for (int k = 0; k < 20; k++) begin
+      for (int n = 0; n < 64; n++) begin
+        bit [31:0] number;
+
+        number = t[k] - 32'(4 * n) - ((t[k] - 32'(s)) % 4);
+        if (number == c[k] - 32'd256)
+          continue;
+        item = send(n % 4, y[k], number, base);
+        item.icv_delay = 4;
+      end
+    end
+    drain(SETTLE_EDGES + 10);
+
+    // checks on x in every other cycle, jumps of the twenty sas in between
+    base = edge_count + 4;
+    // the last checks of the run are jumps that have left the merge
+    for (int i = 0; i < 200; i++) begin
+      if (i >= 192 && i % 2 == 0)
+        item = send(0, y[2 * (i - 192)], c[2 * (i - 192)], base + 2 * i);
+      else
+        item = send(0, x, 32'(4800 + 4 * (i % 50) + s), base + 2 * i);
+      item.icv_pass = 0;
+      item.icv_delay = 2;
+    end
+    for (int k = 0; k < 20; k++) begin
+      item = send(1, y[k], c[k], base + 2 * k + 1);
+      item.icv_delay = 8;
+    end
+    stalled_slots(z, (s + 3) % 4, base + 201);
+    drain(SETTLE_EDGES + 10);
+    wait_commits();
+    reg_read(REG_COMMITS, commits);
+    reg_read(REG_RELEASES, releases);
+    if (commits + releases != 32'(model.passes_applied))
+      fail($sformatf("stripe %0d backlog: COMMITS %0d + RELEASES %0d differ from %0d passed ICV results",
+                     s, commits, releases, model.passes_applied));
+
+    for (int i = 0; i < 21; i++)
+      void'(probe(2 + i % 2, z, z_number((s + 3) % 4, i), edge_count + 4, -1));
+    drain(10);
+
+    // cleared, set and kept positions of stripe s
+    base = edge_count + 4;
+    for (int k = 0; k < 20; k++) begin
+      for (int n = 0; n < 66; n++) begin
+        bit [31:0] number;
+
+        number = c[k] + 32'd8 - 32'(4 * n) - ((c[k] + 32'd8 - 32'(s)) % 4);
+        void'(probe(n % 4, y[k], number, base, -1));
+      end
+    end
+    drain(10);
+    case_end($sformatf("stripe%0d_backlog", s));
   endtask
 
   task automatic t_duplicates();
@@ -1527,6 +1693,40 @@ module arw_tb;
     drain(10);
     case_end("icv_orphans");
 
+    // a passed result on one lane, then two more copies in the same slot
+    // with results on other lanes. the third has the first one's epoch, so
+    // the old data of the first lane must not apply to it.
+    case_begin();
+    sa_install(24, 64'd2000, 256, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit [31:0] n [3];
+
+        for (int r = 0; r < 3; r++)
+          n[r] = 32'(1760 + 16 * (3 * lane + r) + s);
+        item = send(lane, 24, n[0], edge_count + 2);
+        item.icv_lane = lane;
+        item.icv_delay = 4;
+        drain(SETTLE_EDGES + 10);
+        item = send(lane, 24, n[1], edge_count + 2);
+        item.icv_lane = (lane + 1) % 4;
+        item.icv_pass = 0;
+        item.icv_delay = 4;
+        drain(10);
+        item = send(lane, 24, n[2], edge_count + 2);
+        item.icv_lane = (lane + 2) % 4;
+        item.icv_pass = 0;
+        item.icv_delay = 30;
+        drain(10);
+        base = edge_count + 2;
+        void'(probe(0, 24, n[2], base, CODE_NEW));
+        void'(probe(1, 24, n[1], base + 1, CODE_NEW));
+        void'(probe(2, 24, n[0], base + 2, CODE_DUPLICATE));
+        drain(10);
+      end
+    end
+    case_end("icv_stale_lane_data");
+
     // error responses
     case_begin();
     reg_write(REG_ID, 32'h0, RESP_SLVERR);
@@ -1611,6 +1811,34 @@ module arw_tb;
     sa_check(32, 1'b1);
     case_end("review04_release_on_dropped_commit");
     case_end("review10_generation_rekey");
+
+    // word 0 of each bank against the words one address bit away, with
+    // numbers recorded only in the other words
+    case_begin();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k <= 8; k++)
+        sa_install(b + ((k == 0) ? 0 : 4 << (k - 1)), 64'd1000, 256, 1'b1);
+    base = edge_count + 4;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 1; k <= 8; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          item = send(s, b + (4 << (k - 1)), 32'(896 + 4 * k + s), base);
+          item.icv_delay = 6;
+        end
+      end
+    end
+    drain(SETTLE_EDGES + 10);
+    base = edge_count + 4;
+    for (int b = 0; b < 4; b++)
+      for (int n = 900; n < 932; n++)
+        void'(probe(n % 4, b, 32'(n), base, CODE_NEW));
+    drain(10);
+    base = edge_count + 4;
+    for (int b = 0; b < 4; b++)
+      for (int k = 1; k <= 8; k++)
+        void'(probe(k % 4, b + (4 << (k - 1)), 32'(896 + 4 * k + b), base, CODE_DUPLICATE));
+    drain(10);
+    case_end("window_word_per_sa");
   endtask
 
   task automatic inference_case(input int sa, input bit [63:0] t, input int window, input bit esn_on,
@@ -1786,8 +2014,11 @@ module arw_tb;
 
         // a descriptor and an axi access in the first cycle after the reset
         item = probe(phase + offset % 3, 1, 32'd5, released + 1, CODE_SA_INVALID);
+        fork
+          reg_write(REG_SA_INDEX, 32'(offset), RESP_OKAY);
+        join_none
         reg_expect(REG_ID, ID_VALUE, "ID just after core reset");
-        wait (!read_busy);
+        wait (!read_busy && !write_busy);
         after_reset();
         wait_ready();
         drain(10);
