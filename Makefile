@@ -87,7 +87,8 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	scripts/stage $(call stamp,$(TOP)/place) $(TOP_RESULTS)/3_place.odb \
 		$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(PART_RESULTS)/$(PART)_fast.lib -- \
-		$(TOP_ORFS) do-place
+		bash -c "$(TOP_ORFS) do-place && $(TOP_ORFS) do-3_6_place_repair_timing && \
+		cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb"
 	scripts/check_flow_log $(call logs,$(TOP))/3_*.log
 
 bump-sources: floorplan-top

@@ -80,3 +80,13 @@ SRAMs rest on their abstract, typical-only models and are estimates.
      - not run
      - not run
      - 31,222, 76.4%
+   * - :doc:`r06_top_place_repair`
+     - this commit
+     - mouhoun_arw
+     - placement with setup repair, scan stitched
+     - +1.8
+     - 0
+     - +4.9
+     - not run
+     - not run
+     - 31,240, 76.4%

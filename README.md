@@ -25,7 +25,7 @@ names. Nothing is routed yet, so the layout targets are not measured.
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power | 3% | not measured, no routed layout | |
-| setup and hold in every mode | met | placement with scan, ideal clocks, func mode: partition +104 ps, top -77 ps before setup repair and +9 ps after it | r05 |
+| setup and hold in every mode | met | placement with scan, ideal clocks, func mode only: partition +104 ps (r05), top +1.8 ps after setup repair (r06) | r05, r06 |
 | idle power / sustained line-rate power (standard cells) | 15% | not measured | |
 | SLVT share of instances | 25% | 0% at placement (RVT and LVT only) | r05 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r03 |
