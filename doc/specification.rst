@@ -25,27 +25,34 @@ spreads an SA's packets over the four groups, and striping by the low
 sequence bits makes a duplicate that arrives on another group meet the same
 window bit.
 
-============  =====================================================  ===========
-level         unit                                                   plan cells
-============  =====================================================  ===========
-partition     queue front end (format check, per-queue counters)     2,000
-partition     pending-commit table (slots, in-flight compare, ICV    8,000
-              lookup, commit issue, credits)
-partition     stripe controller (four window banks, operation        10,000
-              queue, write buffer, forwarding, 64:1 select, sweep)
-partition     clocking, scan, glue                                   2,000
-top           port registers and skid stages                         2,500
-top           admission, association banks, slot arbiter, sweep      2,000
-top           high-half inference and window class                   1,500
-top           request and response crossbars                         2,500
-top           right-edge merge with merge buffer                     3,500
-top           AXI4-Lite slave, registers, counters, root clock       3,000
+============  ==================================================  =======  ======
+level         unit                                                plan     placed
+============  ==================================================  =======  ======
+partition     queue front end (format check, per-queue counters)  2,000    570
+partition     pending-commit table (slots, in-flight compare,     8,000    9,019
+              ICV lookup, commit issue, credits)
+partition     stripe controller (four window banks, operation     10,000   10,535
+              queue, write buffer, forwarding, 64:1 select,
+              sweep)
+partition     clocking, scan, glue                                2,000    1,753
+top           port registers and skid stages                      2,500    2,379
+top           admission, association banks, lookup, sweep         2,000    4,188
+top           high-half inference and window class                1,500    867
+top           request and response crossbars                      2,500    1,612
+top           right-edge merge with merge buffer                  3,500    17,914
+top           AXI4-Lite slave, registers, counters, root clock    3,000    4,280
               gates
-============  =====================================================  ===========
+============  ==================================================  =======  ======
 
-The total is 4 x 22,000 + 15,000 = 103,000 placed cells, counting the hold
+The plan counted 4 x 22,000 + 15,000 = 103,000 placed cells, with the hold
 buffers that the SRAM inputs need (about five per input) and the clock tree
-and repair buffers. The figures are estimates until the first placement.
+and repair buffers. The placed counts are from runs r05 and r06, with scan
+and before the clock tree and hold repair, at ``PENDING_ENTRIES`` = 12.
+The partition holds 22,016 cells and the top 31,232, so the block holds
+119,296. The top's estimate was off by a factor of two because of the merge.
+Its four commit FIFOs hold 16 commits of 87 bits, and its buffer holds eight
+whole 128-bit entries, where the plan counted the right edges and
+drop-count deltas alone.
 
 Memories
 --------

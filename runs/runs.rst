@@ -81,7 +81,7 @@ SRAMs rest on their abstract, typical-only models and are estimates.
      - not run
      - 31,222, 76.4%
    * - :doc:`r06_top_place_repair`
-     - this commit
+     - 4c4e9da
      - mouhoun_arw
      - placement with setup repair, scan stitched
      - +1.8
