@@ -17,7 +17,7 @@ logs = $(ORFS_WORK)/logs/asap7/$(1)/base
 stamp = $(BUILD)/stamps/$(1)
 
 # mutants join the CI checks once the bench passes
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition
