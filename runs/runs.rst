@@ -90,3 +90,13 @@ SRAMs rest on their abstract, typical-only models and are estimates.
      - not run
      - not run
      - 31,240, 76.4%
+   * - :doc:`r07_mutants`
+     - ed55296
+     - both
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top 26 of 30 and 18 of 20, partition 22 of 30

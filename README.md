@@ -30,6 +30,7 @@ names. Nothing is routed yet, so the layout targets are not measured.
 | SLVT share of instances | 25% | 0% at placement (RVT and LVT only) | r05 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r03 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r03 |
+| mutants caught, top bench (bars 26 of 30, 14 of 20) | 85%, 70% | 26 of 30, 18 of 20 | r07 |
 | partition cells (plan 22,000) | estimate | 22,016 placed with scan | r05 |
 | top cells (plan 15,000) | estimate | 31,222 placed with scan | r05 |
 
@@ -41,10 +42,13 @@ constraints by mode, scan insertion with a shift simulation of every chain,
 and the flow through placement at both levels with `PENDING_ENTRIES` set to
 12.
 
-Open, each with its figure in `signoff/pending`: mutants of the top bench
-(20 of 30 caught in the last full run), clock trees, routing, GDS and every
-layout, timing and deck check of sign-off, IR, power, flat timing and the
-project's own sign-off scripts. The top floorplan lets the merge spread
+Mutants run in CI at both levels. The top's bench catches 26 of 30 over
+all modules and 18 of 20 in control logic, which meets the bars. The
+partition's draw catches 22 of 30 and is open.
+
+Open, each with its figure in `signoff/pending`: the partition's mutants,
+clock trees, routing, GDS and every layout, timing and deck check of
+sign-off, IR, power, flat timing and the project's own sign-off scripts. The top floorplan lets the merge spread
 around the association banks and fills the channels with logic (r05).
 Nothing is signed off.
 
