@@ -26,7 +26,7 @@ CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
 .PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top route-top final-top abstract-top handoff bump-sources
-.PHONY: reset-sim shift-sim vt-mix utilization flat-timing power-table own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
+.PHONY: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
 PART := arw_partition
@@ -86,12 +86,18 @@ eco-partition: final-partition
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(PART)/eco/6_*.log
 
 # Each timing view is written in a session of its own, since with several corners loaded every view gets the slow clock-to-output.
+# The views come from a copy of the final SDC without its driving cells, which write_timing_model would fold into the
+# arcs of every input (3 to 4 ps at FF); the top drives those pins with its own cells.
+PART_VIEW_SOURCE = $(PART_ECO) ABSTRACT_SOURCE=6_abstract
 abstract-partition: eco-partition
 	scripts/stage $(call stamp,$(PART)/abstract) $(PART_FINAL)/$(PART)_typ.lib \
-		$(PART_FINAL)/6_final.odb $(PART_FINAL)/6_final.gds $(PART_SETTINGS) -- \
-		bash -c "$(PART_ECO) CORNERS=slow do-generate_abstract && \
-		$(PART_ECO) CORNERS=fast do-generate_abstract && \
-		$(PART_ECO) CORNERS=typ do-generate_abstract"
+		$(PART_FINAL)/6_final.odb $(PART_FINAL)/6_final.gds $(PART_FINAL)/6_final.sdc $(PART_SETTINGS) -- \
+		bash -c "cp $(PART_FINAL)/6_final.odb $(PART_FINAL)/6_abstract.odb && \
+		cp $(PART_FINAL)/6_final.spef $(PART_FINAL)/6_abstract.spef && \
+		sed '/^set_driving_cell /d' $(PART_FINAL)/6_final.sdc > $(PART_FINAL)/6_abstract.sdc && \
+		$(PART_VIEW_SOURCE) CORNERS=slow do-generate_abstract && \
+		$(PART_VIEW_SOURCE) CORNERS=fast do-generate_abstract && \
+		$(PART_VIEW_SOURCE) CORNERS=typ do-generate_abstract"
 
 check-floorplan: place-partition
 	PARTITION_ODB=$(PART_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -153,7 +159,7 @@ place-top: floorplan-top
 
 cts-top: place-top
 	scripts/stage $(call stamp,$(TOP)/cts) $(TOP_RESULTS)/4_cts.odb \
-		$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(CTS_SCRIPTS) -- \
+		$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(CTS_SCRIPTS) flow/$(TOP)/cts_balance.tcl flow/$(TOP)/cts_restitch.tcl -- \
 		$(TOP_BUILD) $(BACKEND) do-cts
 	scripts/check_flow_log $(call logs,$(TOP))/4_*.log
 
@@ -242,7 +248,30 @@ power-table:
 	fi
 	grep '^power_table: FAIL' $(BUILD)/power_no_clock_gates.log
 
-own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table
+# Power-virus IR map of each level: sign-off's power and ir checks on the virus run of the bench, then the drop of
+# each rail at 1.25 times that power against the specification's 3%, at the typical corner's 0.7 V. The sign-off run
+# may fail its own ir limit, which is set at the workload's power; the map then reads the voltage files it left,
+# and fails where they are missing.
+IR_FACTOR = 1.25
+IR_LIMIT_PCT = 3
+IR_SUPPLY_V = 0.7
+ir-map-%:
+	signoff run signoff/$*.toml --only power,ir -D workload=virus --out $(BUILD)/signoff/virus/$* || true
+	mkdir -p $(BUILD)/ir_map
+	python3 scripts/ir_map.py $(BUILD)/signoff/virus/$*/ir $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/$*
+
+ir-map-cases:
+	mkdir -p $(BUILD)/ir_map
+	python3 scripts/ir_map.py tests/cases/ir_within_limit $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/within_limit
+	for case in over_limit unparsed; do \
+		if python3 scripts/ir_map.py tests/cases/ir_$$case $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/$$case \
+			> $(BUILD)/ir_map/$$case.log 2>&1; then echo "ir_map passed the case $$case"; exit 1; fi; \
+		grep '^ir_map: FAIL' $(BUILD)/ir_map/$$case.log; \
+	done
+
+ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
+
+own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map
 
 # Sign-off of both levels from a clean checkout, then the project's own checks. It takes hours.
 signoff: abstract-partition final-top

@@ -108,19 +108,26 @@ which crosses the die from west to east between the two rows of partitions.
 =========================================  ======================================
 item                                       value
 =========================================  ======================================
-die, W x H                                 255.00 x 303.96 um (1.19 of square)
-channel to the die edge                    5.0 um on every side
-channel between east and west partitions   6.0 um
-spine height                               92.0 um
+die, W x H                                 268.974 x 322.65 um (1.1996 of square)
+channel to the west and east die edges     10.0 um
+channel to the north and south die edges   2.0 um
+channel between east and west partitions   9.97 um
+spine height                               116.69 um
 ``u_part0``, ``u_part1``                   north-west ``R0``, north-east ``MY``
 ``u_part2``, ``u_part3``                   south-west ``MX``, south-east ``R180``
 =========================================  ======================================
 
-The die follows from the partition: its width is two partitions, two edge
-channels and the middle channel, and its height is two partitions, two edge
-channels and the spine. The spine height is the upright association bank
-(84 um) with 4 um above and below it for the crossbar wires, which cross the
-banks on M5 to M7 because the banks block only M1 to M4.
+The die follows from the partition and the plan's two bounds, 1.2 of square
+and channels of 10 um at most. Its width is two partitions, the middle
+channel and the two channels to the west and east edges, all 10 um, and its
+height is 1.2 times the width. The north and south channels take 2 um, so the
+spine gets the rest: 116.69 um, the upright association bank (84 um) with
+16.3 um above and below it for the crossbar wires. The banks block M1 to M4;
+the wires cross them on M5 to M7 or pass beside them. A spine of 92 um, with
+4 um beside the banks, overflowed in global routing (run r09), and the
+channel widths come from ``PARTITION_EDGE_X`` and ``PARTITION_EDGE_Y`` in
+the top's ``config.mk``, which ``macros.tcl`` checks against the 10 um
+bound.
 
 The four association banks stand in a row at the middle of the spine as two
 back-to-back pairs (``R0`` then ``MY``). The inner pin edges face each other
@@ -156,9 +163,11 @@ stitched. A partition has 41 such gates (synth).
 The five root gates are moved after global placement
 (``flow/mouhoun_arw/global_place.tcl``) into a row 4.3 um below the mouth of
 the north channel, where the clock enters the spine, and detailed placement
-legalizes them. The channels between the partitions carry soft placement
-blockages, so that the clock, AXI and scan wires and the straps have them to
-themselves.
+legalizes them. Each partition gate then drives a ``BUFx12`` of its own,
+placed beside it, which drives the wire to the partition's clock pin. The
+channels between the partitions, and the strips between the partitions and
+the west and east edges, carry soft placement blockages, so that the clock,
+AXI and scan wires and the straps have them to themselves.
 
 The tree is built after placement from ``BUFx12`` only, with clock wires
 estimated on M5 (``flow/common/set_rc.tcl``). The bank clock pins are taken
@@ -175,6 +184,16 @@ at the ``axi_clk`` root that brings its registers to the core clock's mean.
 Timing is then repaired against the port budgets of the built tree, with
 the mode SDC read again.
 
+At the top, ``cts_finish.tcl`` first sources ``flow/mouhoun_arw/cts_balance.tcl``.
+It puts a ``BUFx12`` chain ahead of any clock gate on the free tree whose
+registers arrive earlier on average than the free registers, and then
+orders each top scan chain again (``cts_restitch.tcl``): by clock arrival in
+bins of 30 ps, the latest bin first, and in a serpentine by location inside
+a bin, so that a shift step between bins always goes to an earlier register.
+The chains keep their flops and their ends, and the chain-end buffers are
+renamed ``scan_end_N``. The stitch at global placement cannot do this, since
+no tree exists then (run r11).
+
 ECO
 ---
 
@@ -183,8 +202,10 @@ before its views are written. It reads the parasitics that the final report
 extracted, renames the chain-end buffers of the scan chains without
 brackets, puts a ``BUFx12`` next to each bank clock pin between the pin and
 its register leaf, buffers ``scan_in[7]``, which reached its flop directly,
-repairs hold to 8 ps, and routes again only the nets of new, moved or
-resized cells. ORFS then writes the final report, netlist, parasitics and
+repairs hold to 8 ps with cells of the same footprint, and routes again
+only the nets of new cells. Every cell of the routed layout is locked while
+the placer legalizes the new ones, so that no routed net loses its pins'
+places (run r10). ORFS then writes the final report, netlist, parasitics and
 GDS of this variant (``build/orfs/results/asap7/arw_partition/eco``), which
 sign-off and the top read.
 

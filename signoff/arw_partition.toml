@@ -59,7 +59,11 @@ what = "unread_input"
 names = ["icv_data[2]", "icv_data[3]", "icv_data[18]", "icv_data[19]", "icv_data[34]", "icv_data[35]", "icv_data[50]", "icv_data[51]"]
 reason = "the stripe field of each ICV lane; the top's request crossbar hands a partition only the results of its own stripe"
 
+# The power-virus IR map runs the power and ir checks with -D workload=virus.
+[vars]
+workload = "workload"
+
 [power]
-workload = "test=workload"
+workload = "test=$workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

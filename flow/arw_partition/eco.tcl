@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm clk]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set name "[string map {/ _ \[ _ \] _ . _} [$inst getName]]_clock"
+    set name "[string map {\\ "" / _ \[ _ \] _ . _} [$inst getName]]_clock"
     set box [$inst getBBox]
     set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
     set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
@@ -76,22 +76,44 @@ add_buffer $block $small_buffer scan_in_7_buffer $port_net $loads $x $y
 lappend touched $port_net
 
 global_connect
-detailed_placement
 
-# hold, with a margin for the nets that the ECO routes again
+# Only cells that the ECO adds may move: every other cell is locked while the placer legalizes,
+# so that the routed wires of untouched nets stay valid.
+proc place_new_cells {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new_cells $block $before
+
+# hold, with a margin for the nets that the ECO routes again; no cell changes its footprint
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 8 -setup_margin 0
-detailed_placement
+repair_timing -hold -hold_margin 8 -setup_margin 0 -match_cell_footprint
+place_new_cells $block $before
 check_placement -verbose
 
 # every net of a cell that is new, moved or resized is routed again
+set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name]} {
+    incr added
+    lappend touched {*}[signal_nets $inst]
+  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
     lappend touched {*}[signal_nets $inst]
   }
 }
+puts "eco: $added cells added, $changed cells moved or resized"
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {

@@ -56,6 +56,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# a level's own balancing of the branches behind its clock gates, where it has one
+set balance $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/cts_balance.tcl
+if {[file exists $balance]} {
+  source $balance
+}
+
 # The AXI clock's tree is built apart from the core clock's, while every path between them is timed as synchronous.
 # A chain of buffers at its root brings its registers to the core clock's mean arrival at the slow corner.
 if {[llength [get_clocks -quiet axi_clk]]} {

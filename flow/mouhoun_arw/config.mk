@@ -34,8 +34,13 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1119.8
 
 # floorplan
-export DIE_AREA = 0 0 255.0 303.96
-export CORE_AREA = 0.54 0.54 254.46 303.42
+# The die is 1.2 times as high as wide, the most that the plan allows, and the channels are 10 um at most: 10 um
+# between the partitions and beside them on the west and east, 2 um to the north and south edges, which leaves the
+# spine 116.7 um. A 92 um spine overflowed in global routing between the bank row and the partitions (run r09).
+export DIE_AREA = 0 0 268.974 322.65
+export CORE_AREA = 0.54 0.54 268.434 322.11
+export PARTITION_EDGE_X = 10.0
+export PARTITION_EDGE_Y = 2.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
@@ -58,11 +63,7 @@ export POST_CTS_TCL = $(COMMON_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC := $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
-# The root clock gates sit about 750 ps ahead of the balanced top registers (run r09), which leaves hold misses on
-# scan and partition paths that ran hold repair out of buffers. Hold is repaired only below -150 ps until the
-# clock structure is reworked, and the global-route step skips its repair.
-export HOLD_SLACK_MARGIN = -150
-export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -22,4 +22,40 @@ foreach gate $gates {
   incr root_x [expr {round(1.512 * $dbu)}]
 }
 
+# An ICGx1 output cannot drive the long wire to a partition's clock pin (about 300 ps at SS in run r09), so each
+# partition gate gets a BUFx12 of its own beside it, ahead of the tree builder, which then balances the top's
+# registers to the partition's own insertion.
+set drive [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set drivers 0
+foreach gate $gates {
+  if {![regexp {^gen_part_gate\\?\[([0-9]+)} [$gate getName] -> part]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $drive gen_part_gate_${part}_drive]
+  set driven [odb::dbNet_create $block part_clk_${part}_drive]
+  $driven setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  set location [$gate getLocation]
+  $buffer setLocation [lindex $location 0] [expr {[lindex $location 1] - round(0.27 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts "global_place.tcl: [$buffer getName] drives [llength $loads] pins from [$gate getName]"
+  incr drivers
+}
+if {$drivers != 4} {
+  error "global_place.tcl: expected four partition gates to buffer, found $drivers"
+}
+global_connect
+
 source $::env(PROJECT_DIR)/scripts/scan/stitch_chains.tcl

@@ -4,15 +4,17 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# partitions 2 x 2 around the spine, 5 um from the die edge, pins facing the spine
-set edge 5.0
+# partitions 2 x 2 around the spine, pins facing the spine, PARTITION_EDGE_X from the west and east die edges and
+# PARTITION_EDGE_Y from the north and south ones
+set edge_x $::env(PARTITION_EDGE_X)
+set edge_y $::env(PARTITION_EDGE_Y)
 set master [[$block findInst u_part0] getMaster]
 set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
-set west_x $edge
-set east_x [expr {$die_width - $edge - $part_width}]
-set south_y $edge
-set north_y [expr {$die_height - $edge - $part_height}]
+set west_x $edge_x
+set east_x [expr {$die_width - $edge_x - $part_width}]
+set south_y $edge_y
+set north_y [expr {$die_height - $edge_y - $part_height}]
 
 place_macro -macro_name u_part0 -location [list $west_x $north_y] -orientation R0
 place_macro -macro_name u_part1 -location [list $east_x $north_y] -orientation MY
@@ -21,7 +23,13 @@ place_macro -macro_name u_part3 -location [list $east_x $south_y] -orientation R
 
 set spine_bottom [expr {$south_y + $part_height}]
 set spine_top $north_y
-puts "macros: channel [format %.2f [expr {$east_x - $west_x - $part_width}]] um between partitions, spine [format %.2f [expr {$spine_top - $spine_bottom}]] um high"
+set channel [expr {$east_x - $west_x - $part_width}]
+puts "macros: channel [format %.2f $channel] um between partitions, spine [format %.2f [expr {$spine_top - $spine_bottom}]] um high"
+foreach width [list $channel $edge_x $edge_y] {
+  if {$width > 10.0} {
+    error "macros.tcl: a channel of [format %.2f $width] um is wider than 10 um"
+  }
+}
 
 # association banks in bank order
 set banks {}
@@ -71,4 +79,13 @@ set channel_right [expr {round($east_x * $dbu)}]
 foreach {bottom top} [list 0 [expr {round($spine_bottom * $dbu)}] [expr {round($spine_top * $dbu)}] [$die yMax]] {
   set blockage [odb::dbBlockage_create $block $channel_left $bottom $channel_right $top]
   $blockage setSoft
+}
+# So do the strips between the partitions and the west and east edges, which lie away from every unit of the spine.
+set west_right [expr {round($west_x * $dbu)}]
+set east_left [expr {round(($east_x + $part_width) * $dbu)}]
+foreach {left right} [list 0 $west_right $east_left [$die xMax]] {
+  foreach {bottom top} [list 0 [expr {round($spine_bottom * $dbu)}] [expr {round($spine_top * $dbu)}] [$die yMax]] {
+    set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+    $blockage setSoft
+  }
 }

@@ -4,9 +4,9 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# the spine lies between the partition rows, which macros.tcl places 5 um from the die edge
+# the spine lies between the partition rows, which macros.tcl places PARTITION_EDGE_Y from the die edge
 set master [[$block findInst u_part0] getMaster]
-set spine_bottom [expr {5.0 + [$master getHeight] / double($dbu)}]
+set spine_bottom [expr {$::env(PARTITION_EDGE_Y) + [$master getHeight] / double($dbu)}]
 set spine_top [expr {$die_height - $spine_bottom}]
 
 proc ports {patterns} {

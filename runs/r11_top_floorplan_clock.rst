@@ -1,0 +1,113 @@
+r11: top floorplan at 1.2 of square, clock drive and scan order
+================================================================
+
+The top of r09 overflowed in global routing around the association banks and
+was clocked 750 ps apart between its root gates and its registers. This run
+changed the floorplan and the clock structure and took the top through
+placement, the clock tree and global routing by the Makefile's stages
+(``make place-top``, ``make cts-top``, ``make route-top``), on the views of
+the globally routed partition of r08.
+
+Floorplan
+---------
+
+The plan allows the die 1.2 of square and channels of 10 um at most. With
+the partition at 119.50 x 100.98 um that leaves about 94 um of spine on a
+die with 5 um channels, so the spine cannot grow by the 60 um of r09's
+trial. The die is now as high as the plan allows, and the channels along
+the west and east edges, and between the partitions, use the 10 um::
+
+    die                          268.974 x 322.65 um (1.1996 of square)
+    channels                     10 um west, east and between the partitions,
+                                 2 um north and south
+    spine                        116.69 um (r09: 92.0 um)
+    gap above and below banks    16.3 um each (r09: 4.0 um)
+
+``macros.tcl`` takes the channels from ``PARTITION_EDGE_X`` and
+``PARTITION_EDGE_Y`` in the top's ``config.mk`` and stops on a channel wider
+than 10 um. The strips beside the partitions on the west and east edges get
+soft placement blockages, as the channels between the partitions did.
+
+Horizontal demand at vertical cuts through the spine, counted from the pins
+of each net after global placement (nets that span the cut, by the units
+they join)::
+
+    cut x (um)       r09 (92 um spine)    r11 (116.7 um spine)
+    bank row west          1,446                1,016
+    bank row middle        1,578 to 1,673       1,354 to 1,835
+    logic column           1,893                1,998
+    bank row east          1,663                1,409
+
+The demand stays, since it follows from the netlist, but the horizontal
+tracks past the bank row grow from about 900 (M6 over the banks and 8 um of
+M2 to M6 beside them) to about 2,200.
+
+A trial that held the merge in a region east of the banks and the inference,
+admission and AXI logic west of them (``odb::dbRegion`` with a
+``dbGroup`` each) was stopped after global placement: the placer put the
+grouped cells along the edges of their regions and in the die-edge strips,
+and the placer's wirelength estimate rose from 0.35 to 1.05 m. The regions are not in the flow.
+
+Placement
+---------
+
+Placement with setup repair at ideal clocks ended at +2.6 ps worst slack at
+the slow corner, and hold repair put in 395 buffers. Design area 58,690
+um2 (68% of the core, partitions and banks included).
+
+Clock tree
+----------
+
+Each of the four partition gates now drives a ``BUFx12`` of its own, put
+beside it after global placement (``global_place.tcl``), so that the
+gate's ``ICGx1`` output no longer drives the wire to a partition pin. At
+the slow corner, before timing repair:
+
+==============================================  ================
+point                                           arrival
+==============================================  ================
+root gates (``ICGx1`` clock pin)                309 ps
+partition clock pins                            500 to 507 ps
+top registers on the free tree (485)            883 ps mean
+merge registers behind its root gate (3,711)    720 to 956 ps,
+                                                877 ps mean
+==============================================  ================
+
+The tree builder balances the top's free registers to the partition's
+insertion with 15 delay buffers at the root of the register tree. The means
+of the gated branches lie within 30 ps of the free registers, so
+``flow/mouhoun_arw/cts_balance.tcl``, which puts a ``BUFx12`` chain ahead of
+any gate whose registers arrive early on average, added one buffer, ahead
+of the gate of the skid stage of group 1. ``-balance_levels`` gave the same
+arrivals and is not used.
+
+The spread inside the merge (720 to 956 ps, behind the inner gates that
+synthesis gave it) made 1,242 scan inputs miss hold, since the chains were stitched by
+location across branches. ``flow/mouhoun_arw/cts_restitch.tcl`` orders
+each top chain again after the tree: by arrival in bins of 30 ps, the latest
+bin first, and in a serpentine inside a bin. Each chain keeps its flops and
+ends; two hold buffers that placement had put on shift paths go. On the
+tree before repair, the scan inputs that miss hold fell from 1,242 to 678,
+of which 535 are on ``axi_clk`` registers, which the chain at the
+``axi_clk`` root then moves. The chain-end buffers lose their brackets here
+(``scan_end_N``).
+
+Timing repair after the tree, margins 5 ps (setup) and 10 ps (hold)::
+
+    setup   -138.8 ps, 41 endpoints, all at root-gate enables
+    hold    1,687 buffers, -40.4 ps left on u_axi/u_regs/cnt_sel[1] (scan input)
+
+The enables of the root gates start at top registers clocked at about
+880 ps and end at a gate clocked at 309 ps, so they keep 1,120 - 570 ps
+less uncertainty and the gate's setup, about 460 ps. The worst path runs
+from ``u_axi/u_events/busy`` through an OR3, two OR4 and the NAND of the
+clock control to ``gen_part_gate[2]``: the enable ORs the transfer pulses of
+the merge lanes, the credit returns and the AXI into the registered enable.
+The architecture asks for a registered enable at each gate; meeting it needs
+the transfer terms taken into the enable register a cycle earlier, an RTL
+change that this run does not make.
+
+Global route
+------------
+
+See the figures added below once the run ends.

@@ -48,24 +48,26 @@ virus among them, all passing), constraints by mode, scan insertion, the
 four-state reset simulation in Icarus (`make reset-sim`), and the partition
 from synthesis to a routed GDS with a full sign-off run.
 
-The partition's sign-off run on the routed layout passed 19 checks (lvs,
-drc, routing, equiv, rtl, mutants, coverage, crossings, sdc, setup in every
-mode and corner among them) and failed on hold by 5.6 ps, a clock-pin slew
-of 67.7 ps against 60, a port without buffer, unread ICV stripe bits, the
-bracketed names of the chain-end buffers (parasitics, power, ir) and random
-starts in gate-level simulation. `flow/arw_partition/eco.tcl`, a scripted
-ECO on the routed database, addresses each of them. Its incremental
-detailed route had not converged after four passes of about 20 minutes
-(795, 370, 357 and 44 violations), so every figure above is that of the routed
-layout before the ECO, and the ECO's layout has no sign-off run yet (r08).
+The partition's sign-off run on the routed layout of r08 passed 19 checks
+(lvs, drc, routing, equiv, rtl, mutants, coverage, crossings, sdc, setup in
+every mode and corner among them) and failed on hold by 5.6 ps, a clock-pin
+slew of 67.7 ps against 60, a port without buffer, unread ICV stripe bits,
+the bracketed names of the chain-end buffers (parasitics, power, ir) and
+random starts in gate-level simulation. `flow/arw_partition/eco.tcl`, a
+scripted ECO on the routed database, addresses each of them. Its run r10
+routed to zero violations (68 nets, 2 h 48 min of detailed routing); its
+sign-off run is recorded in `runs/r10_partition_eco.rst` once it has ended.
 
-Open, each with its figure in `signoff/pending`: the top. Its clock tree
-clocks the root gates about 750 ps ahead of the top's registers, which
-balances to the partition's insertion through a weak gate output, and its
-global route overflows around the association banks and the merge (r09).
-A trial with the spine 60 um taller routed globally with no
-overflow (r09). The top's sign-off, flat timing, power, IR and the idle
-ratio wait for a routed top. Nothing is signed off.
+Open, each with its figure in `signoff/pending`: the top. Run r11 rebuilt
+its floorplan at the plan's bound of 1.2 of square with 10 um channels
+(spine 116.7 um instead of 92), gave each partition gate a `BUFx12` of its
+own, and orders the top's scan chains by clock arrival after the tree. Its
+tree now leaves setup -138.8 ps at root-gate enables, which OR transfer
+pulses into the registered enable, and hold -40.4 ps after 1,687 buffers.
+Its global route and later stages are recorded in
+`runs/r11_top_floorplan_clock.rst` as they end. The top's sign-off, flat
+timing, power, IR and the idle ratio wait for a routed top. Nothing is
+signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
