@@ -76,12 +76,16 @@ final-partition: route-partition
 PART_FINAL = $(ORFS_WORK)/results/asap7/$(PART)/eco
 PART_ECO = $(PART_ORFS) FLOW_VARIANT=eco
 
+# The ECO edits and routes the partition again (eco.tcl), the final report extracts it, hold misses on the extracted
+# layout are mended by swapping LVT cells to RVT (eco_vt.tcl), and the final report and GDS are made again.
 eco-partition: final-partition
 	scripts/stage $(call stamp,$(PART)/eco) $(PART_FINAL)/6_final.gds \
-		$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.spef flow/$(PART)/eco.tcl $(PART_SETTINGS) -- \
+		$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.spef flow/$(PART)/eco.tcl flow/$(PART)/eco_vt.tcl $(PART_SETTINGS) -- \
 		bash -c "mkdir -p $(PART_FINAL) && cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc $(PART_FINAL)/ && \
 		cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/5_route.spef && \
 		$(PART_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(PART_ECO) $(BACKEND) do-6_final.sdc do-6_report && \
+		$(PART_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt && \
 		$(PART_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(PART_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(PART)/eco/6_*.log
 
@@ -208,10 +212,12 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
+# the partition's final database is the ECO's
+SCAN_PART_VARIANT ?= eco
 shift-sim:
-	SCAN_STAGE=$(SCAN_STAGE) scripts/scan/shift_sim.sh $(PART)
-	SCAN_STAGE=$(SCAN_STAGE) scripts/scan/shift_sim.sh $(TOP)
-	if SCAN_STAGE=$(SCAN_STAGE) scripts/scan/shift_sim.sh $(PART) tests/cases/scan_chain_bypass.tcl \
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART)
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(TOP)
+	if SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART) tests/cases/scan_chain_bypass.tcl \
 		> $(BUILD)/scan_chain_bypass.log 2>&1; then \
 		echo "shift_sim passed a chain that skips a flop"; exit 1; \
 	fi
@@ -256,7 +262,7 @@ IR_FACTOR = 1.25
 IR_LIMIT_PCT = 3
 IR_SUPPLY_V = 0.7
 ir-map-%:
-	signoff run signoff/$*.toml --only power,ir -D workload=virus --out $(BUILD)/signoff/virus/$* || true
+	signoff run signoff/$*.toml --only power,ir -D workload=+test=virus --out $(BUILD)/signoff/virus/$* || true
 	mkdir -p $(BUILD)/ir_map
 	python3 scripts/ir_map.py $(BUILD)/signoff/virus/$*/ir $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/$*
 

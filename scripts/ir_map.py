@@ -7,8 +7,7 @@ IR_FOLDER holds NET.voltage.csv for each supply net (columns Instance, X locatio
 check of `signoff run` writes them. A static drop is linear in the current, so the drop at FACTOR times the power
 of the run is FACTOR times the drop of the run. A net whose mean voltage lies above half the supply is a power net
 (drop = SUPPLY_V - V), any other a ground net (drop = V). For each net the script writes OUT_PREFIX.NET.png, a map
-of the worst drop in squares of 2 um (blue none, red at the limit, white above it), and OUT_PREFIX.txt with the
-figures. It exits 1 when a net is over LIMIT_PCT, when a folder holds no voltage file, or when a line cannot be read.
+of the worst drop in squares of 1 um, and OUT_PREFIX.txt with the figures. It exits 1 when a net is over LIMIT_PCT, when a folder holds no voltage file, or when a line cannot be read.
 """
 import csv
 import math
@@ -17,8 +16,8 @@ import struct
 import sys
 import zlib
 
-SQUARE_UM = 2.0
-PIXELS_PER_SQUARE = 3
+SQUARE_UM = 1.0
+PIXELS_PER_SQUARE = 2
 
 
 def fail(text):
@@ -47,10 +46,10 @@ def read_points(path):
     return points
 
 
-def colour(share, limit):
+def colour(share, top, limit):
     if share > limit:
         return (255, 255, 255)
-    t = max(0.0, min(1.0, share / limit))
+    t = max(0.0, min(1.0, share / top)) if top > 0 else 0.0
     # blue, cyan, green, yellow, red
     stops = [(0.0, (20, 40, 160)), (0.25, (0, 170, 220)), (0.5, (40, 190, 60)), (0.75, (240, 220, 0)), (1.0, (220, 30, 20))]
     for (t0, c0), (t1, c1) in zip(stops, stops[1:]):
@@ -95,7 +94,7 @@ def main():
         if status == "FAIL":
             verdict = "FAIL"
         lines.append(f"{net} ({'power' if power else 'ground'}): {len(points)} points, worst {1e3 * worst:.2f} mV = {share:.2f}% "
-                     f"at ({x:g}, {y:g}) {instance}, {status}")
+                     f"at ({x:g}, {y:g}) {instance}, {status}; map {prefix}.{net}.png, red at {share:.2f}%")
 
         left = min(point[0] for point in drops)
         bottom = min(point[1] for point in drops)
@@ -109,7 +108,7 @@ def main():
         for row in range(rows_count - 1, -1, -1):
             line = []
             for column in range(columns):
-                pixel = colour(100.0 * grid[(column, row)] / supply, limit) if (column, row) in grid else (0, 0, 0)
+                pixel = colour(100.0 * grid[(column, row)] / supply, share, limit) if (column, row) in grid else (0, 0, 0)
                 line.extend(pixel * PIXELS_PER_SQUARE)
             image.extend([line] * PIXELS_PER_SQUARE)
         write_png(f"{prefix}.{net}.png", columns * PIXELS_PER_SQUARE, rows_count * PIXELS_PER_SQUARE, image)

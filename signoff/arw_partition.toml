@@ -59,11 +59,12 @@ what = "unread_input"
 names = ["icv_data[2]", "icv_data[3]", "icv_data[18]", "icv_data[19]", "icv_data[34]", "icv_data[35]", "icv_data[50]", "icv_data[51]"]
 reason = "the stripe field of each ICV lane; the top's request crossbar hands a partition only the results of its own stripe"
 
-# The power-virus IR map runs the power and ir checks with -D workload=virus.
+# The power-virus IR map runs the power and ir checks with -D workload=+test=virus, the bench's virus run given as
+# plusargs, since it is not among the bench's sign-off runs.
 [vars]
-workload = "workload"
+workload = "test=workload"
 
 [power]
-workload = "test=$workload"
+workload = "$workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

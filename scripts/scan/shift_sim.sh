@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# usage: [SCAN_STAGE=6_final] scripts/scan/shift_sim.sh arw_partition|mouhoun_arw [CASE], CASE being a netlist edit in tests/cases
+# usage: [SCAN_STAGE=6_final] [SCAN_PART_VARIANT=eco] scripts/scan/shift_sim.sh arw_partition|mouhoun_arw [CASE], CASE being a netlist edit in tests/cases
+# SCAN_PART_VARIANT names the flow variant that holds the partition's database (base unless given).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 level=$1
 case_script=${2:-}
 stage=${SCAN_STAGE:-3_place}
+part_variant=${SCAN_PART_VARIANT:-base}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 stdcell=$flow_home/platforms/asap7/verilog/stdcell
 results=$root/build/orfs/results/asap7
@@ -63,9 +65,13 @@ write_netlist() {
   netlists+=("$2")
 }
 if [ "$level" = mouhoun_arw ]; then
-  write_netlist "$results/arw_partition/base/$stage.odb" "$build/arw_partition.v" ""
+  write_netlist "$results/arw_partition/$part_variant/$stage.odb" "$build/arw_partition.v" ""
 fi
-write_netlist "$results/$level/base/$stage.odb" "$build/$level.v" "$case_script"
+if [ "$level" = arw_partition ]; then
+  write_netlist "$results/arw_partition/$part_variant/$stage.odb" "$build/$level.v" "$case_script"
+else
+  write_netlist "$results/$level/base/$stage.odb" "$build/$level.v" "$case_script"
+fi
 
 # expected lengths from the stitching reports, the top's core chains running through all four partitions
 lengths() {
