@@ -205,7 +205,10 @@ its register leaf, buffers ``scan_in[7]``, which reached its flop directly,
 repairs hold to 8 ps with cells of the same footprint, and routes again
 only the nets of new cells. Every cell of the routed layout is locked while
 the placer legalizes the new ones, so that no routed net loses its pins'
-places (run r10). ORFS then writes the final report, netlist, parasitics and
+places (run r10). After the final report has extracted the result,
+``flow/arw_partition/eco_vt.tcl`` swaps the LVT cells on the worst path of
+each endpoint under 5 ps of hold slack to their RVT twins, which share
+footprint and pins and so keep every wire. ORFS then writes the final report, netlist, parasitics and
 GDS of this variant (``build/orfs/results/asap7/arw_partition/eco``), which
 sign-off and the top read.
 

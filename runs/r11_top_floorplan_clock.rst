@@ -51,6 +51,9 @@ and the placer's wirelength estimate rose from 0.35 to 1.05 m. The regions are n
 Placement
 ---------
 
+``doc/images/mouhoun_arw_place_r11.png`` shows the placed top, drawn by
+``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``.
+
 Placement with setup repair at ideal clocks ended at +2.6 ps worst slack at
 the slow corner, and hold repair put in 395 buffers. Design area 58,690
 um2 (68% of the core, partitions and banks included).
@@ -110,4 +113,63 @@ change that this run does not make.
 Global route
 ------------
 
-See the figures added below once the run ends.
+Global routing ran from the tree above (``make route-top``, 8 threads) and
+was stopped in its congestion iterations, since the overflow no longer fell::
+
+    congestion iteration      5       10      15
+    total overflow        6,163    2,558   2,631     (r09, 92 um spine: 31,260 at 10)
+
+The overflow at iteration 10 by 25 um square (x across, y up; the bank row
+spans x 91.0 to 177.9 and y 119.3 to 203.3)::
+
+     y\x    75   100   125   150   175
+    200      6   481   392    75     3
+    175     92   435    55     0     0
+    150     92   226    22    88     8
+    125      0    28    56     6     0
+    100      5   174   252    59     3
+
+It sits in the gaps above and below the western bank pair and the logic
+column, almost all horizontal. The nets named in the congested cells of the
+north gap are the AXI slave's (2,377 mentions) and the merge's (2,168),
+then the association table's (440): the AXI registers sit under the mouth of
+the north channel, where the AXI pins come down, inside the gap that every
+horizontal wire past the banks shares.
+
+Trial: gaps kept free of logic
+------------------------------
+
+A second pass put soft placement blockages over the gaps beside the bank row
+(``macros.tcl``), so that only wires would use them. The placer then packed
+the merge into three columns west of, between and east of the bank pairs,
+and everything got worse:
+
+==========================================  ==============  ==============
+figure                                      gaps open       gaps blocked
+==========================================  ==============  ==============
+free registers, mean arrival (SS)           883 ps          982 ps
+setup after repair                          -138.8 ps, 41   -196.1 ps,
+                                            endpoints       1,103 endpoints
+hold after repair                           -40.4 ps,       -146.1 ps,
+                                            1,687 buffers   918 buffers
+global route overflow, iteration 5          6,163           15,163
+==========================================  ==============  ==============
+
+The blockages are not in the flow.
+
+Where the top stands
+--------------------
+
+- The floorplan now leaves about 2,200 horizontal tracks past the bank row
+  for 1,400 to 2,000 nets, but the placement of the AXI slave under the
+  north channel mouth and of the merge on both sides of the banks crowds the
+  gaps. A placement that keeps the AXI registers off the gap (the AXI pins
+  could come down the channel to the spine's north-west instead) and the
+  merge east of the banks, without regions that the global placer handles
+  poorly, is the next step to try at placement and global route.
+- The clock needs the enable terms of the root gates registered a cycle
+  earlier (RTL), and the merge's inner gated branches balanced against the
+  free tree; the top registers' latency follows the partition's insertion,
+  which reaches 380 ps at SS.
+- Nothing of the top reached detailed routing, so it has no sign-off run,
+  flat timing, power table or IR map yet.

@@ -6,6 +6,8 @@ TNS and hold are at the slow corner for setup and the fast corner for hold,
 in ps, with ideal clocks until the clock tree exists. Placement runs have no
 global route, so overflow and DRC are not measured there. Figures on the
 SRAMs rest on their abstract, typical-only models and are estimates.
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run of
+each level, written by ``signoff run ... --record`` (the partition: r10).
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,23 @@ SRAMs rest on their abstract, typical-only models and are estimates.
      - 31,260
      - not run
      - 30,712 synthesized, 76.8%
+   * - :doc:`r10_partition_eco`
+     - 01b2852
+     - arw_partition
+     - ECO routed, Vt swaps, sign-off run
+     - +37.1
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 22,616 synthesized, 55.1%
+   * - :doc:`r11_top_floorplan_clock`
+     - f359941
+     - mouhoun_arw
+     - clock tree, global route not converged
+     - -138.8
+     - -918
+     - -40.4
+     - 2,631
+     - not run
+     - 30,712 synthesized, 68% (partitions and banks included)

@@ -12,33 +12,35 @@ table, the crossbars and the right-edge merge.
 
 ![routed partition](doc/images/arw_partition_route.png)
 
-The routed partition (run r08), M2 to M6: the four window banks at the west
-and east edges under the M5 and M6 straps, the pins on the south edge. The
-placed top of r09 is `doc/images/mouhoun_arw_place_r09.png`: the four
-partitions around the spine, the association banks in the middle of it, and
-the channels between the partitions kept free of logic.
+The routed partition after its ECO (run r10), M2 to M6: the four window banks
+at the west and east edges under the M5 and M6 straps, the pins on the south
+edge. The placed top of r11 is `doc/images/mouhoun_arw_place_r11.png`: the
+four partitions around the 116.7 um spine, the association banks in the
+middle of it, and the channels kept free of logic.
 
 ## Targets
 
 Figures come from the runs named in `runs/runs.rst`, at the commit each run
-names. The partition is routed and has a complete sign-off report (r08). The
-top is not routed: global routing overflows in the spine (r09), so the
-layout targets of the whole design are not measured yet.
+names; the sign-off figures of the partition are in `runs/signoff.csv`. The
+partition has a routed, ECO-fixed layout and a sign-off run of it (r10). The
+top is not routed (r11), so the layout targets of the whole design are not
+measured yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | not measured: the top is not routed, and the partition's own run stopped on a naming fault that the ECO removes | r08 |
-| setup and hold in every mode | met | partition routed, before its ECO: setup +70.9 ps (SS), hold -5.6 ps on 5 endpoints; top after its clock tree: setup -412.6 ps on clock-gate enables, hold held at -150 ps | r08, r09 |
+| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling), and 0.15% at its workload power in sign-off; SRAM power is an estimate; top: not measured, not routed | r10 |
+| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top after its clock tree: setup -138.8 ps on root-gate enables, hold -40.4 ps after 1,687 buffers | r10, r11 |
 | idle power / sustained line-rate power (standard cells) | 15% | not measured on the final layouts: `make power-table` needs the routed top. A trial of `scripts/power_table.sh` on placed netlists with ideal clocks and no parasitics gave 14.1% (an estimate only) | |
 | SLVT share of instances | 25% | 0% (partition routed, top at its clock tree; `scripts/vt_mix.tcl`) | r08, r09 |
-| verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r08 |
-| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r08 |
-| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r08 |
+| verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
+| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
 | mutants caught, top | 85%, 70% | 26 of 30, 18 of 20 | r07 |
-| coverage, partition sign-off run | 90% | lines 99.8%, branches 99.4% | r08 |
-| partition utilization (plan 53%) | estimate | 55.1% routed | r08 |
-| partition cells (plan 22,000) | estimate | 20,604 logic cells, 24,122 placed with taps and fill excluded | r08 |
+| coverage, partition sign-off run | 90% | lines 99.8%, branches 99.4% | r10 |
+| partition utilization (plan 53%) | estimate | 55.2% routed (sign-off figure) | r10 |
+| partition cells (plan 22,000) | estimate | 22,616 synthesized (sign-off figure) | r10 |
 | top cells (plan 15,000) | estimate | 30,712 synthesized | r09 |
+| die, within 1.2 of square (plan) | 1.2 | top 268.974 x 322.65 um, 1.1996 | r11 |
 
 ## Status
 
@@ -46,28 +48,29 @@ Closed: specification, interface, review table, protocol models, RTL of
 every unit at full size, the self-checking bench (thirteen runs, the power
 virus among them, all passing), constraints by mode, scan insertion, the
 four-state reset simulation in Icarus (`make reset-sim`), and the partition
-from synthesis to a routed GDS with a full sign-off run.
+from synthesis to a routed, ECO-fixed GDS with `SIGNOFF PASS` (27 checks
+passed, 6 not applicable; run r10).
 
-The partition's sign-off run on the routed layout of r08 passed 19 checks
-(lvs, drc, routing, equiv, rtl, mutants, coverage, crossings, sdc, setup in
-every mode and corner among them) and failed on hold by 5.6 ps, a clock-pin
-slew of 67.7 ps against 60, a port without buffer, unread ICV stripe bits,
-the bracketed names of the chain-end buffers (parasitics, power, ir) and
-random starts in gate-level simulation. `flow/arw_partition/eco.tcl`, a
-scripted ECO on the routed database, addresses each of them. Its run r10
-routed to zero violations (68 nets, 2 h 48 min of detailed routing); its
-sign-off run is recorded in `runs/r10_partition_eco.rst` once it has ended.
+The partition's ECO (`flow/arw_partition/eco.tcl`, then
+`flow/arw_partition/eco_vt.tcl` on the extracted layout) gave each bank a
+clock buffer of its own, buffered `scan_in[7]`, renamed the chain-end
+buffers, repaired hold with 30 buffers, routed the 68 touched nets to zero
+violations, and swapped 20 LVT cells to RVT where the extracted layout still
+missed hold at FF. The shift simulation of its 8 chains passes
+(`make shift-sim`), and its power-virus IR map is committed as
+`doc/images/arw_partition_ir_VDD.png` and `..._VSS.png` (r10).
 
-Open, each with its figure in `signoff/pending`: the top. Run r11 rebuilt
-its floorplan at the plan's bound of 1.2 of square with 10 um channels
-(spine 116.7 um instead of 92), gave each partition gate a `BUFx12` of its
-own, and orders the top's scan chains by clock arrival after the tree. Its
-tree now leaves setup -138.8 ps at root-gate enables, which OR transfer
-pulses into the registered enable, and hold -40.4 ps after 1,687 buffers.
-Its global route and later stages are recorded in
-`runs/r11_top_floorplan_clock.rst` as they end. The top's sign-off, flat
-timing, power, IR and the idle ratio wait for a routed top. Nothing is
-signed off.
+Open, each with its figure in `signoff/pending`: the top. Run r11 rebuilt its
+floorplan at the plan's bound of 1.2 of square with 10 um channels (spine
+116.7 um instead of 92), gave each partition gate a `BUFx12` of its own, and
+orders the top's scan chains by clock arrival after the tree. Its global
+route still overflows (2,631 after 15 congestion iterations, against 31,260
+in r09), in the gaps beside the western bank pair where the AXI registers and
+the merge sit; its tree leaves setup -138.8 ps at root-gate enables, which
+OR transfer pulses into the registered enable, and hold -40.4 ps. The top's
+sign-off, flat timing, power table, IR map and the idle ratio wait for a
+routed top, and RTL freeze waits for the enable change. The whole design is
+not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
@@ -84,9 +87,11 @@ The top is over the specification's estimate in any case, and
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 
 The project's own checks are `make reset-sim`, `shift-sim`, `vt-mix`,
-`utilization`, `flat-timing` and `power-table` (idle, line-rate and
-power-virus power from gate-level runs of the bench on the final netlists); each also runs once on a bad
-input from `tests/cases/` and must fail there. The SDC sets no clock-path
+`utilization`, `flat-timing`, `power-table` (idle, line-rate and
+power-virus power from gate-level runs of the bench on the final netlists)
+and `ir-map` (the drop of each rail at 1.25 times the power of the bench's
+virus run, from the voltage files of sign-off's ir check); each also runs
+once on a bad input from `tests/cases/` and must fail there. The SDC sets no clock-path
 slew limit, so no clock-slew script of the project's is needed.
 
 The project needs the `signoff` command, OpenROAD with OpenROAD-flow-scripts
