@@ -157,6 +157,34 @@ global route overflow, iteration 5          6,163           15,163
 
 The blockages are not in the flow.
 
+Trial: global-route layer adjustment
+------------------------------------
+
+The tree of the first pass was routed globally twice more, each on 4 threads
+in a variant of its own, without the route step's repair: once as the flow
+stands (the platform's adjustment of 0.25 on M2 to M7, set at the
+floorplan), and once with 0.15 set in a ``PRE_GLOBAL_ROUTE_TCL`` hook. After
+30 congestion iterations the router takes the non-default rules off the
+clock nets (GRT-0273) and starts another 30:
+
+::
+
+    iteration                 5       10      15      20      25
+    adjustment 0.25       6,163    2,558   2,631   1,296     821
+      second round        1,309      960   1,083   1,118
+    adjustment 0.15       1,957      462     354     703     141
+      second round          110       48     100      66      89
+
+The 0.15 trial then took the rule off one more clock net and started a
+third round. Both trials were stopped after about 60 minutes.
+
+With 0.15 the router's resources on M2 to M7 are reduced by 18 to 23%
+(straps included) instead of 26 to 32%, and the overflow falls to between
+50 and 100, still in the north gap above the western bank pair; it does not reach zero. Neither
+setting is in the flow: a smaller reserve trades the overflow for harder
+detailed routing, and the crowding comes from the placement of the AXI
+registers and the merge.
+
 Where the top stands
 --------------------
 

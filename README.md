@@ -64,9 +64,9 @@ Open, each with its figure in `signoff/pending`: the top. Run r11 rebuilt its
 floorplan at the plan's bound of 1.2 of square with 10 um channels (spine
 116.7 um instead of 92), gave each partition gate a `BUFx12` of its own, and
 orders the top's scan chains by clock arrival after the tree. Its global
-route still overflows (2,631 after 15 congestion iterations, against 31,260
-in r09), in the gaps beside the western bank pair where the AXI registers and
-the merge sit; its tree leaves setup -138.8 ps at root-gate enables, which
+route still overflows (821 after 25 congestion iterations, against 31,260
+in r09, and 50 to 100 in a trial with a smaller track reserve), in the gaps
+beside the western bank pair where the AXI registers and the merge sit; its tree leaves setup -138.8 ps at root-gate enables, which
 OR transfer pulses into the registered enable, and hold -40.4 ps. The top's
 sign-off, flat timing, power table, IR map and the idle ratio wait for a
 routed top, and RTL freeze waits for the enable change. The whole design is
