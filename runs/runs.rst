@@ -139,6 +139,6 @@ each level, written by ``signoff run ... --record`` (the partition: r10).
      - -138.8
      - -918
      - -40.4
-     - 2,631
+     - 821 (25 iterations)
      - not run
      - 30,712 synthesized, 68% (partitions and banks included)
