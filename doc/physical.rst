@@ -322,6 +322,21 @@ through forwarding and the 64:1 select into the pending-commit table, with
 about 81 ps to spare. The enables of the input registers (``chk_valid``,
 ``fe_in_valid``) fan out to some 100 flops each and keep more than 170 ps.
 
+The final partition (run r10, sign-off figures from ``runs/signoff.csv``
+and the run's report):
+
+==============================  ============================
+figure                          value
+==============================  ============================
+placed cells                    24,157
+utilization                     55.2%
+setup slack, SS                 +37.1 ps
+hold slack, FF                  +3.4 ps
+clock latency, skew             332 ps, 30 ps
+power at the workload           14.25 mW (SRAM part an estimate)
+IR drop at the workload         0.15% (limit 0.4%)
+==============================  ============================
+
 The top at placement, on the same conditions:
 
 ==============================================  ============  ==========
