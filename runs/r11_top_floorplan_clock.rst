@@ -198,6 +198,11 @@ Where the top stands
 - The clock needs the enable terms of the root gates registered a cycle
   earlier (RTL), and the merge's inner gated branches balanced against the
   free tree; the top registers' latency follows the partition's insertion,
-  which reaches 380 ps at SS.
+  which reaches 380 ps at SS. Of the terms that ``mouhoun_arw.sv`` ORs into
+  ``part_transfer``, the operation valid and commit credit come from the
+  merge and ``axi_busy`` from the AXI slave, whose next states the top can
+  register itself, but the wait and slot credit returns are the partition's
+  own outputs, so announcing them a cycle earlier changes the partition's
+  ports and needs a rebuild of the partition.
 - Nothing of the top reached detailed routing, so it has no sign-off run,
   flat timing, power table or IR map yet.
