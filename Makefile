@@ -115,7 +115,7 @@ check-floorplan: place-partition
 TOP := mouhoun_arw
 TOP_RESULTS = $(call results,$(TOP))
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk
-TOP_BUILD = $(TOP_ORFS) PARTITION_VIEWS=$(GRT_VIEWS)
+TOP_BUILD = $(TOP_ORFS) PARTITION_VIEWS=$(TOP_VIEWS)
 TOP_SETTINGS = flow/$(TOP)/config.mk flow/$(TOP)/flow.sdc constraints/$(TOP).func.sdc flow/common/set_rc.tcl
 
 # The top's synthesis reads the partition as a black box, so the views of the placed partition serve and CI needs no routing.
@@ -133,9 +133,11 @@ synth-top: interface-partition
 		$(PLACED_VIEWS)/$(PART)_slow.lib -- \
 		$(TOP_ORFS) PARTITION_VIEWS=$(PLACED_VIEWS) do-yosys-canonicalize do-yosys
 
-# The top is built on the views of the globally routed partition, so that the top can start while the partition's
-# detailed routing runs. Sign-off times the top with the views of the final partition.
+# The views of the globally routed partition let the top start while the partition's detailed routing runs. The top
+# is built on the views of the final partition, as sign-off times it: a top balanced to earlier views is balanced to
+# another clock latency than the partition's own.
 GRT_VIEWS = $(ORFS_WORK)/results/asap7/$(PART)/grt
+TOP_VIEWS = $(PART_FINAL)
 
 views-partition: route-partition
 	scripts/stage $(call stamp,$(PART)/views) $(GRT_VIEWS)/$(PART)_typ.lib \
@@ -145,9 +147,9 @@ views-partition: route-partition
 		$(PART_ORFS) FLOW_VARIANT=grt ABSTRACT_SOURCE=5_1_grt CORNERS=fast do-generate_abstract && \
 		$(PART_ORFS) FLOW_VARIANT=grt ABSTRACT_SOURCE=5_1_grt CORNERS=typ do-generate_abstract"
 
-floorplan-top: synth-top views-partition
+floorplan-top: synth-top abstract-partition
 	scripts/stage $(call stamp,$(TOP)/floorplan) $(TOP_RESULTS)/2_floorplan.odb \
-		$(TOP_RESULTS)/1_2_yosys.v $(TOP_SETTINGS) $(GRT_VIEWS)/$(PART).lef $(GRT_VIEWS)/$(PART)_slow.lib \
+		$(TOP_RESULTS)/1_2_yosys.v $(TOP_SETTINGS) $(TOP_VIEWS)/$(PART).lef $(TOP_VIEWS)/$(PART)_slow.lib \
 		flow/$(TOP)/macros.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl flow/common/check_macros.tcl \
 		flow/common/check_supply.tcl flow/common/check_constraints.tcl -- \
 		$(TOP_BUILD) do-1_synth do-floorplan
@@ -155,7 +157,7 @@ floorplan-top: synth-top views-partition
 
 place-top: floorplan-top
 	scripts/stage $(call stamp,$(TOP)/place) $(TOP_RESULTS)/3_place.odb \
-		$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(GRT_VIEWS)/$(PART)_fast.lib $(SCAN_SCRIPTS) \
+		$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_VIEWS)/$(PART)_fast.lib $(SCAN_SCRIPTS) \
 		flow/$(TOP)/global_place.tcl -- \
 		bash -c "$(TOP_BUILD) do-place && $(TOP_BUILD) do-3_6_place_repair_timing && \
 		cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb"

@@ -26,6 +26,7 @@ module arw_axi
   output logic [1:0]            s_axi_rresp,
 
   output logic                  sa_cmd_valid,
+  output logic                  sa_cmd_valid_next,
   output logic [1:0]            sa_cmd_op,
   output logic [SA_BITS-1:0]    sa_cmd_index,
   output logic [ENTRY_BITS-1:0] sa_cmd_data,
@@ -40,7 +41,9 @@ module arw_axi
   output logic [11:0]           cnt_sel,
   input  logic [127:0]          cnt_value,
 
-  output logic                  busy
+  output logic                  busy,
+  output logic                  port_busy,
+  output logic                  core_busy_next
 );
 
   logic        port_rst_n;
@@ -52,7 +55,6 @@ module arw_axi
   logic        response_error;
   logic [31:0] response_data;
   logic        core_down;
-  logic        port_busy;
 
   // axi_clk side
   arw_axi_port u_port (
@@ -94,6 +96,8 @@ module arw_axi
   logic [31:0]     release_count;
   logic            regs_busy;
   logic            events_busy;
+  logic            regs_busy_next;
+  logic            events_busy_next;
 
   arw_axi_regs u_regs (
     .clk(clk),
@@ -109,6 +113,7 @@ module arw_axi
     .response_data(response_data),
     .core_down(core_down),
     .sa_cmd_valid(sa_cmd_valid),
+    .sa_cmd_valid_next(sa_cmd_valid_next),
     .sa_cmd_op(sa_cmd_op),
     .sa_cmd_index(sa_cmd_index),
     .sa_cmd_data(sa_cmd_data),
@@ -119,7 +124,8 @@ module arw_axi
     .release_count(release_count),
     .cnt_sel(cnt_sel),
     .cnt_value(cnt_value),
-    .busy(regs_busy)
+    .busy(regs_busy),
+    .busy_next(regs_busy_next)
   );
 
   arw_axi_events u_events (
@@ -132,10 +138,13 @@ module arw_axi
     .verdict_counts(verdict_counts),
     .commit_count(commit_count),
     .release_count(release_count),
-    .busy(events_busy)
+    .busy(events_busy),
+    .busy_next(events_busy_next)
   );
 
-  // busy feeds the root clock gates directly, so each term comes from a register
+  // The root clock gates take the port's busy directly, from axi_clk registers, and the core side's as the next
+  // value of its busy registers, which the gates' enable register holds in the same cycles as those registers.
   assign busy = port_busy || regs_busy || events_busy;
+  assign core_busy_next = regs_busy_next || events_busy_next;
 
 endmodule

@@ -8,7 +8,8 @@ module arw_axi_events (
   output logic [6*32-1:0] verdict_counts,
   output logic [31:0]    commit_count,
   output logic [31:0]    release_count,
-  output logic           busy
+  output logic           busy,
+  output logic           busy_next
 );
 
   // event registers
@@ -94,22 +95,21 @@ module arw_axi_events (
     .value(release_count)
   );
 
-  logic busy_next;
+  // busy_next is the value that busy takes at the next edge, reset included, for the root clock gates' enable register
+  logic events_pending;
 
   always_comb begin
-    busy_next = |verdict_valid || commit_recorded || commit_released;
-    busy_next = busy_next || |event_valid || event_commit || event_release || commit_step || release_step;
+    events_pending = |verdict_valid || commit_recorded || commit_released;
+    events_pending = events_pending || |event_valid || event_commit || event_release || commit_step || release_step;
     for (int c = 0; c < 6; c++) begin
-      busy_next = busy_next || code_sum[c] != 3'd0 || code_step[c] != 3'd0;
+      events_pending = events_pending || code_sum[c] != 3'd0 || code_step[c] != 3'd0;
     end
   end
 
+  assign busy_next = !core_rst_n || events_pending;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      busy <= 1'b1;
-    end else begin
-      busy <= busy_next;
-    end
+    busy <= busy_next;
   end
 
 endmodule

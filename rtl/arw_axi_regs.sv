@@ -18,6 +18,7 @@ module arw_axi_regs
 
   // sa commands
   output logic                  sa_cmd_valid,
+  output logic                  sa_cmd_valid_next,
   output logic [1:0]            sa_cmd_op,
   output logic [SA_BITS-1:0]    sa_cmd_index,
   output logic [ENTRY_BITS-1:0] sa_cmd_data,
@@ -31,7 +32,8 @@ module arw_axi_regs
   output logic [11:0]           cnt_sel,
   input  logic [127:0]          cnt_value,
 
-  output logic                  busy
+  output logic                  busy,
+  output logic                  busy_next
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D41_5257;
@@ -283,15 +285,21 @@ module arw_axi_regs
     end
   end
 
-  // sa command to the merge
-  always_ff @(posedge clk) begin
+  // sa command to the merge; its next value also goes to the merge's clock gate, which registers it
+  always_comb begin
     if (!core_rst_n) begin
-      sa_cmd_valid <= 1'b0;
+      sa_cmd_valid_next = 1'b0;
     end else if (sa_cmd_done) begin
-      sa_cmd_valid <= 1'b0;
+      sa_cmd_valid_next = 1'b0;
     end else if (write_accept && held_command_hit) begin
-      sa_cmd_valid <= 1'b1;
+      sa_cmd_valid_next = 1'b1;
+    end else begin
+      sa_cmd_valid_next = sa_cmd_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sa_cmd_valid <= sa_cmd_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -310,13 +318,13 @@ module arw_axi_regs
     end
   end
 
-  // registered for a short path to the root clock gates, since the port wakes the core side
+  // Registered, since the port wakes the core side. The root clock gates' enable register takes the next value, so
+  // that it holds busy in the same cycles as this register.
+  assign busy_next = !core_rst_n || core_down || sa_cmd_valid || counting || request_held || request_toggle != request_ack ||
+                     !port_up || !port_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      busy <= 1'b1;
-    end else begin
-      busy <= core_down || sa_cmd_valid || counting || request_held || request_toggle != request_ack || !port_up || !port_rst_n;
-    end
+    busy <= busy_next;
   end
 
 endmodule

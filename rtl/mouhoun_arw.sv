@@ -186,6 +186,10 @@ module mouhoun_arw
   logic                        commit_released;
   logic [11:0]                 cnt_sel;
   logic                        axi_busy;
+  logic                        axi_port_busy;
+  logic                        axi_core_busy_next;
+  logic                        sa_cmd_valid_next;
+  logic [3:0]                  part_direct;
   logic [127:0]                cnt_value;
 
   // clocking and status
@@ -655,6 +659,7 @@ module mouhoun_arw
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
     .sa_cmd_valid    (sa_cmd_valid),
+    .sa_cmd_valid_next (sa_cmd_valid_next),
     .sa_cmd_op       (sa_cmd_op),
     .sa_cmd_index    (sa_cmd_index),
     .sa_cmd_data     (sa_cmd_data),
@@ -666,7 +671,9 @@ module mouhoun_arw
     .commit_released (commit_released),
     .cnt_sel         (cnt_sel),
     .cnt_value       (cnt_value),
-    .busy            (axi_busy)
+    .busy            (axi_busy),
+    .port_busy       (axi_port_busy),
+    .core_busy_next  (axi_core_busy_next)
   );
 
   // root clock gates
@@ -675,7 +682,8 @@ module mouhoun_arw
   for (genvar p = 0; p < 4; p++) begin : gen_wake
     assign check_wake[p] = entry_check & (entry_seq[1:0] == 2'(p));
     // a counter read needs the partition's cnt_sel and cnt_value registers clocked
-    assign part_transfer[p] = op_valid[p] | cmt_credit[p] | (wait_credit_return[3*p +: 3] != 3'd0) | (slot_credit_return[3*p +: 3] != 3'd0) | axi_busy;
+    assign part_direct[p] = op_valid[p] | cmt_credit[p] | (wait_credit_return[3*p +: 3] != 3'd0) | (slot_credit_return[3*p +: 3] != 3'd0) | axi_port_busy;
+    assign part_transfer[p] = part_direct[p] | axi_busy;
   end
 
   arw_clock_control u_clock_control (
@@ -688,10 +696,14 @@ module mouhoun_arw
     .check_wake     (check_wake),
     .part_busy      (part_busy),
     .part_transfer  (part_transfer),
+    .part_direct    (part_direct),
+    .part_next      ({4{axi_core_busy_next}}),
     .part_enable    (part_enable),
     .merge_wake     (read_valid | response_due),
     .merge_busy     (merge_busy),
     .merge_transfer ((|cmt_valid) | sa_cmd_valid | drop_valid),
+    .merge_direct   ((|cmt_valid) | drop_valid),
+    .merge_next     (sa_cmd_valid_next),
     .merge_enable   (merge_enable)
   );
 

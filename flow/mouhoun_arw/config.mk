@@ -51,7 +51,10 @@ export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
 export POST_PDN_TCL = $(COMMON_DIR)/check_supply.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# The top's own cells take about 4,800 um2 of a spine with about 25,000 um2 free beside the banks. At the platform's
+# 0.60 the placer packed them around the bank row, and global routing overflowed there in the gaps (run r11), while
+# its routability mode inflated no cell. At 0.40 they spread over about half of the spine.
+export PLACE_DENSITY = 0.40
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan/swap_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
