@@ -8,7 +8,12 @@ comma := ,
 # Yosys would map every flop to DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ORFS names dependent steps as separate goals, so it runs with -j1 whatever the caller's -j.
-# The platform sets SET_RC_TCL unconditionally, so the project's wire settings come in here.
+# The flow's stages read the wire estimates from LAYER_PARASITICS_FILE, or else from the platform's setRC.tcl; they
+# do not read SET_RC_TCL, which the partition's stage commands still name. The partition was built, and signed off,
+# on the platform's estimates (clock wires at 51 ohm/um); its commands stay as they were, so that it is not rebuilt.
+# The top reads the project's flow/common/set_rc.tcl (clock wires as M5, 19 ohm/um), the layer that its tree is
+# routed on: on the platform's figure the top's clock tree was balanced, and its scan chains ordered, on merge
+# arrivals up to 80 ps later than the M5 estimate and global routing gave (run r12).
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' \
 	SET_RC_TCL=$(CURDIR)/flow/common/set_rc.tcl
 OPENROAD = openroad -no_init -threads 4 -exit
@@ -25,7 +30,7 @@ CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
-.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top route-top final-top abstract-top handoff bump-sources
+.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top handoff bump-sources
 .PHONY: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
@@ -114,7 +119,7 @@ check-floorplan: place-partition
 # mouhoun_arw
 TOP := mouhoun_arw
 TOP_RESULTS = $(call results,$(TOP))
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk LAYER_PARASITICS_FILE=$(CURDIR)/flow/common/set_rc.tcl
 TOP_BUILD = $(TOP_ORFS) PARTITION_VIEWS=$(TOP_VIEWS)
 TOP_SETTINGS = flow/$(TOP)/config.mk flow/$(TOP)/flow.sdc constraints/$(TOP).func.sdc flow/common/set_rc.tcl
 
@@ -169,10 +174,18 @@ cts-top: place-top
 		$(TOP_BUILD) $(BACKEND) do-cts
 	scripts/check_flow_log $(call logs,$(TOP))/4_*.log
 
-route-top: cts-top
+# Global and detailed routing are stages of their own, so that the globally routed top is judged (overflow, timing)
+# before detailed routing starts.
+grt-top: cts-top
+	scripts/stage $(call stamp,$(TOP)/grt) $(TOP_RESULTS)/5_1_grt.odb \
+		$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) flow/$(TOP)/grt_layers.tcl -- \
+		$(TOP_BUILD) $(BACKEND) do-5_1_grt
+	scripts/check_flow_log $(call logs,$(TOP))/5_1_*.log
+
+route-top: grt-top
 	scripts/stage $(call stamp,$(TOP)/route) $(TOP_RESULTS)/5_route.odb \
-		$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) -- \
-		$(TOP_BUILD) $(BACKEND) do-route
+		$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) -- \
+		$(TOP_BUILD) $(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	scripts/check_flow_log $(call logs,$(TOP))/5_*.log
 
 final-top: route-top eco-partition

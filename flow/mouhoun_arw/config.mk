@@ -51,10 +51,8 @@ export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
 export POST_PDN_TCL = $(COMMON_DIR)/check_supply.tcl
 
 # placement
-# The top's own cells take about 4,800 um2 of a spine with about 25,000 um2 free beside the banks. At the platform's
-# 0.60 the placer packed them around the bank row, and global routing overflowed there in the gaps (run r11), while
-# its routability mode inflated no cell. At 0.40 they spread over about half of the spine.
-export PLACE_DENSITY = 0.40
+# At 0.40 instead of the platform's 0.60 the placer spread the top's cells away from the bank row, more wires crossed
+# over the banks, and global routing overflowed three times as much (run r12), so the platform's density stands.
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan/swap_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
@@ -69,5 +67,6 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
