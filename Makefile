@@ -31,7 +31,7 @@ CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
 .PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top handoff bump-sources
-.PHONY: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
+.PHONY: bench-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
 PART := arw_partition
@@ -312,9 +312,21 @@ early: place-partition synth-top
 	signoff run signoff/$(PART).toml --early $(PART_RESULTS)/3_place.odb --out $(BUILD)/signoff/early/$(PART)
 	signoff run signoff/$(TOP).toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early/$(TOP)
 
+# The bench's SA index case fails on a front end that holds bit 5 of the SA field.
+BENCH_CASE = $(BUILD)/bench_case
+bench-case:
+	rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE)
+	cp -r rtl model tb $(BENCH_CASE)/
+	sed -i -f tests/cases/front_end_sa_bit_hold.sed $(BENCH_CASE)/rtl/arw_front_end.sv
+	! grep -q 'out_sa <= in_desc\[32 +: SA_BITS\];' $(BENCH_CASE)/rtl/arw_front_end.sv
+	if (cd $(BENCH_CASE) && BUILD=$(BENCH_CASE)/build tb/run.sh inference) > $(BENCH_CASE)/inference.log 2>&1; then \
+		echo "the bench passed a front end that holds an SA index bit"; exit 1; \
+	fi
+	grep 'sa_index_bits_per_group' $(BENCH_CASE)/inference.log | grep -i fail
+
 # the bench runs beside the flow, to keep CI near 20 minutes
 ci:
-	$(MAKE) -j3 ci-$(PART) ci-$(TOP) check-floorplan reset-sim
+	$(MAKE) -j3 ci-$(PART) ci-$(TOP) check-floorplan reset-sim bench-case
 	$(MAKE) early
 
 ci-$(PART) ci-$(TOP): ci-%:

@@ -169,8 +169,11 @@ channels between the partitions, and the strips between the partitions and
 the west and east edges, carry soft placement blockages, so that the clock,
 AXI and scan wires and the straps have them to themselves.
 
-The tree is built after placement from ``BUFx12`` only, with clock wires
-estimated on M5 (``flow/common/set_rc.tcl``). The bank clock pins are taken
+The tree is built after placement from ``BUFx12`` only. At the top, clock
+wires are estimated on M5 (``flow/common/set_rc.tcl``, passed to every
+stage as ``LAYER_PARASITICS_FILE``); the partition was built and signed off
+on the platform's estimate of 51 ohm/um, since this flow never read the
+``SET_RC_TCL`` that its commands name (run r12). The bank clock pins are taken
 off the net while the tree is built (``flow/common/cts_detach_srams.tcl``)
 and joined to the nearest leaf of their own register tree afterwards
 (``flow/common/cts_finish.tcl``), so that the banks are clocked with their
@@ -192,7 +195,26 @@ bins of 30 ps, the latest bin first, and in a serpentine by location inside
 a bin, so that a shift step between bins always goes to an earlier register.
 The chains keep their flops and their ends, and the chain-end buffers are
 renamed ``scan_end_N``. The stitch at global placement cannot do this, since
-no tree exists then (run r11).
+no tree exists then (run r11). The arrivals that both scripts read follow
+the wire estimate: on the platform's estimate the merge's registers read up
+to 80 ps later than on M5, and 254 shift steps then rose in arrival (r12).
+
+Each gate's enable is the registered ``enable_q`` of
+``rtl/arw_clock_control.sv`` ORed with the transfer terms that nothing
+earlier announces (merge lanes, commit credits, credit returns and the
+``axi_clk`` port's busy). The AXI core side's busy and its SA command enter
+``enable_q`` as the next value of their registers instead, so that only
+registers near the gates and the partitions' outputs reach the gate
+directly; the gates are clocked about 650 ps before the top's registers,
+which follow the partition's insertion (r12).
+
+Global routing at the top keeps a track reserve of 0.15 on M2 to M5 and 0.05
+on M6 and M7, and the root nets of the trees behind the units' clock gates
+lose the tree builder's double-spacing rule
+(``flow/mouhoun_arw/grt_layers.tcl``, sourced before global routing only).
+Every bank is read from the west and written from the east, and over the
+banks M6 is the only horizontal layer, so the horizontal tracks past the
+bank row are the top's scarce resource (r11, r12).
 
 ECO
 ---

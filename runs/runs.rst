@@ -7,7 +7,8 @@ in ps, with ideal clocks until the clock tree exists. Placement runs have no
 global route, so overflow and DRC are not measured there. Figures on the
 SRAMs rest on their abstract, typical-only models and are estimates.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of
-each level, written by ``signoff run ... --record`` (the partition: r10).
+each level, written by ``signoff run ... --record`` (the partition: r10,
+run again on r12's RTL with the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,13 @@ each level, written by ``signoff run ... --record`` (the partition: r10).
      - 821 (25 iterations)
      - not run
      - 30,712 synthesized, 68% (partitions and banks included)
+   * - :doc:`r12_top_route`
+     - f68400f
+     - mouhoun_arw
+     - global route converged, detailed routing started
+     - -86.8
+     - -7,145
+     - +1.5
+     - 0 (15 iterations)
+     - 1,681 after the router's fifth pass
+     - 49,462 placed (partitions and banks as 8 macros), 69%

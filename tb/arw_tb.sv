@@ -2240,6 +2240,31 @@ module arw_tb;
     for (int sa = 40; sa < 52; sa++)
       sa_check(sa, 1'b1);
     case_end("rfc4303_inference");
+    sa_index_bits();
+  endtask
+
+  // Each group alternates an absent sa with the installed sas one index bit
+  // away, so every bit of the sa field rises and falls between two checks of
+  // one group. A bit that one front end drops or holds turns NEW into
+  // SA_INVALID or back.
+  task automatic sa_index_bits();
+    int absent;
+    longint base;
+
+    case_begin();
+    absent = 10'h2aa;
+    for (int b = 0; b < SA_BITS; b++)
+      sa_install(absent ^ (1 << b), 64'd3000, 256, 1'b1);
+    base = edge_count + 4;
+    for (int g = 0; g < 4; g++) begin
+      for (int b = 0; b < SA_BITS; b++) begin
+        void'(probe(g, absent, 32'(5000 + 4 * b + (g + b + 2) % 4), base, CODE_SA_INVALID));
+        void'(probe(g, absent ^ (1 << b), 32'(2760 + 48 * g + 4 * b + (g + b) % 4), base, CODE_NEW));
+      end
+      void'(probe(g, absent, 32'(5100 + g), base, CODE_SA_INVALID));
+    end
+    drain(10);
+    case_end("sa_index_bits_per_group");
   endtask
 
   // background traffic for the reset cases

@@ -16,26 +16,28 @@ The routed partition after its ECO (run r10), M2 to M6: the four window banks
 at the west and east edges under the M5 and M6 straps, the pins on the south
 edge. The placed top of r11 is `doc/images/mouhoun_arw_place_r11.png`: the
 four partitions around the 116.7 um spine, the association banks in the
-middle of it, and the channels kept free of logic.
+middle of it, and the channels kept free of logic. Run r12 placed the top in
+the same way.
 
 ## Targets
 
 Figures come from the runs named in `runs/runs.rst`, at the commit each run
 names; the sign-off figures of the partition are in `runs/signoff.csv`. The
-partition has a routed, ECO-fixed layout and a sign-off run of it (r10). The
-top is not routed (r11), so the layout targets of the whole design are not
-measured yet.
+partition has a routed, ECO-fixed layout and a sign-off run of it (r10, run
+again on the RTL of r12). The top is globally routed without overflow, and
+its detailed routing had not finished when these figures were written
+(r12), so the layout targets of the whole design are not measured yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling), and 0.15% at its workload power in sign-off; SRAM power is an estimate; top: not measured, not routed | r10 |
-| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top after its clock tree: setup -138.8 ps on root-gate enables, hold -40.4 ps after 1,687 buffers | r10, r11 |
+| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top after its clock tree: +5.5 ps setup, hold met after 1,417 buffers; after global routing: setup -86.8 ps on 235 endpoints, hold +1.5 ps (flow's estimates, not sign-off) | r10, r12 |
 | idle power / sustained line-rate power (standard cells) | 15% | not measured on the final layouts: `make power-table` needs the routed top. A trial of `scripts/power_table.sh` on placed netlists with ideal clocks and no parasitics gave 14.1% (an estimate only) | |
 | SLVT share of instances | 25% | 0% (partition routed, top at its clock tree; `scripts/vt_mix.tcl`) | r08, r09 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
-| mutants caught, top | 85%, 70% | 26 of 30, 18 of 20 | r07 |
+| mutants caught, top | 85%, 70% | 23 of 30 (missed), 18 of 20 | r12 |
 | coverage, partition sign-off run | 90% | lines 99.8%, branches 99.4% | r10 |
 | partition utilization (plan 53%) | estimate | 55.2% routed (sign-off figure) | r10 |
 | partition cells (plan 22,000) | estimate | 22,616 synthesized (sign-off figure) | r10 |
@@ -60,17 +62,24 @@ missed hold at FF. The shift simulation of its 8 chains passes
 (`make shift-sim`), and its power-virus IR map is committed as
 `doc/images/arw_partition_ir_VDD.png` and `..._VSS.png` (r10).
 
-Open, each with its figure in `signoff/pending`: the top. Run r11 rebuilt its
-floorplan at the plan's bound of 1.2 of square with 10 um channels (spine
-116.7 um instead of 92), gave each partition gate a `BUFx12` of its own, and
-orders the top's scan chains by clock arrival after the tree. Its global
-route still overflows (821 after 25 congestion iterations, against 31,260
-in r09, and 50 to 100 in a trial with a smaller track reserve), in the gaps
-beside the western bank pair where the AXI registers and the merge sit; its tree leaves setup -138.8 ps at root-gate enables, which
-OR transfer pulses into the registered enable, and hold -40.4 ps. The top's
+Open, each with its figure in `signoff/pending`: the top. Run r12 changed
+the root-gate enables (the AXI core side's busy and its SA command now enter
+the registered enable as the next value of their registers), built the top
+on the final partition's views and on the M5 clock-wire estimate, and
+globally routed it without overflow (track reserve 0.15 on M2 to M5 and 0.05
+on M6 and M7, no double-spacing rule on the gated trees' roots). After the
+tree it met setup (+5.5 ps) and hold; after global routing its final report
+reads -86.8 ps of setup on 235 endpoints, the worst through hold buffers
+on a flop output that also drives functional logic, and 102 pins over the
+slew limit.
+Detailed routing of the top was still running when this was written (1,681
+violations after the router's fifth pass). The top's mutation test catches
+23 of 30 mutants (bar 85%): two survivors hold a root gate open, which no
+port shows and the bench may not reach inside, and the others change no
+port or shorten a gate hold that the specification leaves free. The top's
 sign-off, flat timing, power table, IR map and the idle ratio wait for a
-routed top, and RTL freeze waits for the enable change. The whole design is
-not signed off.
+routed top, and RTL freeze is not declared. The whole design is not signed
+off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
@@ -80,7 +89,7 @@ The top is over the specification's estimate in any case, and
 
 ## Use
 
-    make ci          # the test command: bench at both levels, partition placement with its checks, early sign-off, floorplan check, reset simulation
+    make ci          # the test command: bench at both levels and its SA index case, partition placement with its checks, early sign-off, floorplan check, reset simulation
     make model       # protocol models in rumur (outside CI)
     make abstract-partition   # the partition to its routed, ECO-fixed layout and timing views
     make signoff     # both levels to GDS, sign-off of each, then the project's own checks (hours)
