@@ -41,8 +41,9 @@ without them ORed with the registers those terms feed, at every edge, the
 reset edge included (both reset to 1). The top's bench passed 16 of 16
 items (``make bench``) and the partition's sign-off run passed again on
 the new RTL (``SIGNOFF PASS``, 27 checks, its figures unchanged in
-``runs/signoff.csv``). No equivalence proof of the old and new enables was
-run.
+``runs/signoff.csv``), and once more with the bench case below (28 checks,
+its record within bounds). No equivalence proof of the old and new enables
+was run.
 
 Views and wire estimate
 -----------------------
@@ -126,16 +127,19 @@ Detailed route
 --------------
 
 Detailed routing started from the globally routed top on 8 threads. Its
-first passes took 22, 25 and 15 minutes and then about 10 each (peak memory
+first passes took 22, 25 and 15 minutes and later ones 7 to 14 (peak memory
 20 GB)::
 
     pass          1       2       3       4       5       6
     violations    31,013  10,349  8,739   3,132   1,681   1,105
+    pass          7       8       9       10      11      12
+    violations    685     494     445     363     194     116
 
 After the sixth pass the violations lay in the gaps above and below the bank
 row (x 100 to 175 um, y 100 to 125 and 200 to 225), 414 end-of-line
 keep-outs, 327 shorts and 165 spacings among them, and a few in the north
-channel, where the AXI wires come down.
+channel, where the AXI wires come down. The router was still running after
+its twelfth pass when this record was written.
 
 Mutation test
 -------------

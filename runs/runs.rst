@@ -151,5 +151,5 @@ run again on r12's RTL with the same figures).
      - -7,145
      - +1.5
      - 0 (15 iterations)
-     - 1,681 after the router's fifth pass
+     - 116 after the router's twelfth pass, still running
      - 49,462 placed (partitions and banks as 8 macros), 69%

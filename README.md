@@ -72,8 +72,8 @@ tree it met setup (+5.5 ps) and hold; after global routing its final report
 reads -86.8 ps of setup on 235 endpoints, the worst through hold buffers
 on a flop output that also drives functional logic, and 102 pins over the
 slew limit.
-Detailed routing of the top was still running when this was written (1,681
-violations after the router's fifth pass). The top's mutation test catches
+Detailed routing of the top was still running when this was written (116
+violations after the router's twelfth pass). The top's mutation test catches
 23 of 30 mutants (bar 85%): two survivors hold a root gate open, which no
 port shows and the bench may not reach inside, and the others change no
 port or shorten a gate hold that the specification leaves free. The top's
