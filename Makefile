@@ -31,7 +31,7 @@ CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
 .PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top handoff bump-sources
-.PHONY: bench-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
+.PHONY: bench-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
 PART := arw_partition
@@ -155,7 +155,7 @@ views-partition: route-partition
 floorplan-top: synth-top abstract-partition
 	scripts/stage $(call stamp,$(TOP)/floorplan) $(TOP_RESULTS)/2_floorplan.odb \
 		$(TOP_RESULTS)/1_2_yosys.v $(TOP_SETTINGS) $(TOP_VIEWS)/$(PART).lef $(TOP_VIEWS)/$(PART)_slow.lib \
-		flow/$(TOP)/macros.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl flow/common/check_macros.tcl \
+		flow/$(TOP)/macros.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pin_clearance.tcl flow/common/check_macros.tcl \
 		flow/common/check_supply.tcl flow/common/check_constraints.tcl -- \
 		$(TOP_BUILD) do-1_synth do-floorplan
 	scripts/check_flow_log $(call logs,$(TOP))/2_*.log
@@ -213,6 +213,14 @@ handoff: abstract-partition abstract-top
 		cp $$results/$$level.lef $$results/$${level}_*.lib $(HANDOFF)/$$level/ && \
 		cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+
+# The north pins' clearance from the straps fails on a strap that spans every pin.
+pin-clearance-case: floorplan-top
+	if PROJECT_DIR=$(CURDIR) $(OPENROAD) <(printf 'read_db %s\nsource %s\nsource %s\n' $(TOP_RESULTS)/2_floorplan.odb \
+		tests/cases/pin_clearance_strap_span.tcl flow/$(TOP)/pin_clearance.tcl) > $(BUILD)/pin_clearance_case.log 2>&1; then \
+		echo "pin_clearance passed a strap over every north pin"; exit 1; \
+	fi
+	grep 'pin_clearance: no free track' $(BUILD)/pin_clearance_case.log
 
 bump-sources: floorplan-top
 	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/bump_sources.tcl

@@ -138,8 +138,30 @@ first passes took 22, 25 and 15 minutes and later ones 7 to 14 (peak memory
 After the sixth pass the violations lay in the gaps above and below the bank
 row (x 100 to 175 um, y 100 to 125 and 200 to 225), 414 end-of-line
 keep-outs, 327 shorts and 165 spacings among them, and a few in the north
-channel, where the AXI wires come down. The router was still running after
-its twelfth pass when this record was written.
+channel, where the AXI wires come down. The violations then fell more
+slowly::
+
+    pass          13      14      15      16      17
+    violations    99      40      35      34      34
+
+and the run was stopped during the eighteenth pass, after 3 h 20 min. Of the
+34 violations that the report of the fifteenth pass lists, 16 lay on M7 at
+the north edge between the wire of an AXI, clock or reset pin and a strap
+(8 spacings and 8 end-of-line rules).
+The M7 straps end at y = 322.34 um and the pins start at 322.41, which
+leaves no room for a via, and 25 of the 129 north pins stood over a strap
+or within 28 nm of one (``s_axi_rdata[30]``, 4 nm; ``axi_clk``, over it), so
+their wires could only leave along the strap. No pass of the router can
+mend that. ``flow/mouhoun_arw/pin_clearance.tcl``, run after the power grid
+in place of ``check_supply.tcl`` (which it sources first), now moves each
+north pin on M5 or M7 to the nearest track whose wire clears every strap of
+its layer by one pitch, and fails if one still meets a strap; on this run's
+floorplan it moved 25 pins, each by less than a micron. ``make
+pin-clearance-case`` sees it fail on a strap laid over every north pin. The rest of the
+fifteenth pass's list, 18 shorts, spacings and end-of-line rules in the gaps
+beside the bank row and over the banks, had not been cleared by the
+seventeenth pass either; whether they clear without the pin conflicts is
+not known.
 
 Mutation test
 -------------
@@ -175,7 +197,8 @@ Not done
 --------
 
 The top's final report, GDS, sign-off run, flat timing, power table and IR
-map wait for detailed routing. The setup misses and slew misses at global
+map wait for detailed routing, which needs the top rebuilt from its
+floorplan with the moved pins. The setup misses and slew misses at global
 routing have no ECO yet; the hold buffers that repair put ahead of a
 functional fan-out on shift paths are the first thing to move onto the
 scan inputs.

@@ -146,10 +146,10 @@ run again on r12's RTL with the same figures).
    * - :doc:`r12_top_route`
      - f68400f
      - mouhoun_arw
-     - global route converged, detailed routing started
+     - global route converged, detailed routing stopped
      - -86.8
      - -7,145
      - +1.5
      - 0 (15 iterations)
-     - 116 after the router's twelfth pass, still running
+     - 34 after 17 passes (router), stalled on pins over M7 straps
      - 49,462 placed (partitions and banks as 8 macros), 69%

@@ -48,7 +48,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
-export POST_PDN_TCL = $(COMMON_DIR)/check_supply.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pin_clearance.tcl
 
 # placement
 # At 0.40 instead of the platform's 0.60 the placer spread the top's cells away from the bank row, more wires crossed

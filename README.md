@@ -72,8 +72,12 @@ tree it met setup (+5.5 ps) and hold; after global routing its final report
 reads -86.8 ps of setup on 235 endpoints, the worst through hold buffers
 on a flop output that also drives functional logic, and 102 pins over the
 slew limit.
-Detailed routing of the top was still running when this was written (116
-violations after the router's twelfth pass). The top's mutation test catches
+Detailed routing of the top fell from 31,013 violations to 34 in 17 passes
+and stalled there: 16 of the last ones were wires of north pins that stood
+over or beside an M7 strap ending 0.07 um below them, which no router can
+mend. `flow/mouhoun_arw/pin_clearance.tcl` now moves such pins clear of the
+straps after the power grid is built, and the top is being rebuilt from its
+floorplan (run r13). The top's mutation test catches
 23 of 30 mutants (bar 85%): two survivors hold a root gate open, which no
 port shows and the bench may not reach inside, and the others change no
 port or shorten a gate hold that the specification leaves free. The top's
