@@ -202,3 +202,14 @@ floorplan with the moved pins. The setup misses and slew misses at global
 routing have no ECO yet; the hold buffers that repair put ahead of a
 functional fan-out on shift paths are the first thing to move onto the
 scan inputs.
+
+Rebuild with the moved pins (r13)
+---------------------------------
+
+The top was built again from its floorplan with ``pin_clearance.tcl`` at
+commit b2dddcd. Placement ended at +8.2 ps (ideal clocks, 392 hold
+buffers). After the tree (``axi_clk`` again 133 ps early after 15 root
+buffers) repair met setup at +5.1 ps, but left hold 59.2 ps short on scan
+inputs (``u_merge/m2_sa[9]``, 414 ps in all, RSZ-0064), which r12's tree
+did not. Global routing of r13 was running at the end of the session; its
+result, and detailed routing, belong to the next run.
