@@ -211,5 +211,7 @@ commit b2dddcd. Placement ended at +8.2 ps (ideal clocks, 392 hold
 buffers). After the tree (``axi_clk`` again 133 ps early after 15 root
 buffers) repair met setup at +5.1 ps, but left hold 59.2 ps short on scan
 inputs (``u_merge/m2_sa[9]``, 414 ps in all, RSZ-0064), which r12's tree
-did not. Global routing of r13 was running at the end of the session; its
-result, and detailed routing, belong to the next run.
+did not. Global routing of r13 converged as r12's did (overflow 567 after 5
+congestion iterations, 7 after 10, then none); its repair was running at the
+end of the session, and its timing and detailed routing belong to the next
+run.
