@@ -30,7 +30,7 @@ CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
-.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top handoff bump-sources
+.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top abstract-top handoff bump-sources
 .PHONY: bench-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
@@ -178,14 +178,18 @@ cts-top: place-top
 # before detailed routing starts.
 grt-top: cts-top
 	scripts/stage $(call stamp,$(TOP)/grt) $(TOP_RESULTS)/5_1_grt.odb \
-		$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) flow/$(TOP)/grt_layers.tcl -- \
+		$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) flow/$(TOP)/grt_layers.tcl flow/$(TOP)/grt_repair.tcl flow/$(TOP)/scan_hold.tcl -- \
 		$(TOP_BUILD) $(BACKEND) do-5_1_grt
 	scripts/check_flow_log $(call logs,$(TOP))/5_1_*.log
 
+# The top's detailed routing runs on 12 threads, alone on the machine: at 8 its first passes took 22 to 25 minutes
+# each and 17 passes three hours (run r12). Its violations fell to 34 by the 15th pass and no further in the next
+# two, so the router stops after its 24th; what is left goes to an ECO on the routed database.
+TOP_ROUTE = NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=24
 route-top: grt-top
 	scripts/stage $(call stamp,$(TOP)/route) $(TOP_RESULTS)/5_route.odb \
 		$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) -- \
-		$(TOP_BUILD) $(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(TOP_BUILD) $(TOP_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	scripts/check_flow_log $(call logs,$(TOP))/5_*.log
 
 final-top: route-top eco-partition
@@ -194,17 +198,33 @@ final-top: route-top eco-partition
 		bash -c "$(TOP_BUILD) $(BACKEND) do-finish && $(TOP_BUILD) do-gds"
 	scripts/check_flow_log $(call logs,$(TOP))/6_*.log
 
-abstract-top: final-top
-	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_RESULTS)/$(TOP)_typ.lib \
-		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_SETTINGS) -- \
-		bash -c "$(TOP_BUILD) CORNERS=slow do-generate_abstract && \
-		$(TOP_BUILD) CORNERS=fast do-generate_abstract && \
-		$(TOP_BUILD) CORNERS=typ do-generate_abstract"
+# The top's last violations are mended on its routed database by a scripted ECO (eco.tcl) on the parasitics that
+# the final report extracted; the final report and GDS are then made again, and the ECO's result is the top's final
+# layout. Its router runs on 8 threads, beside the sign-off run of the layout before it, and stops after 24 passes.
+TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
+TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
+eco-top: final-top
+	scripts/stage $(call stamp,$(TOP)/eco) $(TOP_FINAL)/6_final.gds \
+		$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt \
+		flow/$(TOP)/eco.tcl flow/$(TOP)/scan_hold.tcl $(TOP_SETTINGS) $(PART_FINAL)/6_final.gds -- \
+		bash -c "mkdir -p $(TOP_FINAL) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/ && \
+		cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/5_route.spef && \
+		cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(TOP_FINAL)/5_route_drc.rpt && \
+		$(TOP_ECO) $(BACKEND) ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
+	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log
+
+abstract-top: eco-top
+	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_FINAL)/$(TOP)_typ.lib \
+		$(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_SETTINGS) -- \
+		bash -c "$(TOP_ECO) ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract && \
+		$(TOP_ECO) ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract && \
+		$(TOP_ECO) ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract"
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
 handoff: abstract-partition abstract-top
-	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_RESULTS); do \
+	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_FINAL); do \
 		level=$${view%%:*}; results=$${view#*:}; \
 		mkdir -p $(HANDOFF)/$$level && \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
@@ -235,11 +255,12 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
-# the partition's final database is the ECO's
+# each level's final database is its ECO's
 SCAN_PART_VARIANT ?= eco
+SCAN_TOP_VARIANT ?= eco
 shift-sim:
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART)
-	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(TOP)
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) SCAN_TOP_VARIANT=$(SCAN_TOP_VARIANT) scripts/scan/shift_sim.sh $(TOP)
 	if SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART) tests/cases/scan_chain_bypass.tcl \
 		> $(BUILD)/scan_chain_bypass.log 2>&1; then \
 		echo "shift_sim passed a chain that skips a flop"; exit 1; \

@@ -70,3 +70,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The flow's repair after global routing gives way to the top's own sequence, which adds delay to short scan inputs
+# alone before the hold repair (grt_repair.tcl, scan_hold.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl

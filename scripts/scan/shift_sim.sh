@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# usage: [SCAN_STAGE=6_final] [SCAN_PART_VARIANT=eco] scripts/scan/shift_sim.sh arw_partition|mouhoun_arw [CASE], CASE being a netlist edit in tests/cases
-# SCAN_PART_VARIANT names the flow variant that holds the partition's database (base unless given).
+# usage: [SCAN_STAGE=6_final] [SCAN_PART_VARIANT=eco] [SCAN_TOP_VARIANT=eco] scripts/scan/shift_sim.sh arw_partition|mouhoun_arw [CASE], CASE being a netlist edit in tests/cases
+# SCAN_PART_VARIANT and SCAN_TOP_VARIANT name the flow variants that hold each level's database (base unless given).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,6 +8,7 @@ level=$1
 case_script=${2:-}
 stage=${SCAN_STAGE:-3_place}
 part_variant=${SCAN_PART_VARIANT:-base}
+top_variant=${SCAN_TOP_VARIANT:-base}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 stdcell=$flow_home/platforms/asap7/verilog/stdcell
 results=$root/build/orfs/results/asap7
@@ -70,7 +71,7 @@ fi
 if [ "$level" = arw_partition ]; then
   write_netlist "$results/arw_partition/$part_variant/$stage.odb" "$build/$level.v" "$case_script"
 else
-  write_netlist "$results/$level/base/$stage.odb" "$build/$level.v" "$case_script"
+  write_netlist "$results/$level/$top_variant/$stage.odb" "$build/$level.v" "$case_script"
 fi
 
 # expected lengths from the stitching reports, the top's core chains running through all four partitions

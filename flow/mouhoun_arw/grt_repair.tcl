@@ -1,0 +1,41 @@
+# The top's repair after global routing, in place of the flow's (SKIP_INCREMENTAL_REPAIR = 1), sourced as
+# POST_GLOBAL_ROUTE_TCL. The flow's sequence stands (repair_design, then setup, then hold, each on global-route
+# parasitics, with incremental routing of what moved) with one step more: before the flow's hold repair, the scan
+# inputs short of hold get delay of their own (scan_hold.tcl). In run r13 the flow's hold repair at this stage spent
+# over 40 minutes on 1,535 endpoints, most of them scan inputs of u_inference, and was stuck at -79 ps on one of them
+# when it was stopped; in run r12 it put hold buffers on flop outputs ahead of their functional fan-out.
+
+source $::env(PROJECT_DIR)/flow/mouhoun_arw/scan_hold.tcl
+
+namespace eval grt_repair {}
+proc grt_repair::report {title} {
+  puts "grt_repair: $title"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+estimate_parasitics -global_routing
+grt_repair::report "before repair"
+
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing_helper -setup
+grt_repair::report "after setup repair"
+
+scan_hold::repair $::env(HOLD_SLACK_MARGIN) global_routing
+
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# what the flow's hold repair left on scan inputs
+scan_hold::repair $::env(HOLD_SLACK_MARGIN) global_routing 2
+grt_repair::report "after repair"
