@@ -324,7 +324,7 @@ ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
 own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map
 
 # Sign-off of both levels from a clean checkout, then the project's own checks. It takes hours.
-signoff: abstract-partition final-top
+signoff: abstract-partition eco-top
 	status=0; \
 	signoff run signoff/$(PART).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \

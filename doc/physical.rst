@@ -216,6 +216,16 @@ Every bank is read from the west and written from the east, and over the
 banks M6 is the only horizontal layer, so the horizontal tracks past the
 bank row are the top's scarce resource (r11, r12).
 
+After global routing the top repairs by its own sequence
+(``flow/mouhoun_arw/grt_repair.tcl``, with the flow's own repair switched
+off): repair_design, setup repair, then delay on short scan inputs alone
+(``flow/mouhoun_arw/scan_hold.tcl``: a chain of ``BUFx2`` cells between a
+scan input and its net, so that no functional load sees them), then the
+flow's hold repair. On the global-route parasitics the shift steps into
+``u_inference`` missed hold by up to 124 ps, and the flow's repair alone
+stalled on them (r13). Detailed routing of the top runs on 12 threads and
+stops after 24 passes.
+
 ECO
 ---
 
@@ -233,6 +243,17 @@ each endpoint under 5 ps of hold slack to their RVT twins, which share
 footprint and pins and so keep every wire. ORFS then writes the final report, netlist, parasitics and
 GDS of this variant (``build/orfs/results/asap7/arw_partition/eco``), which
 sign-off and the top read.
+
+The top's routed database has an ECO of its own, ``flow/mouhoun_arw/eco.tcl``
+(``make eco-top``), on the parasitics of its final report: a clock net whose
+sinks see more than 300 ps of slew gets a ``BUFx12`` at the centre of its
+sinks, then repair_design, setup repair, ``scan_hold.tcl`` and hold repair
+run with the flow's dont-use list, resized cells keep their footprint, cells
+that were there before stay locked while new and resized ones are
+legalized, and the nets of changed cells and of the router's leftover
+violations are routed again. Its variant
+(``build/orfs/results/asap7/mouhoun_arw/eco``) is the top's final layout,
+which sign-off reads (r13).
 
 Power grid
 ----------

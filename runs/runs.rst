@@ -153,3 +153,13 @@ run again on r12's RTL with the same figures).
      - 0 (15 iterations)
      - 34 after 17 passes (router), stalled on pins over M7 straps
      - 49,462 placed (partitions and banks as 8 macros), 69%
+   * - :doc:`r13_top_route_eco`
+     - f77fc1b
+     - mouhoun_arw
+     - routed, final report, GDS, sign-off run (before the ECO)
+     - -95.1 (sign-off)
+     - -8,965 (sign-off)
+     - -14.6 (sign-off, FF)
+     - 0 (15 iterations)
+     - 5 after 24 passes (router and sign-off's routing check), 0 in sign-off's deck on 179 of 891 windows
+     - 136,330 instances in the whole design (fill, taps and SRAMs aside), 69.1%

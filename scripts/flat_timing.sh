@@ -83,9 +83,10 @@ for mode in "${modes[@]}"; do
   levels=0
   [ "$mode" = "$main_mode" ] && [ "$measure_levels" != 0 ] && levels=1
   for corner in ${mode_corners:-$corners}; do
+    # sign-off writes each corner's parasitics under the kit's corner name
     case $corner in
-      slow) kit_liberty=$(liberty_files WC) ;;
-      fast) kit_liberty=$(liberty_files BC) ;;
+      slow) kit_liberty=$(liberty_files WC) rc=SS ;;
+      fast) kit_liberty=$(liberty_files BC) rc=FF ;;
       *) failures+=("$mode $corner: no liberty for this corner"); continue ;;
     esac
     if [ -z "$kit_liberty" ]; then
@@ -98,7 +99,7 @@ for mode in "${modes[@]}"; do
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$dir FLAT_SPEF=$spef FLAT_CLOCKS=$clocks \
       FLAT_PARTITIONS="$partitions" FLAT_LIBERTY="$kit_liberty $macro_liberty" FLAT_SDC="$sdc" FLAT_VARS="$vars" \
       FLAT_PART_NETLIST=$part_out/layout/final.v FLAT_TOP_NETLIST=$top_out/layout/final.v \
-      FLAT_PART_SPEF=$part_out/parasitics/$corner.spef FLAT_TOP_SPEF=$top_out/parasitics/$corner.spef \
+      FLAT_PART_SPEF=$part_out/parasitics/$rc.spef FLAT_TOP_SPEF=$top_out/parasitics/$rc.spef \
       FLAT_CASE=$case_script FLAT_CLOCK_LEVELS=$levels \
       timeout "$session_timeout" sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     status=$?

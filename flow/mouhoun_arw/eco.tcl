@@ -10,6 +10,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The flow's stages set the cells that repair may not use; a script of its own has to. Without it, the first run
+# of this ECO buffered slew with HB1xp67 delay cells (one of them 1,008 ps of slew into u_part3/chk_sa[6]).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/mouhoun_arw/scan_hold.tcl
 
 # the extracted parasitics, for each corner

@@ -14,35 +14,44 @@ table, the crossbars and the right-edge merge.
 
 The routed partition after its ECO (run r10), M2 to M6: the four window banks
 at the west and east edges under the M5 and M6 straps, the pins on the south
-edge. The placed top of r11 is `doc/images/mouhoun_arw_place_r11.png`: the
-four partitions around the 116.7 um spine, the association banks in the
-middle of it, and the channels kept free of logic. Run r12 placed the top in
-the same way.
+edge.
+
+![routed top](doc/images/mouhoun_arw_route.png)
+
+The routed top of run r13, as the flow's final report draws it (`make
+final-top`): the four partitions as blocks around the 116.7 um spine, the
+association banks in the middle of it, the AXI pins on the north edge, the
+descriptor and verdict pins on the west edge and the ICV pins on the east.
+The white crosses mark the five violations that routing left: four M7
+spacings at north pins and one M3 spacing at bank 1's SRAM. The placed top
+of r11 is `doc/images/mouhoun_arw_place_r11.png`.
 
 ## Targets
 
 Figures come from the runs named in `runs/runs.rst`, at the commit each run
 names; the sign-off figures of the partition are in `runs/signoff.csv`. The
 partition has a routed, ECO-fixed layout and a sign-off run of it (r10, run
-again on the RTL of r12). The top is globally routed without overflow, and
-its detailed routing had not finished when these figures were written
-(r12), so the layout targets of the whole design are not measured yet.
+again on the RTL of r12). The top is routed and has a sign-off run of its
+layout before its ECO (r13, commit f77fc1b), which failed; the whole
+design's targets below are that layout's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling), and 0.15% at its workload power in sign-off; SRAM power is an estimate; top: not measured, not routed | r10 |
-| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top after its clock tree: +5.5 ps setup, hold met after 1,417 buffers; after global routing: setup -86.8 ps on 235 endpoints, hold +1.5 ps (flow's estimates, not sign-off) | r10, r12 |
+| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.93%, VSS 12.16% at 1.25 x its virus power (90.1 mW before scaling), VSS 9.71% at workload power in sign-off (limit 2%), worst in the row between the north partitions and the die's edge; SRAM power is an estimate | r10, r13 |
+| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -95.1 ps at SS on 426 endpoints, hold -14.6 ps at FF on 43, func and shift; flat across both levels: setup -95.1 ps, hold -86.6 ps at SS and -49.5 ps at FF on paths from input ports | r10, r13 |
 | idle power / sustained line-rate power (standard cells) | 15% | not measured on the final layouts: `make power-table` needs the routed top. A trial of `scripts/power_table.sh` on placed netlists with ideal clocks and no parasitics gave 14.1% (an estimate only) | |
-| SLVT share of instances | 25% | 0% (partition routed, top at its clock tree; `scripts/vt_mix.tcl`) | r08, r09 |
+| SLVT share of instances | 25% | 0% SLVT, 15.9% LVT over the whole design's 136,330 instances (`make vt-mix`) | r13 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
-| mutants caught, top | 85%, 70% | 23 of 30 (missed), 18 of 20 | r12 |
+| mutants caught, top | 85%, 70% | 23 of 30 (missed), 18 of 20 (sign-off run of r13) | r12, r13 |
 | coverage, partition sign-off run | 90% | lines 99.8%, branches 99.4% | r10 |
 | partition utilization (plan 53%) | estimate | 55.2% routed (sign-off figure) | r10 |
 | partition cells (plan 22,000) | estimate | 22,616 synthesized (sign-off figure) | r10 |
 | top cells (plan 15,000) | estimate | 30,712 synthesized | r09 |
 | die, within 1.2 of square (plan) | 1.2 | top 268.974 x 322.65 um, 1.1996 | r11 |
+| top utilization | estimate | 69.1% routed, partitions and banks included (`make utilization`) | r13 |
+| clock skew between levels, SS | 56 ps | partitions' registers 118 to 149 ps ahead of the top's (`make flat-timing`) | r13 |
 
 ## Status
 
@@ -62,28 +71,40 @@ missed hold at FF. The shift simulation of its 8 chains passes
 (`make shift-sim`), and its power-virus IR map is committed as
 `doc/images/arw_partition_ir_VDD.png` and `..._VSS.png` (r10).
 
-Open, each with its figure in `signoff/pending`: the top. Run r12 changed
-the root-gate enables (the AXI core side's busy and its SA command now enter
-the registered enable as the next value of their registers), built the top
-on the final partition's views and on the M5 clock-wire estimate, and
-globally routed it without overflow (track reserve 0.15 on M2 to M5 and 0.05
-on M6 and M7, no double-spacing rule on the gated trees' roots). After the
-tree it met setup (+5.5 ps) and hold; after global routing its final report
-reads -86.8 ps of setup on 235 endpoints, the worst through hold buffers
-on a flop output that also drives functional logic, and 102 pins over the
-slew limit.
-Detailed routing of the top fell from 31,013 violations to 34 in 17 passes
-and stalled there: 16 of the last ones were wires of north pins that stood
-over or beside an M7 strap ending 0.07 um below them, which no router can
-mend. `flow/mouhoun_arw/pin_clearance.tcl` now moves such pins clear of the
-straps after the power grid is built, and the top is being rebuilt from its
-floorplan (run r13). The top's mutation test catches
-23 of 30 mutants (bar 85%): two survivors hold a root gate open, which no
-port shows and the bench may not reach inside, and the others change no
-port or shorten a gate hold that the specification leaves free. The top's
-sign-off, flat timing, power table, IR map and the idle ratio wait for a
-routed top, and RTL freeze is not declared. The whole design is not signed
-off.
+Open, each with its figure in `signoff/pending`: the top. Run r13 took the
+top, rebuilt with its north pins clear of the M7 straps, through global
+routing without overflow, with the top's own repair after it
+(`flow/mouhoun_arw/grt_repair.tcl`: short scan inputs get delay of their own
+by `flow/mouhoun_arw/scan_hold.tcl` before the flow's hold repair), through
+detailed routing on 12 threads (5 violations left after 24 passes), the
+final report and GDS (`make final-top`), and a full sign-off run of that
+layout at commit f77fc1b. That run failed: setup -95.1 ps at SS on 426
+endpoints, hold -14.6 ps at FF on 43, 316 pins over the slew limit, clock
+pins over the 60 ps clock-slew limit at TT, the 5 routing violations, VSS
+drop 9.71% at workload power (the cells in the row between the north
+partitions and the die's edge), the top's gate-level runs (the partition's
+RTL assertions fire before its pipelined reset in a random start), and the
+top's rtl comparison; 18 checks passed, drc among them. Two failures were
+settings of the top's sign-off configuration and pass now (`related_clocks`
+for `axi_clk` and `clk`, and the two constant response bits under
+`[[allow]]`). The scan inputs of the partitions, joined to the top chains at
+layout, are macro pins that `[[inserted]]` cannot name; that row starts
+with 'tool:', and `make shift-sim` stands in for it.
+
+The project's own checks on that layout: flat timing across the hierarchy
+(`make flat-timing`) reads -95.1 ps setup at SS and a worst hold of -86.6
+ps at SS, the five worst paths of which start at input ports; the partitions' registers sit 118 to
+149 ps ahead of the top's at SS (limit 56), so the levels are not balanced.
+The power-virus IR map at 1.25 times its power reads VDD 0.93% and VSS
+12.16% (`doc/images/mouhoun_arw_ir_VSS.png`). vt_mix reads 15.9% LVT and no
+SLVT over the whole design, utilization 69.1% at the top.
+
+An ECO on the routed top (`make eco-top`, `flow/mouhoun_arw/eco.tcl`) is the
+next step: its first run made setup worse (-296.4 ps in its final report),
+since the script had not set the flow's dont-use list and repair_design
+buffered slew with HB1xp67 delay cells; it now sets it. The top's mutation
+test catches 23 of 30 mutants (bar 85%). RTL freeze is not declared. The
+whole design is not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
