@@ -201,3 +201,7 @@ The project's own checks on the same layout
   SLVT (limit 25%).
 - ``make utilization`` (same): top 69.1% with partitions and banks,
   partition 55.2%.
+- ``make shift-sim SCAN_TOP_VARIANT=base``: the partition's 8 chains pass,
+  the top's 9 chains pass (8 of 2,944 to 2,949 flops through the four
+  partitions and the ``axi_clk`` chain of 176, 22 minutes in Icarus), and
+  the chain that skips a flop fails as it must.

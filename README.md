@@ -93,11 +93,15 @@ with 'tool:', and `make shift-sim` stands in for it.
 
 The project's own checks on that layout: flat timing across the hierarchy
 (`make flat-timing`) reads -95.1 ps setup at SS and a worst hold of -86.6
-ps at SS, the five worst paths of which start at input ports; the partitions' registers sit 118 to
-149 ps ahead of the top's at SS (limit 56), so the levels are not balanced.
-The power-virus IR map at 1.25 times its power reads VDD 0.93% and VSS
-12.16% (`doc/images/mouhoun_arw_ir_VSS.png`). vt_mix reads 15.9% LVT and no
-SLVT over the whole design, utilization 69.1% at the top.
+ps at SS, the five worst paths of which start at input ports; the
+partitions' registers sit 118 to 149 ps ahead of the top's at SS (limit 56
+ps), so the levels are not balanced. The power-virus IR map at 1.25 times
+its power reads VDD 0.93% and VSS 12.16%
+(`doc/images/mouhoun_arw_ir_VSS.png`). The scan shift simulation passes
+through the top's 9 chains (`make shift-sim`, 2,944 to 2,949 flops in the
+eight that run through the partitions). vt_mix reads 15.9% LVT and no SLVT
+over the whole design, utilization 69.1% at the top. The power table
+(`make power-table`) had not finished when this was written.
 
 An ECO on the routed top (`make eco-top`, `flow/mouhoun_arw/eco.tcl`) is the
 next step: its first run made setup worse (-296.4 ps in its final report),
@@ -117,6 +121,7 @@ The top is over the specification's estimate in any case, and
     make ci          # the test command: bench at both levels and its SA index case, partition placement with its checks, early sign-off, floorplan check, reset simulation
     make model       # protocol models in rumur (outside CI)
     make abstract-partition   # the partition to its routed, ECO-fixed layout and timing views
+    make eco-top     # the top to its routed layout, final report and ECO (hours)
     make signoff     # both levels to GDS, sign-off of each, then the project's own checks (hours)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 
