@@ -205,3 +205,12 @@ The project's own checks on the same layout
   the top's 9 chains pass (8 of 2,944 to 2,949 flops through the four
   partitions and the ``axi_clk`` chain of 176, 22 minutes in Icarus), and
   the chain that skips a flop fails as it must.
+- ``make power-table``: gate-level runs of the bench's idle, line-rate and
+  virus spans on both levels' final netlists (sign-off's layout outputs),
+  with both levels' TT parasitics, timed in sta at TT. Standard cells:
+  idle 3.316 mW, line rate 22.860 mW, virus 42.066 mW; idle to line rate
+  14.5% (limit 15%); the clock network is 1.717, 9.838 and 11.372 mW of
+  those. The SRAM banks by their Liberty views: 12.2, 50.7 and 50.7 mW (an
+  estimate). 2,102 drivers have no parasitics in any run. The case without
+  clock-gate activity fails as it must. The whole check took 86 minutes,
+  most of it building the bench on the netlists in Verilator.

@@ -39,7 +39,7 @@ design's targets below are that layout's.
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.93%, VSS 12.16% at 1.25 x its virus power (90.1 mW before scaling), VSS 9.71% at workload power in sign-off (limit 2%), worst in the row between the north partitions and the die's edge; SRAM power is an estimate | r10, r13 |
 | setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -95.1 ps at SS on 426 endpoints, hold -14.6 ps at FF on 43, func and shift; flat across both levels: setup -95.1 ps, hold -86.6 ps at SS and -49.5 ps at FF on paths from input ports | r10, r13 |
-| idle power / sustained line-rate power (standard cells) | 15% | not measured on the final layouts: `make power-table` needs the routed top. A trial of `scripts/power_table.sh` on placed netlists with ideal clocks and no parasitics gave 14.1% (an estimate only) | |
+| idle power / sustained line-rate power (standard cells) | 15% | 14.5%: idle 3.32 mW, line rate 22.86 mW (power virus 42.07 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`, on the layout before the ECO); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r13 |
 | SLVT share of instances | 25% | 0% SLVT, 15.9% LVT over the whole design's 136,330 instances (`make vt-mix`) | r13 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
@@ -101,7 +101,8 @@ its power reads VDD 0.93% and VSS 12.16%
 through the top's 9 chains (`make shift-sim`, 2,944 to 2,949 flops in the
 eight that run through the partitions). vt_mix reads 15.9% LVT and no SLVT
 over the whole design, utilization 69.1% at the top. The power table
-(`make power-table`) had not finished when this was written.
+(`make power-table`) reads 14.5% from idle to line-rate power in the
+standard cells (limit 15%).
 
 An ECO on the routed top (`make eco-top`, `flow/mouhoun_arw/eco.tcl`) is the
 next step: its first run made setup worse (-296.4 ps in its final report),
