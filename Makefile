@@ -198,9 +198,10 @@ final-top: route-top eco-partition
 		bash -c "$(TOP_BUILD) $(BACKEND) do-finish && $(TOP_BUILD) do-gds"
 	scripts/check_flow_log $(call logs,$(TOP))/6_*.log
 
-# The top's last violations are mended on its routed database by a scripted ECO (eco.tcl) on the parasitics that
-# the final report extracted; the final report and GDS are then made again, and the ECO's result is the top's final
-# layout. Its router runs on 8 threads, beside the sign-off run of the layout before it, and stops after 24 passes.
+# A scripted ECO (eco.tcl) mends the top's routed database on the parasitics that the final report extracted; the
+# final report and GDS are then made again in a variant of their own. Its router runs on 8 threads, beside the
+# sign-off run of the layout before it, and stops after 24 passes. Its second run lost setup (-262.7 ps against the
+# routed layout's -95.1, run r13), so the top's final layout is still the routed one and the ECO is not in the chain.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 eco-top: final-top
@@ -214,17 +215,17 @@ eco-top: final-top
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log
 
-abstract-top: eco-top
-	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_FINAL)/$(TOP)_typ.lib \
-		$(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_SETTINGS) -- \
-		bash -c "$(TOP_ECO) ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract && \
-		$(TOP_ECO) ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract && \
-		$(TOP_ECO) ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract"
+abstract-top: final-top
+	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_RESULTS)/$(TOP)_typ.lib \
+		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_SETTINGS) -- \
+		bash -c "$(TOP_BUILD) CORNERS=slow do-generate_abstract && \
+		$(TOP_BUILD) CORNERS=fast do-generate_abstract && \
+		$(TOP_BUILD) CORNERS=typ do-generate_abstract"
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
 handoff: abstract-partition abstract-top
-	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_FINAL); do \
+	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_RESULTS); do \
 		level=$${view%%:*}; results=$${view#*:}; \
 		mkdir -p $(HANDOFF)/$$level && \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
@@ -255,9 +256,9 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
-# each level's final database is its ECO's
+# the partition's final database is its ECO's; the top's is the routed one, since its ECO lost setup (r13)
 SCAN_PART_VARIANT ?= eco
-SCAN_TOP_VARIANT ?= eco
+SCAN_TOP_VARIANT ?= base
 shift-sim:
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART)
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) SCAN_TOP_VARIANT=$(SCAN_TOP_VARIANT) scripts/scan/shift_sim.sh $(TOP)
@@ -324,7 +325,7 @@ ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
 own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map
 
 # Sign-off of both levels from a clean checkout, then the project's own checks. It takes hours.
-signoff: abstract-partition eco-top
+signoff: abstract-partition final-top
 	status=0; \
 	signoff run signoff/$(PART).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \

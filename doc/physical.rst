@@ -251,9 +251,10 @@ sinks, then repair_design, setup repair, ``scan_hold.tcl`` and hold repair
 run with the flow's dont-use list, resized cells keep their footprint, cells
 that were there before stay locked while new and resized ones are
 legalized, and the nets of changed cells and of the router's leftover
-violations are routed again. Its variant
-(``build/orfs/results/asap7/mouhoun_arw/eco``) is the top's final layout,
-which sign-off reads (r13).
+violations are routed again, in a variant of its own
+(``build/orfs/results/asap7/mouhoun_arw/eco``). Both of its runs lost setup
+(r13), so the top's final layout is still the routed one of ``make
+final-top``.
 
 Power grid
 ----------

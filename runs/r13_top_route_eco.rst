@@ -214,3 +214,43 @@ The project's own checks on the same layout
   estimate). 2,102 drivers have no parasitics in any run. The case without
   clock-gate activity fails as it must. The whole check took 86 minutes,
   most of it building the bench on the netlists in Verilator.
+
+ECO on the routed top
+---------------------
+
+``make eco-top`` (``flow/mouhoun_arw/eco.tcl``) ran twice on the routed
+layout with its extracted parasitics, 8 threads, each about 80 minutes with
+its final report and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edits
+     - router
+     - final report after
+   * - first
+     - 1 clock leaf buffered at its sinks; repair_design 61 buffers on 109
+       nets; 195 scan-input and 81 hold buffers; 340 cells added, 212 moved
+       or resized, 1,194 nets routed again
+     - 10,283 after pass 0, 1,040 after pass 1, 4 at the end
+     - setup -296.4 ps (TNS -30,398), 179 slew and 20 capacitance misses
+   * - second, with the flow's dont-use list
+     - the same leaf; 83 buffers on 109 nets; 192 scan-input and 88 hold
+       buffers; 2 clones; 366 cells added, 188 moved or resized, 1,121 nets
+       routed again
+     - 9,264 after pass 0, 5 at the end (the same 4 at the north pins, and
+       bank 1's again)
+     - setup -262.7 ps (TNS -21,755), 90 slew misses, none of capacitance
+
+The first run set no dont-use list, and repair_design buffered slew with
+``HB1xp67`` delay cells (1,008 ps of slew into ``u_part3/chk_sa[6]``). In
+the second, the worst path (``u_merge/g_commit_fifo[3].u_fifo/count[1]`` to
+``u_merge/m1_esn[51]``) runs through ``clone14340``, a clone that setup
+repair made and that the placer, with every old cell locked, legalized far
+from its driver (556 ps of slew at its input, 186 ps of wire), and through
+an AND2 driving 25 fF. Setup repair on parasitics that no longer describe
+the edited nets, with cloning and buffering, is what lost the slack; the
+next ECO keeps to the clock leaf, hold and slew, without setup repair or
+cloning. The top's final layout stays the routed one of ``make final-top``,
+which sign-off read.

@@ -104,12 +104,15 @@ over the whole design, utilization 69.1% at the top. The power table
 (`make power-table`) reads 14.5% from idle to line-rate power in the
 standard cells (limit 15%).
 
-An ECO on the routed top (`make eco-top`, `flow/mouhoun_arw/eco.tcl`) is the
-next step: its first run made setup worse (-296.4 ps in its final report),
-since the script had not set the flow's dont-use list and repair_design
-buffered slew with HB1xp67 delay cells; it now sets it. The top's mutation
-test catches 23 of 30 mutants (bar 85%). RTL freeze is not declared. The
-whole design is not signed off.
+An ECO on the routed top (`make eco-top`, `flow/mouhoun_arw/eco.tcl`) ran
+twice and lost setup both times: -296.4 ps in its first run's final report,
+where the script had not set the flow's dont-use list and repair_design
+buffered slew with HB1xp67 delay cells, and -262.7 ps in its second, where
+setup repair on stale parasitics cloned a gate that the placer, with the
+old cells locked, put far from its driver. Its slew misses fell from 316 to
+90. The top's final layout therefore stays the routed one, which sign-off
+read. The top's mutation test catches 23 of 30 mutants (bar 85%). RTL freeze
+is not declared. The whole design is not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
