@@ -216,12 +216,24 @@ module arw_op_queue
   assign fwd_touch = |term_touch;
   assign fwd_set = |term_last;
 
+`ifndef SYNTHESIS
+  // The checks start once a reset has reached this unit, since a simulation from a random start
+  // clocks it before the pipelined reset arrives. Synthesis reads neither the flag nor the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the merge sends an operation only against a credit
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && (&entry_valid) && !pop));
       assert (!(pop && !entry_valid[0]));
     end
   end
+`endif
 
 endmodule

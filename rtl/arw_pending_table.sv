@@ -418,13 +418,25 @@ module arw_pending_table
 
   assign busy = (|slot_live) || chk_valid || cmp_valid || rsp_valid || (|icv_valid) || issue_valid || cmt_valid || (wait_credit_return != '0) || (slot_credit_return != '0) || (pass_events != '0) || (fail_events != '0) || (orphan_events != '0);
 
+`ifndef SYNTHESIS
+  // The checks start once a reset has reached this unit, since a simulation from a random start
+  // clocks it before the pipelined reset arrives. Synthesis reads neither the flag nor the checks.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks of the admission and commit protocols
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(cmp_valid && checking) || (|slot_free));
       assert (!free_valid || slot_release != '0);
       assert (!(cmt_credit && commit_credits == CREDIT_BITS'(COMMIT_FIFO_DEPTH)));
     end
   end
+`endif
 
 endmodule

@@ -172,12 +172,24 @@ module arw_write_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once a reset has reached this unit, since a simulation from a random start
+  // clocks it before the pipelined reset arrives. Synthesis reads neither the flag nor the checks.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(op_valid && !(|hit) && (&entry_valid)));
       assert (has_free == ~&entry_valid);
       assert ((hit & (hit - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule
