@@ -129,6 +129,18 @@ channel widths come from ``PARTITION_EDGE_X`` and ``PARTITION_EDGE_Y`` in
 the top's ``config.mk``, which ``macros.tcl`` checks against the 10 um
 bound.
 
+The north and south channels have room for one row of cells. Over a
+partition the core's edge cuts the M6 VSS strap of the north channel to
+32 nm, so that such a row's ground reaches the grid only through that
+sliver, and a hold buffer placed there read 9.71% of VSS drop (run r13).
+The rows' keep-out around macros is therefore 1.62 um high
+(``MACRO_ROWS_HALO_Y``), which leaves no row in either channel along a
+partition, and 1.08 um wide. The channels' ends at the middle channel keep
+their rows for the port logic of the north pins. The tie cell of a constant
+AXI output, placed at its pin, then lies 34 um from the nearest row, so
+detailed placement at the top may move a cell up to 1,000 um across and
+400 um up or down (``DETAIL_PLACEMENT_ARGS``).
+
 The four association banks stand in a row at the middle of the spine as two
 back-to-back pairs (``R0`` then ``MY``). The inner pin edges face each other
 across a 20 um logic column, and the outer pin edges face the inference and
@@ -148,7 +160,11 @@ clocks, resets and scan         north  M5, M7  6 um at the centre, over the
 
 The 716 west pins take 92 um at 0.128 um, alternating between M4 and M6, so
 each layer has a pin every 0.256 um. The AXI pins come down on M7 over the
-north partitions and on M5 and M7 in the middle channel.
+north partitions and on M5 and M7 in the middle channel. The M7 straps end
+0.07 um short of the north edge, so ``pin_clearance.tcl`` moves each north
+pin to the nearest track whose wire clears every strap of its layer by two
+pitches. At one pitch the router's wires from four pins still met the
+straps' ends (M7 spacing, r13).
 
 Clocking
 --------
@@ -188,8 +204,17 @@ Timing is then repaired against the port budgets of the built tree, with
 the mode SDC read again.
 
 At the top, ``cts_finish.tcl`` first sources ``flow/mouhoun_arw/cts_balance.tcl``.
-It puts a ``BUFx12`` chain ahead of any clock gate on the free tree whose
-registers arrive earlier on average than the free registers, and then
+It first moves each leaf buffer of the tree that stands more than 10 um from
+the centroid of its loads to that centroid. The tree builder had left the
+leaves of the inference's gated trees in the logic column between the banks,
+20 to 80 um from registers on the banks' far sides, and 209 register clock
+pins read more than 60 ps of slew at TT (r13). It then puts a ``BUFx12``
+chain ahead of any clock gate on the free tree whose
+registers arrive earlier on average than the free registers, and a chain
+ahead of each partition's clock pin that brings the partition's registers,
+``PARTITION_CLOCK_INSERTION_PS`` (300 ps at SS) behind the pin, to the mean
+of the free registers. In the flat timing of r13 the partitions' registers
+were clocked 118 to 149 ps ahead of the top's at SS. Last, it
 orders each top scan chain again (``cts_restitch.tcl``): by clock arrival in
 bins of 30 ps, the latest bin first, and in a serpentine by location inside
 a bin, so that a shift step between bins always goes to an earlier register.
@@ -218,12 +243,17 @@ bank row are the top's scarce resource (r11, r12).
 
 After global routing the top repairs by its own sequence
 (``flow/mouhoun_arw/grt_repair.tcl``, with the flow's own repair switched
-off): repair_design, setup repair, then delay on short scan inputs alone
+off): repair_design, setup repair to a margin of 30 ps
+(``GRT_SETUP_MARGIN``), then delay on short scan inputs alone
 (``flow/mouhoun_arw/scan_hold.tcl``: a chain of ``BUFx2`` cells between a
 scan input and its net, so that no functional load sees them), then the
 flow's hold repair. On the global-route parasitics the shift steps into
 ``u_inference`` missed hold by up to 124 ps, and the flow's repair alone
-stalled on them (r13). Detailed routing of the top runs on 12 threads and
+stalled on them (r13). The routed top read 55 ps less setup slack than
+global routing had (r13), hence the margin, which hold repair keeps too.
+Every repair of the top keeps slew 20% under the limit (``SLEW_MARGIN``),
+since 108 pins exceeded it after global routing and 316 after detailed
+routing (r13). Detailed routing of the top runs on 12 threads and
 stops after 24 passes.
 
 ECO
@@ -247,14 +277,16 @@ sign-off and the top read.
 The top's routed database has an ECO of its own, ``flow/mouhoun_arw/eco.tcl``
 (``make eco-top``), on the parasitics of its final report: a clock net whose
 sinks see more than 300 ps of slew gets a ``BUFx12`` at the centre of its
-sinks, then repair_design, setup repair, ``scan_hold.tcl`` and hold repair
+sinks, then repair_design, ``scan_hold.tcl`` and hold repair
 run with the flow's dont-use list, resized cells keep their footprint, cells
 that were there before stay locked while new and resized ones are
 legalized, and the nets of changed cells and of the router's leftover
 violations are routed again, in a variant of its own
-(``build/orfs/results/asap7/mouhoun_arw/eco``). Both of its runs lost setup
-(r13), so the top's final layout is still the routed one of ``make
-final-top``.
+(``build/orfs/results/asap7/mouhoun_arw/eco``). It repairs no setup: in both
+runs of r13, which did, its gate clones and buffers were legalized far from
+their drivers around the locked cells, and setup fell from -95.1 ps to
+-296.4 and -262.7 ps. The top's final layout is the routed one of ``make
+final-top`` until an ECO run improves on it.
 
 Power grid
 ----------

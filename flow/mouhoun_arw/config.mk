@@ -44,7 +44,10 @@ export PARTITION_EDGE_Y = 2.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# The strips between the partitions and the north and south die edges keep no row. In the north one the M6 VSS strap
+# is cut by the core's edge to 32 nm, and over a partition a row there reaches VSS only through that sliver: a hold
+# buffer placed there read 9.71% of VSS drop (run r13). The channels' ends keep their rows.
+export MACRO_ROWS_HALO_Y = 1.62
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
@@ -56,15 +59,23 @@ export POST_PDN_TCL = $(FLOW_DIR)/pin_clearance.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/scripts/scan/swap_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# The tie cell of a constant AXI output is placed at its pin, over a partition in the north strip, 34 um from the
+# nearest row: further than the placer's default search of 500 sites and 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_detach_srams.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The partition's registers sit 284.5 to 314.5 ps behind its clock pin at SS (flat timing of run r13, the four copies);
+# cts_balance.tcl delays each partition's clock pin by that much less than the top's free registers' mean arrival.
+export PARTITION_CLOCK_INSERTION_PS = 300
 export FLOW_SDC := $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
+# Repairs keep slew 20% under the limit: global routing left 108 pins over 320 ps at SS and the routed top 316 (run r13).
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
@@ -74,3 +85,4 @@ export MAX_ROUTING_LAYER = M7
 # alone before the hold repair (grt_repair.tcl, scan_hold.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+export GRT_SETUP_MARGIN = 30

@@ -4,9 +4,11 @@
 #      (after global routing of run r13, the leaf of u_inference's check registers stood 50 um from its twelve
 #      sinks: 442 ps against the libraries' 320);
 #   2. repair_design for slew and capacitance on signal nets;
-#   3. setup repair, then delay on short scan inputs alone (scan_hold.tcl), then hold repair;
+#   3. delay on short scan inputs alone (scan_hold.tcl), then hold repair, each keeping the setup slack it finds;
 #   4. the nets of the detailed router's leftover violations are routed again with the touched ones.
-# Cells that were there before may not move, so that the wires of untouched nets stay valid.
+# Cells that were there before may not move, so that the wires of untouched nets stay valid. The ECO repairs no
+# setup: with the old cells locked, its gate clones and buffers stood far from their drivers, and the setup of the
+# routed top fell from -95.1 to -262.7 ps (run r13).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -152,8 +154,6 @@ eco_place_new_cells $block $before
 
 # 2. to 3. repair; no resized cell changes its footprint, so that no placed neighbour has to move
 repair_design -match_cell_footprint
-eco_place_new_cells $block $before
-repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_last_gasp
 eco_place_new_cells $block $before
 set scan_hold::legalize {eco_place_new_cells $block $before}
 set scan_hold::prefix eco_hold

@@ -5,7 +5,13 @@
 # over 40 minutes on 1,535 endpoints, most of them scan inputs of u_inference, and was stuck at -79 ps on one of them
 # when it was stopped; in run r12 it put hold buffers on flop outputs ahead of their functional fan-out.
 
+#
+# Setup and hold repair here keep GRT_SETUP_MARGIN of setup slack, not SETUP_SLACK_MARGIN: the routed top read
+# -95.1 ps where global routing had read -40.4 (run r13), on a path that global routing did not list, whose start
+# carried two hold buffers ahead of its functional fan-out.
+
 source $::env(PROJECT_DIR)/flow/mouhoun_arw/scan_hold.tcl
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 
 namespace eval grt_repair {}
 proc grt_repair::report {title} {

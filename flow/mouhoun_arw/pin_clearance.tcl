@@ -2,7 +2,8 @@ source $::env(PROJECT_DIR)/flow/common/check_supply.tcl
 
 # The M7 straps end 0.07 um short of the north pins, which leaves no room for a via, so a pin above a strap or
 # beside it can only leave along the strap on M7 (34 spacing errors that detailed routing never cleared, run r12).
-# Pins on the die edge move to the nearest track whose wire clears every strap of their layer by a pitch.
+# Pins on the die edge move to the nearest track whose wire clears every strap of their layer by two pitches: at one
+# pitch the router's wires from four pins still passed the straps' ends too closely (M7 spacing, run r13).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -38,6 +39,7 @@ set checked 0
 foreach layer_name {M5 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set pitch [$layer getPitch]
+  set clearance [expr {2 * $pitch}]
   set straps [strap_boxes $block $layer]
   set pins {}
   foreach bterm [$block getBTerms] {
@@ -56,7 +58,7 @@ foreach layer_name {M5 M7} {
   foreach pin $pins {
     lassign $pin name x0 x1 y0
     incr checked
-    if {![blocked [expr {$x0 - $pitch}] [expr {$x1 + $pitch}] $top $straps $reach]} {
+    if {![blocked [expr {$x0 - $clearance}] [expr {$x1 + $clearance}] $top $straps $reach]} {
       continue
     }
     set width [expr {$x1 - $x0}]
@@ -65,7 +67,7 @@ foreach layer_name {M5 M7} {
       foreach sign {-1 1} {
         set nx0 [expr {$x0 + $sign * $step * $pitch}]
         set nx1 [expr {$nx0 + $width}]
-        if {[blocked [expr {$nx0 - $pitch}] [expr {$nx1 + $pitch}] $top $straps $reach]} {
+        if {[blocked [expr {$nx0 - $clearance}] [expr {$nx1 + $clearance}] $top $straps $reach]} {
           continue
         }
         set clash 0
@@ -98,7 +100,7 @@ foreach layer_name {M5 M7} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $layer && [$box yMax] == $top &&
-            [blocked [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}] $top $straps $reach]} {
+            [blocked [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}] $top $straps $reach]} {
           error "pin_clearance: [$bterm getName] on $layer_name still meets a strap"
         }
       }
