@@ -163,3 +163,13 @@ run again on r12's RTL with the same figures).
      - 0 (15 iterations)
      - 5 after 24 passes (router and sign-off's routing check), 0 in sign-off's deck on 179 of 891 windows
      - 136,330 instances in the whole design (fill, taps and SRAMs aside), 69.1%
+   * - :doc:`r14_top_rebuild`
+     - 151fca0
+     - mouhoun_arw
+     - global route (rebuilt from the floorplan); detailed routing not yet recorded
+     - -47.0
+     - -286
+     - +9.7
+     - 0 (12 extra iterations)
+     - not yet routed
+     - not yet measured

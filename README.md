@@ -33,7 +33,7 @@ names; the sign-off figures of the partition are in `runs/signoff.csv`. The
 partition has a routed, ECO-fixed layout and a sign-off run of it (r10, run
 again on the RTL of r12). The top is routed and has a sign-off run of its
 layout before its ECO (r13, commit f77fc1b), which failed; the whole
-design's targets below are that layout's.
+design's targets below are that layout's. The top is being rebuilt (r14).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -71,48 +71,52 @@ missed hold at FF. The shift simulation of its 8 chains passes
 (`make shift-sim`), and its power-virus IR map is committed as
 `doc/images/arw_partition_ir_VDD.png` and `..._VSS.png` (r10).
 
-Open, each with its figure in `signoff/pending`: the top. Run r13 took the
-top, rebuilt with its north pins clear of the M7 straps, through global
-routing without overflow, with the top's own repair after it
-(`flow/mouhoun_arw/grt_repair.tcl`: short scan inputs get delay of their own
-by `flow/mouhoun_arw/scan_hold.tcl` before the flow's hold repair), through
-detailed routing on 12 threads (5 violations left after 24 passes), the
-final report and GDS (`make final-top`), and a full sign-off run of that
-layout at commit f77fc1b. That run failed: setup -95.1 ps at SS on 426
-endpoints, hold -14.6 ps at FF on 43, 316 pins over the slew limit, clock
-pins over the 60 ps clock-slew limit at TT, the 5 routing violations, VSS
-drop 9.71% at workload power (the cells in the row between the north
-partitions and the die's edge), the top's gate-level runs (the partition's
-RTL assertions fire before its pipelined reset in a random start), and the
-top's rtl comparison; 18 checks passed, drc among them. Two failures were
-settings of the top's sign-off configuration and pass now (`related_clocks`
-for `axi_clk` and `clk`, and the two constant response bits under
-`[[allow]]`). The scan inputs of the partitions, joined to the top chains at
-layout, are macro pins that `[[inserted]]` cannot name; that row starts
-with 'tool:', and `make shift-sim` stands in for it.
+Open, each with its figure in `signoff/pending`: the top. Its last
+complete layout is that of run r13 (commit f77fc1b): routed with 5
+violations left, and a sign-off run of it failed on setup (-95.1 ps at SS on
+426 endpoints), hold (-14.6 ps at FF on 43), 316 pins over the slew limit,
+clock-pin slew over 60 ps at TT on 209 pins, the 5 routing violations, and
+VSS drop (9.71% at workload power, in the one row between the north
+partitions and the die's edge). The figures in the table above are that
+layout's.
 
-The project's own checks on that layout: flat timing across the hierarchy
+Three of r13's failures are closed without a new layout. The partition's
+assertions now wait for a reset as the top's do (behind `ifndef SYNTHESIS`,
+so both levels' synthesized netlists are unchanged), and the top's
+gate-level runs pass all 24 runs on r13's layout. With the partitions'
+`scan_in` pins held at 0 under `[[inserted]]` (a partition reads them only
+while `scan_en` is high), `equiv` and `rtl` pass on that layout as well; the
+`rtl` failures had come from the pairing of registers that synthesis widens
+(`u_merge.u_buffer.entries`, 8 x 128 bits, becomes 2 x 512), which the check
+reads correctly once no other point differs.
+
+Run r14 (`runs/r14_top_rebuild.rst`) rebuilds the top from its floorplan
+with the changes that r13's failures called for: no rows in the north and
+south channels along the partitions (`MACRO_ROWS_HALO_Y`), north pins two
+pitches clear of the straps, leaf buffers moved to their loads and a chain
+ahead of each partition's clock pin (`flow/mouhoun_arw/cts_balance.tcl`),
+repairs at a slew margin of 20%, and setup repair after global routing to
+30 ps. Global routing ended without overflow at -47.0 ps setup (TNS -286 ps,
+against -2,440 in r13) and +9.7 ps hold. Detailed routing, sign-off and the
+project's own checks of r14 are not yet recorded.
+
+The project's own checks on r13's layout: flat timing across the hierarchy
 (`make flat-timing`) reads -95.1 ps setup at SS and a worst hold of -86.6
 ps at SS, the five worst paths of which start at input ports; the
 partitions' registers sit 118 to 149 ps ahead of the top's at SS (limit 56
-ps), so the levels are not balanced. The power-virus IR map at 1.25 times
-its power reads VDD 0.93% and VSS 12.16%
-(`doc/images/mouhoun_arw_ir_VSS.png`). The scan shift simulation passes
-through the top's 9 chains (`make shift-sim`, 2,944 to 2,949 flops in the
-eight that run through the partitions). vt_mix reads 15.9% LVT and no SLVT
-over the whole design, utilization 69.1% at the top. The power table
-(`make power-table`) reads 14.5% from idle to line-rate power in the
+ps). The power-virus IR map at 1.25 times its power reads VDD 0.93% and VSS
+12.16% (`doc/images/mouhoun_arw_ir_VSS.png`). The scan shift simulation
+passes through the top's 9 chains (`make shift-sim`). vt_mix reads 15.9% LVT
+and no SLVT over the whole design, utilization 69.1% at the top. The power
+table (`make power-table`) reads 14.5% from idle to line-rate power in the
 standard cells (limit 15%).
 
-An ECO on the routed top (`make eco-top`, `flow/mouhoun_arw/eco.tcl`) ran
-twice and lost setup both times: -296.4 ps in its first run's final report,
-where the script had not set the flow's dont-use list and repair_design
-buffered slew with HB1xp67 delay cells, and -262.7 ps in its second, where
-setup repair on stale parasitics cloned a gate that the placer, with the
-old cells locked, put far from its driver. Its slew misses fell from 316 to
-90. The top's final layout therefore stays the routed one, which sign-off
-read. The top's mutation test catches 23 of 30 mutants (bar 85%). RTL freeze
-is not declared. The whole design is not signed off.
+The top's mutation test catches 23 of 30 mutants (bar 85%). None of the
+seven survivors shows at a port in the bench's runs: two only hold a
+partition's clock gate open, and the others are unreachable or change
+nothing that a port shows (`signoff/pending`). The ECO on the routed top
+(`make eco-top`) lost setup in both runs of r13 and now repairs no setup.
+RTL freeze is not declared. The whole design is not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
