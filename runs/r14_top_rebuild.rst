@@ -115,5 +115,117 @@ to 216) um, 508 ps of slew. Repair did not move it.
 Detailed routing
 ----------------
 
-Running at this record's commit: 31,528 violations after the first of at
-most 24 passes (r13: 25,265), which took about 29 minutes on 12 threads.
+On 12 threads, at most 24 passes (``make route-top``, 2 h 36 min, 22.6 GB
+at its peak): 31,528 violations after the first pass, then 10,530, 8,697,
+2,364, 1,266, 939, 817, 611, 430, 366, 141, 46, 33, 33, 2, 2, and 1 from
+the 17th pass on. The first four passes took 23, 23, 15 and 15 minutes,
+against 17, 16 and 12 for the first three in r13, and the 15th took 16. The
+four M7 spacings at the north pins of r13 are gone. The one left is the M3
+spacing that r13 also had, between a net of the merge
+(``u_merge/_0434_``) and the top edge of bank 1's SRAM
+(``u_assoc_table/gen_bank[1].u_bank/u_ram``) at (115.34, 203.33) um.
+
+Final report
+------------
+
+OpenRCX extraction of the routed top, both corners loaded (``make
+final-top``): setup -74.2 ps (TNS -3,605 ps; r13 -95.1 and -8,965), from
+``u_lookup/ovr_sa[4]`` to ``u_lookup/entry_t[38]``, the same path family as
+r13's worst; hold -26.5 ps at the slow corner, from
+``u_response_xbar/verdict_code[11]`` to ``u_axi/u_events/event_code[11]``;
+130 pins over the slew limit (r13: 316), the worst 511 ps at a scan-hold
+buffer of the merge. Design area 59,758 um2, 69% of the core. The routing
+picture of the final report is ``doc/images/mouhoun_arw_route.png``
+(reduced to 256 colours).
+
+The project's own counts on this layout: vt_mix 16.0% LVT and no SLVT over
+the whole design's 139,666 instances (``make vt-mix``), utilization 69.4% at
+the top (``make utilization``).
+
+Sign-off
+--------
+
+``signoff run signoff/mouhoun_arw.toml``, every check, func and shift, on
+the base variant's 6_final layout (flow of commit 151fca0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r13
+     - r14
+   * - slack
+     - setup -95.1 ps at SS (426 endpoints), hold -14.6 ps at FF (43)
+     - setup -74.2 ps at SS (131), hold -26.5 ps at SS (11), -13.6 at TT (16), -22.7 at FF (90)
+   * - electrical
+     - 316 slew misses at SS
+     - 130 at SS, 41 at TT, 40 at FF
+   * - clocks
+     - 209 clock pins over 60 ps at TT; port skew 67.7 ps on 1 port register
+     - 22 clock pins over 60 ps at TT (worst 116.8 ps); port skew 154.2 ps on 42 of 745 port registers at SS
+   * - ir (workload power, limit 2%)
+     - VSS 9.71%
+     - VSS 1.27%, VDD 0.74%: pass
+   * - routing
+     - 5 violations
+     - 1 violation (M3 at bank 1's SRAM)
+   * - gatesim
+     - 0 of 24 runs
+     - 24 of 24: pass
+   * - equiv, rtl
+     - equiv failed on the partitions' scan_in pins, rtl on 954 registers
+     - pass
+   * - lvs, structure, crossings, bench, coverage, power, grid
+     - pass
+     - pass
+   * - drc, levels
+     - drc passed, levels passed
+     - pass (drc on 179 of the die's 891 windows, the deck's draw)
+   * - mutants
+     - 23 of 30
+     - 23 of 30
+
+The run took 59 minutes and ended SIGNOFF FAIL with 23 checks passed. The
+ir check failed only because the pending row of the r13 VSS drop no longer
+covered a failure, and that row is gone; slack, electrical, clocks, routing,
+mutants and record are open under ``signoff/pending``.
+
+The worst hold path at SS runs from ``u_response_xbar/verdict_code[11]`` to
+``u_axi/u_events/event_code[11]``; the worst port skew is
+``u_reset_ctrl/port_rst_n``, clocked at 949.9 ps against the port registers'
+mean of 795.7 ps. Neither was traced to its cause. The clock-pin slews over
+60 ps at TT are on leaves of the merge buffer's gated trees (worst
+``u_merge/u_buffer/entries[0][253]``, 116.8 ps).
+
+The project's own checks
+------------------------
+
+- ``make ir-map``: at 1.25 times the virus run's power, VDD 0.98% at
+  ``clkbuf_0_clk_regs`` and VSS 1.79% at ``clkbuf_1_1__f_merge_clk_regs``,
+  both in the logic column between the banks (limit 3%; r13: VSS 12.16%).
+- ``make flat-timing``: setup -115.8 ps at SS on 210 endpoints, the worst
+  from ``u_admission/stripe_open[3]`` into ``u_part1/fe_in_valid_q``; hold
+  -29.2 ps at SS and -22.7 ps at FF; across the partitions' edges hold
+  +4.8 ps at SS and +1.1 ps at FF. The top-level sign-off, which times the
+  partitions by their views, read -74.2 ps; the 41.6 ps between the two on
+  the paths into the partitions was not traced.
+- Clock levels at SS: the top's registers at 795.7 ps on average (r13:
+  819.6), the partitions' at 734.3 to 772.5 ps, 23.2 to 61.5 ps ahead
+  (``u_part2`` over the 56 ps limit); at FF 15.4 to 28.5 ps. The
+  partition's registers sit 278 ps behind its clock pin at SS, not the 300
+  ps that ``cts_balance.tcl`` took from r13's flat timing.
+- ``make shift-sim`` (top): 9 chains pass.
+- ``make vt-mix``: 16.0% LVT, no SLVT; ``make utilization``: 69.4%.
+- The power table was not run on this layout.
+
+Not done
+--------
+
+- The ECO stage (``make eco-top``, without setup repair) ran beside the
+  sign-off run; its repairs on the extracted layout (17 buffers in 31 nets for slew, 219
+  buffers on 188 short scan inputs, 228 hold buffers, 901 nets to route
+  again) were made, and its detailed routing had not finished when this
+  record was written. Its result is not recorded.
+- ``PARTITION_CLOCK_INSERTION_PS`` should follow the measured 278 ps, and
+  ``u_part2`` needs one more buffer; not changed, since it needs the clock
+  tree built again.

@@ -166,10 +166,10 @@ run again on r12's RTL with the same figures).
    * - :doc:`r14_top_rebuild`
      - 151fca0
      - mouhoun_arw
-     - global route (rebuilt from the floorplan); detailed routing not yet recorded
-     - -47.0
-     - -286
-     - +9.7
+     - rebuilt from the floorplan, routed, final report, GDS, sign-off run
+     - -74.2 (sign-off)
+     - -3,605 (sign-off)
+     - -26.5 (sign-off, SS), -22.7 (FF)
      - 0 (12 extra iterations)
-     - not yet routed
-     - not yet measured
+     - 1 after 24 passes (router and sign-off's routing check)
+     - 139,666 instances in the whole design (fill, taps and SRAMs aside), 69.4%

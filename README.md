@@ -18,12 +18,12 @@ edge.
 
 ![routed top](doc/images/mouhoun_arw_route.png)
 
-The routed top of run r13, as the flow's final report draws it (`make
-final-top`): the four partitions as blocks around the 116.7 um spine, the
-association banks in the middle of it, the AXI pins on the north edge, the
-descriptor and verdict pins on the west edge and the ICV pins on the east.
-The white crosses mark the five violations that routing left: four M7
-spacings at north pins and one M3 spacing at bank 1's SRAM. The placed top
+The routed top of run r14, as the flow's final report draws it (`make
+final-top`, reduced to 256 colours): the four partitions as blocks around
+the 116.7 um spine, the association banks in the middle of it, the AXI pins
+on the north edge, the descriptor and verdict pins on the west edge and the
+ICV pins on the east. The white cross marks the one violation that routing
+left, an M3 spacing at bank 1's SRAM. The placed top
 of r11 is `doc/images/mouhoun_arw_place_r11.png`.
 
 ## Targets
@@ -31,16 +31,17 @@ of r11 is `doc/images/mouhoun_arw_place_r11.png`.
 Figures come from the runs named in `runs/runs.rst`, at the commit each run
 names; the sign-off figures of the partition are in `runs/signoff.csv`. The
 partition has a routed, ECO-fixed layout and a sign-off run of it (r10, run
-again on the RTL of r12). The top is routed and has a sign-off run of its
-layout before its ECO (r13, commit f77fc1b), which failed; the whole
-design's targets below are that layout's. The top is being rebuilt (r14).
+again on the RTL of r12). The top, rebuilt from its floorplan in r14 (flow at
+commit 151fca0), is routed and has a sign-off run of its layout, which
+failed; the whole design's targets below are that layout's unless a row
+names r13.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.93%, VSS 12.16% at 1.25 x its virus power (90.1 mW before scaling), VSS 9.71% at workload power in sign-off (limit 2%), worst in the row between the north partitions and the die's edge; SRAM power is an estimate | r10, r13 |
-| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -95.1 ps at SS on 426 endpoints, hold -14.6 ps at FF on 43, func and shift; flat across both levels: setup -95.1 ps, hold -86.6 ps at SS and -49.5 ps at FF on paths from input ports | r10, r13 |
-| idle power / sustained line-rate power (standard cells) | 15% | 14.5%: idle 3.32 mW, line rate 22.86 mW (power virus 42.07 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`, on the layout before the ECO); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r13 |
-| SLVT share of instances | 25% | 0% SLVT, 15.9% LVT over the whole design's 136,330 instances (`make vt-mix`) | r13 |
+| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.98%, VSS 1.79% at 1.25 x its virus power (`make ir-map`), VDD 0.74% and VSS 1.27% at workload power in sign-off; SRAM power is an estimate | r10, r14 |
+| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -74.2 ps at SS on 131 endpoints, hold -26.5 ps at SS on 11, -13.6 ps at TT on 16, -22.7 ps at FF on 90, func and shift; flat across both levels: setup -115.8 ps at SS (into u_part1), hold -29.2 ps at SS and -22.7 ps at FF | r10, r14 |
+| idle power / sustained line-rate power (standard cells) | 15% | r13's layout, not yet measured on r14's: 14.5%: idle 3.32 mW, line rate 22.86 mW (power virus 42.07 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`, on the layout before the ECO); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r13 |
+| SLVT share of instances | 25% | 0% SLVT, 16.0% LVT over the whole design's 139,666 instances (`make vt-mix`) | r14 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
@@ -50,8 +51,8 @@ design's targets below are that layout's. The top is being rebuilt (r14).
 | partition cells (plan 22,000) | estimate | 22,616 synthesized (sign-off figure) | r10 |
 | top cells (plan 15,000) | estimate | 30,712 synthesized | r09 |
 | die, within 1.2 of square (plan) | 1.2 | top 268.974 x 322.65 um, 1.1996 | r11 |
-| top utilization | estimate | 69.1% routed, partitions and banks included (`make utilization`) | r13 |
-| clock skew between levels, SS | 56 ps | partitions' registers 118 to 149 ps ahead of the top's (`make flat-timing`) | r13 |
+| top utilization | estimate | 69.4% routed, partitions and banks included (`make utilization`) | r14 |
+| clock skew between levels, SS | 56 ps | partitions' registers 23.2 to 61.5 ps ahead of the top's at SS (u_part2 over), 15.4 to 28.5 ps at FF (`make flat-timing`) | r14 |
 
 ## Status
 
@@ -71,51 +72,53 @@ missed hold at FF. The shift simulation of its 8 chains passes
 (`make shift-sim`), and its power-virus IR map is committed as
 `doc/images/arw_partition_ir_VDD.png` and `..._VSS.png` (r10).
 
-Open, each with its figure in `signoff/pending`: the top. Its last
-complete layout is that of run r13 (commit f77fc1b): routed with 5
-violations left, and a sign-off run of it failed on setup (-95.1 ps at SS on
-426 endpoints), hold (-14.6 ps at FF on 43), 316 pins over the slew limit,
-clock-pin slew over 60 ps at TT on 209 pins, the 5 routing violations, and
-VSS drop (9.71% at workload power, in the one row between the north
-partitions and the die's edge). The figures in the table above are that
-layout's.
+Open, each with its figure in `signoff/pending`: the top. Run r14
+(`runs/r14_top_rebuild.rst`) rebuilt it from its floorplan with the changes
+that r13's sign-off failures called for: no rows in the north and south
+channels along the partitions, where the M6 VSS strap is cut to 32 nm
+(`MACRO_ROWS_HALO_Y`); north pins two pitches clear of the straps; leaf
+buffers moved to their loads and a chain ahead of each partition's clock
+pin (`flow/mouhoun_arw/cts_balance.tcl`); repairs at a slew margin of 20%;
+setup repair after global routing to 30 ps. The router left 1 violation
+(r13: 5). The sign-off run of that layout (commit 151fca0's flow) ended
+SIGNOFF FAIL with 23 checks passed, among them drc, lvs, equiv, rtl,
+gatesim, levels and the IR drop at workload power (VSS 1.27%, VDD 0.74%,
+limit 2%). Its one failed check, ir, failed only on the stale pending row
+of r13's VSS drop, which is removed. Open: setup -74.2 ps at SS on 131
+endpoints and hold -26.5 ps at SS, -13.6 at TT and -22.7 at FF; 130 pins
+over the slew limit at SS; 22 clock pins over 60 ps of slew at TT and a
+port skew of 154.2 ps at SS (42 of 745 port registers over 56 ps); the one
+routing violation; mutants.
 
-Three of r13's failures are closed without a new layout. The partition's
-assertions now wait for a reset as the top's do (behind `ifndef SYNTHESIS`,
-so both levels' synthesized netlists are unchanged), and the top's
-gate-level runs pass all 24 runs on r13's layout. With the partitions'
+Three of r13's failures were closed on r13's layout before the rebuild and
+pass on r14's. The partition's assertions wait for a reset as the top's do
+(behind `ifndef SYNTHESIS`, so both levels' synthesized netlists are
+unchanged), and the top's gate-level runs pass. With the partitions'
 `scan_in` pins held at 0 under `[[inserted]]` (a partition reads them only
-while `scan_en` is high), `equiv` and `rtl` pass on that layout as well; the
-`rtl` failures had come from the pairing of registers that synthesis widens
+while `scan_en` is high), `equiv` and `rtl` pass; the `rtl` failures had
+come from the pairing of registers that synthesis widens
 (`u_merge.u_buffer.entries`, 8 x 128 bits, becomes 2 x 512), which the check
 reads correctly once no other point differs.
 
-Run r14 (`runs/r14_top_rebuild.rst`) rebuilds the top from its floorplan
-with the changes that r13's failures called for: no rows in the north and
-south channels along the partitions (`MACRO_ROWS_HALO_Y`), north pins two
-pitches clear of the straps, leaf buffers moved to their loads and a chain
-ahead of each partition's clock pin (`flow/mouhoun_arw/cts_balance.tcl`),
-repairs at a slew margin of 20%, and setup repair after global routing to
-30 ps. Global routing ended without overflow at -47.0 ps setup (TNS -286 ps,
-against -2,440 in r13) and +9.7 ps hold. Detailed routing, sign-off and the
-project's own checks of r14 are not yet recorded.
-
-The project's own checks on r13's layout: flat timing across the hierarchy
-(`make flat-timing`) reads -95.1 ps setup at SS and a worst hold of -86.6
-ps at SS, the five worst paths of which start at input ports; the
-partitions' registers sit 118 to 149 ps ahead of the top's at SS (limit 56
-ps). The power-virus IR map at 1.25 times its power reads VDD 0.93% and VSS
-12.16% (`doc/images/mouhoun_arw_ir_VSS.png`). The scan shift simulation
-passes through the top's 9 chains (`make shift-sim`). vt_mix reads 15.9% LVT
-and no SLVT over the whole design, utilization 69.1% at the top. The power
-table (`make power-table`) reads 14.5% from idle to line-rate power in the
-standard cells (limit 15%).
+The project's own checks on r14's layout: the power-virus IR map at 1.25
+times its power reads VDD 0.98% and VSS 1.79% (limit 3%,
+`doc/images/mouhoun_arw_ir_VSS.png`), against 12.16% on VSS in r13. Flat
+timing across the hierarchy (`make flat-timing`) reads -115.8 ps setup at
+SS, on a path from the top into `u_part1`, and hold -29.2 ps at SS and -22.7
+ps at FF. The partitions' registers sit 23.2 to 61.5 ps ahead of the top's
+at SS (limit 56 ps, `u_part2` over) and 15.4 to 28.5 ps at FF, against 118
+to 149 ps at SS in r13. The scan shift simulation passes through the top's
+9 chains (`make shift-sim`). vt_mix reads 16.0% LVT and no SLVT, utilization
+69.4% at the top. The power table was not run on r14's layout; on r13's it
+read 14.5% from idle to line-rate power (limit 15%), and r14 adds about
+7,400 hold buffers, so it has to be run again.
 
 The top's mutation test catches 23 of 30 mutants (bar 85%). None of the
 seven survivors shows at a port in the bench's runs: two only hold a
 partition's clock gate open, and the others are unreachable or change
 nothing that a port shows (`signoff/pending`). The ECO on the routed top
-(`make eco-top`) lost setup in both runs of r13 and now repairs no setup.
+(`make eco-top`) lost setup in both runs of r13 and now repairs no setup;
+its run on r14's layout had not finished at this commit.
 RTL freeze is not declared. The whole design is not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
