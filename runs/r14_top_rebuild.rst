@@ -224,8 +224,11 @@ Not done
 - The ECO stage (``make eco-top``, without setup repair) ran beside the
   sign-off run; its repairs on the extracted layout (17 buffers in 31 nets for slew, 219
   buffers on 188 short scan inputs, 228 hold buffers, 901 nets to route
-  again) were made, and its detailed routing had not finished when this
-  record was written. Its result is not recorded.
+  again) were made, and its detailed routing stopped in the first pass:
+  ``[ERROR DRT-1231] Pin u_assoc_table/check_bank_q\[0\]$_DFF_P_/SE does
+  not have access point``. Whether that pin's net was among the nets routed
+  again was not read. Destroying the wires of the nets whose pins lose
+  their access, and routing again, is the next change to ``eco.tcl``.
 - ``PARTITION_CLOCK_INSERTION_PS`` should follow the measured 278 ps, and
   ``u_part2`` needs one more buffer; not changed, since it needs the clock
   tree built again.

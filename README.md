@@ -118,7 +118,8 @@ seven survivors shows at a port in the bench's runs: two only hold a
 partition's clock gate open, and the others are unreachable or change
 nothing that a port shows (`signoff/pending`). The ECO on the routed top
 (`make eco-top`) lost setup in both runs of r13 and now repairs no setup;
-its run on r14's layout had not finished at this commit.
+on r14's layout its detailed routing stopped in the first pass on a pin
+without an access point (DRT-1231).
 RTL freeze is not declared. The whole design is not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
