@@ -198,34 +198,45 @@ final-top: route-top eco-partition
 		bash -c "$(TOP_BUILD) $(BACKEND) do-finish && $(TOP_BUILD) do-gds"
 	scripts/check_flow_log $(call logs,$(TOP))/6_*.log
 
-# A scripted ECO (eco.tcl) mends the top's routed database on the parasitics that the final report extracted; the
-# final report and GDS are then made again in a variant of their own. Its router runs on 8 threads, beside the
-# sign-off run of the layout before it, and stops after 24 passes. Its second run lost setup (-262.7 ps against the
-# routed layout's -95.1, run r13), so the top's final layout is still the routed one and the ECO is not in the chain.
+# A scripted ECO mends the top's routed database on the parasitics that the final report extracted: the clock tree
+# first (eco_clock.tcl), then repair (eco.tcl), each in a run of its own, then detailed routing (eco_route.sh); the
+# final report and GDS are then made again in a variant of their own, which is the top's final layout. Its router
+# runs on 8 threads and stops after 24 passes.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
+# The clock balance raises setup between the tree's groups up to this target, and keeps hold between them at the
+# floor or above; hold repair follows.
+ECO_SETUP_TARGET_PS = 10
+ECO_HOLD_FLOOR_PS = -30
+ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco_clock.tcl clock_balance.tcl eco.tcl eco_nets.tcl eco_route.tcl eco_route.sh \
+	scan_hold.tcl)
 eco-top: final-top
 	scripts/stage $(call stamp,$(TOP)/eco) $(TOP_FINAL)/6_final.gds \
 		$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt \
-		flow/$(TOP)/eco.tcl flow/$(TOP)/scan_hold.tcl $(TOP_SETTINGS) $(PART_FINAL)/6_final.gds -- \
+		$(ECO_SCRIPTS) $(TOP_SETTINGS) $(PART_FINAL)/6_final.gds -- \
 		bash -c "mkdir -p $(TOP_FINAL) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/ && \
 		cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/5_route.spef && \
 		cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(TOP_FINAL)/5_route_drc.rpt && \
-		$(TOP_ECO) $(BACKEND) ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ECO) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock && \
+		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco $(TOP_FINAL) 3 \
+			$(TOP_ECO) $(BACKEND) ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route && \
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log
 
-abstract-top: final-top
-	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_RESULTS)/$(TOP)_typ.lib \
-		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_SETTINGS) -- \
-		bash -c "$(TOP_BUILD) CORNERS=slow do-generate_abstract && \
-		$(TOP_BUILD) CORNERS=fast do-generate_abstract && \
-		$(TOP_BUILD) CORNERS=typ do-generate_abstract"
+abstract-top: eco-top
+	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_FINAL)/$(TOP)_typ.lib \
+		$(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_SETTINGS) -- \
+		bash -c "$(TOP_ECO) CORNERS=slow do-generate_abstract && \
+		$(TOP_ECO) CORNERS=fast do-generate_abstract && \
+		$(TOP_ECO) CORNERS=typ do-generate_abstract"
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
 handoff: abstract-partition abstract-top
-	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_RESULTS); do \
+	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_FINAL); do \
 		level=$${view%%:*}; results=$${view#*:}; \
 		mkdir -p $(HANDOFF)/$$level && \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
@@ -256,9 +267,9 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
-# the partition's final database is its ECO's; the top's is the routed one, since its ECO lost setup (r13)
+# each level's final database is its ECO's
 SCAN_PART_VARIANT ?= eco
-SCAN_TOP_VARIANT ?= base
+SCAN_TOP_VARIANT ?= eco
 shift-sim:
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART)
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) SCAN_TOP_VARIANT=$(SCAN_TOP_VARIANT) scripts/scan/shift_sim.sh $(TOP)
@@ -325,7 +336,7 @@ ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
 own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map
 
 # Sign-off of both levels from a clean checkout, then the project's own checks. It takes hours.
-signoff: abstract-partition final-top
+signoff: abstract-partition eco-top
 	status=0; \
 	signoff run signoff/$(PART).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \

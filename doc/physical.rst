@@ -274,19 +274,38 @@ footprint and pins and so keep every wire. ORFS then writes the final report, ne
 GDS of this variant (``build/orfs/results/asap7/arw_partition/eco``), which
 sign-off and the top read.
 
-The top's routed database has an ECO of its own, ``flow/mouhoun_arw/eco.tcl``
-(``make eco-top``), on the parasitics of its final report: a clock net whose
-sinks see more than 300 ps of slew gets a ``BUFx12`` at the centre of its
-sinks, then repair_design, ``scan_hold.tcl`` and hold repair
-run with the flow's dont-use list, resized cells keep their footprint, cells
-that were there before stay locked while new and resized ones are
-legalized, and the nets of changed cells and of the router's leftover
-violations are routed again, in a variant of its own
-(``build/orfs/results/asap7/mouhoun_arw/eco``). It repairs no setup: in both
-runs of r13, which did, its gate clones and buffers were legalized far from
-their drivers around the locked cells, and setup fell from -95.1 ps to
--296.4 and -262.7 ps. The top's final layout is the routed one of ``make
-final-top`` until an ECO run improves on it.
+The top's routed database has an ECO of its own (``make eco-top``), on the
+parasitics of its final report, in three runs of OpenROAD:
+
+- ``flow/mouhoun_arw/eco_clock.tcl`` balances the clock tree's groups
+  against each other (``flow/mouhoun_arw/clock_balance.tcl``): the free
+  registers of each root clock, each clock gate's registers and each
+  partition are shifted by whole buffers, taken out of the single-fanout
+  chain that feeds the group or added ahead of its entry pin. The shifts come
+  from difference constraints on the worst setup and hold slack between
+  each pair of groups, solved by Bellman-Ford for setup up to a target of
+  +10 ps (``ECO_SETUP_TARGET_PS``) and hold no worse than -30 ps
+  (``ECO_HOLD_FLOOR_PS``); a cycle of constraints that cannot hold keeps the
+  last target it met. Each leaf clock net with a register over 60 ps of
+  slew at SS then has its further half of registers on a buffer of its own.
+- ``flow/mouhoun_arw/eco.tcl`` reads the extracted parasitics with placement
+  as the source of the estimates of changed nets, and runs repair_design,
+  setup repair by swapping cells between RVT and LVT in place (the two share
+  size and pins, so no wire changes), ``scan_hold.tcl`` and hold repair.
+  Cells that were there before stay locked while new and resized ones are
+  legalized. Global routing runs once repair is done: ahead of it, its own
+  estimates replaced the extracted parasitics on every net (run r15).
+- ``flow/mouhoun_arw/eco_route.tcl``, repeated by ``eco_route.sh`` where a
+  pin is left without an access point (DRT-1231), routes again the nets of
+  the new and moved cells, of the cells that abut them and of the router's
+  leftover violations.
+
+ORFS then writes the final report and GDS of this variant
+(``build/orfs/results/asap7/mouhoun_arw/eco``), which is the top's final
+layout. The ECO repairs setup only by the clock balance and by
+threshold-voltage swaps: in both runs of r13, which ran a full setup repair,
+its gate clones and buffers were legalized far from their drivers around
+the locked cells, and setup fell from -95.1 ps to -296.4 and -262.7 ps.
 
 Power grid
 ----------

@@ -10,6 +10,10 @@ SRAMs rest on their abstract, typical-only models and are estimates.
 each level, written by ``signoff run ... --record`` (the partition: r10,
 run again on r12's RTL with the same figures).
 
+RTL freeze: the RTL (``rtl/``, ``designs/``) is frozen at commit b66fe32,
+the RTL that r14 and r15 were built from. From there an RTL change needs a
+reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -173,3 +177,13 @@ run again on r12's RTL with the same figures).
      - 0 (12 extra iterations)
      - 1 after 24 passes (router and sign-off's routing check)
      - 139,666 instances in the whole design (fill, taps and SRAMs aside), 69.4%
+   * - :doc:`r15_top_eco`
+     - r15's commit (ECO scripts), on r14's routed layout
+     - mouhoun_arw
+     - ECO: clock balance, repair; detailed routing in progress
+     - -21.2 (flow, before routing)
+     - -127 (flow, before routing)
+     - +8.0 (flow, before routing)
+     - 1 (global routing for the guides)
+     - not yet
+     - 1,452 cells added to r14's layout

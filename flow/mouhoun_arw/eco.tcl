@@ -1,74 +1,27 @@
-# The top's ECO on its routed database: the last violations of the routed layout, judged on the parasitics that
-# the final report extracted, are mended by edits whose nets alone are routed again.
-#   1. a clock net whose sinks see more than the slew limit gets a buffer of its own at the centre of its sinks
-#      (after global routing of run r13, the leaf of u_inference's check registers stood 50 um from its twelve
-#      sinks: 442 ps against the libraries' 320);
+# The top's ECO, second run, on the database of eco_clock.tcl: the last violations of the routed layout, judged on
+# the parasitics that the final report extracted (stale on the nets that eco_clock.tcl changed), are mended by edits
+# whose nets alone are routed again.
 #   2. repair_design for slew and capacitance on signal nets;
-#   3. delay on short scan inputs alone (scan_hold.tcl), then hold repair, each keeping the setup slack it finds;
-#   4. the nets of the detailed router's leftover violations are routed again with the touched ones.
-# Cells that were there before may not move, so that the wires of untouched nets stay valid. The ECO repairs no
-# setup: with the old cells locked, its gate clones and buffers stood far from their drivers, and the setup of the
-# routed top fell from -95.1 to -262.7 ps (run r13).
+#   3. setup by swapping cells between RVT and LVT in place;
+#   4. delay on short scan inputs alone (scan_hold.tcl), then hold repair, each keeping the setup slack it finds;
+#   5. the nets of the detailed router's leftover violations are routed again with the touched ones, and those of
+#      the old cells that abut the new and moved ones (detailed routing is eco_route.tcl, in a run of its own).
+# Cells that were there before may not move, so that the wires of untouched nets stay valid. The ECO repairs setup
+# only by swapping cells between RVT and LVT, in place: with the old cells locked, the gate clones and buffers of a
+# full setup repair stood far from their drivers, and the setup of the routed top fell from -95.1 to -262.7 ps
+# (run r13).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 6_eco_clock.odb 5_route.sdc
 # The flow's stages set the cells that repair may not use; a script of its own has to. Without it, the first run
 # of this ECO buffered slew with HB1xp67 delay cells (one of them 1,008 ps of slew into u_part3/chk_sa[6]).
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/mouhoun_arw/scan_hold.tcl
+source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_nets.tcl
 
-# the extracted parasitics, for each corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
 set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-# the libraries' max_transition is 320 ps; the ECO aims under it by the margin that extraction may move a slew
-set clock_slew_target 300.0
-
-proc eco_signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-proc eco_report {title} {
-  puts "eco: $title"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Only cells that the ECO adds or resizes may move while the placer legalizes (a resized flop may be wider).
-proc eco_place_new_cells {block before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
+set before [eco_snapshot $block]
 set_propagated_clock [all_clocks]
-eco_report "routed layout, extracted"
 
 # nets of the detailed router's leftover violations
 set drc_nets {}
@@ -93,103 +46,58 @@ close $handle
 set drc_nets [lsort -unique $drc_nets]
 puts "eco: [llength $drc_nets] signal nets in the detailed router's violations"
 
-# 1. clock nets over the slew target, found on the extracted parasitics, before anything is routed again
-set slow_nets {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $clock_slew_target} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    # only a net that a tree buffer drives; roots, gates and ports keep their nets
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict set slow_nets [$net getName] $net
-    }
-  }
-}
 remove_fillers
-global_route
-global_route -start_incremental
-
-# 1. a buffer at the centre of the sinks of each such clock net
-
-set serial 0
-dict for {name net} $slow_nets {
-  set loads {}
-  set sx 0
-  set sy 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lappend loads $iterm
-    lassign [$iterm getAvgXY] found x y
-    incr sx $x
-    incr sy $y
-  }
-  if {![llength $loads]} {
-    continue
-  }
-  set x [expr {$sx / [llength $loads]}]
-  set y [expr {$sy / [llength $loads]}]
-  set inst [odb::dbInst_create $block $clock_buffer eco_clock_$serial]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_clock_net_$serial]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  puts "eco: clock net $name, [llength $loads] sinks, a buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-  incr serial
+# Repair reads the extracted parasitics of every net that it has not changed, and estimates those it changes from
+# placement. Global routing ahead of repair gave its own estimates to every net: setup +140.0 ps and hold -208.0 ps
+# after the clock edits, against -27.3 and -32.8 ps on the extracted parasitics, and hold repair then put in 2,789
+# buffers; with the source set to detailed routing after it, repair_design stopped (EST-0104), and without global
+# routing, on detailed routing as the source, it crashed in its buffering (run r15).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
-puts "eco: $serial clock nets buffered at their sinks"
-global_connect
-eco_place_new_cells $block $before
+est::set_parasitics_src placement
+# The nets that eco_clock.tcl changed or made have no extracted parasitics that fit them: each is marked changed (a
+# pin taken off the net and put back), so that repair estimates it.
+set handle [open $::env(RESULTS_DIR)/6_eco_clock_nets.txt]
+set clock_nets [split [string trim [read $handle]] \n]
+close $handle
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name of the clock edits"
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "eco: [llength $clock_nets] nets of the clock edits to be estimated"
+eco_report "after the clock edits, on the extracted parasitics"
 
-# 2. to 3. repair; no resized cell changes its footprint, so that no placed neighbour has to move
+# 2. to 4. repair; no resized cell changes its footprint, so that no placed neighbour has to move
 repair_design -match_cell_footprint
 eco_place_new_cells $block $before
+# setup by threshold voltage alone, which moves no cell and no wire (gate clones and buffers did, run r13)
+repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 0
+eco_report "after repair_design and the threshold voltage swap"
 set scan_hold::legalize {eco_place_new_cells $block $before}
 set scan_hold::prefix eco_hold
 scan_hold::repair $::env(HOLD_SLACK_MARGIN) extracted 3
 repair_timing -hold -hold_margin 8 -setup_margin 0 -match_cell_footprint
 eco_place_new_cells $block $before
 check_placement -verbose
+eco_report "after hold repair"
 
-# every net of a cell that is new, moved or resized is routed again, with the violations' nets
-set touched $drc_nets
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    lappend touched {*}[eco_signal_nets $inst]
-  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed
-    lappend touched {*}[eco_signal_nets $inst]
-  }
-}
-puts "eco: $added cells added, $changed cells moved or resized"
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $touched] nets routed again"
+# 5. every net of a cell that is new, moved or resized is routed again, with the violations' nets and the nets of
+# the old cells that abut one of them in its row: the detailed router computes each pin's access points with its
+# neighbours in place, and an untouched flop's SE beside a new hold buffer had none (DRT-1231, run r14)
+lassign [eco_edits $block $before] added changed swapped edited
+puts "eco: $added cells added, $changed moved or resized, $swapped swapped to another threshold voltage in place"
+eco_unroute $block $drc_nets $edited
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# guides for every net, the new ones among them, for the detailed router, with the flow's layer adjustments; the
+# router's leftover overflow is reported and left to detailed routing (with the platform's adjustments, global
+# routing ended in congestion, GRT-0116, run r15)
+source $::env(PROJECT_DIR)/flow/mouhoun_arw/grt_layers.tcl
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+# detailed routing follows in eco_route.tcl, in a run of its own that can be repeated
+orfs_write_db $::env(RESULTS_DIR)/6_eco_edit.odb

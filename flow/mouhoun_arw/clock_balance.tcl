@@ -1,0 +1,524 @@
+# Clock balance on the routed top, on extracted parasitics (sourced by eco.tcl).
+#
+# The tree is balanced when it is built (cts_balance.tcl), on wire estimates. On the routed top of run r14, at SS,
+# the free registers of clk arrived at 914.6 ps on average while the registers behind the clock gates ranged from
+# 744 to 955 ps by gate and those of axi_clk at 736 to 750 ps: u_lookup's gated registers, 100 ps ahead of the free
+# registers that feed them, gave the worst setup path (-74.2 ps), and registers on port paths spread over 214 ps.
+# The tree's groups are fed through chains of single-fanout buffers (the tree builder's delay buffers at the roots
+# and ahead of the gates, cts_balance.tcl's chains). Here each group's mean arrival is read at the slow corner and
+# brought towards one target by taking buffers out of its own chain or adding buffers ahead of its entry pin.
+#
+# Groups and their entry pins:
+#   - behind a clock gate: the gate's clock pin; its own registers (gates behind it count as groups of their own),
+#     which may be none (a partition's gate);
+#   - a partition: its clock pin; its registers sit PARTITION_CLOCK_INSERTION_PS behind the pin;
+#   - free registers (and SRAM clock pins) of a root clock: the first pin below the root where the tree branches.
+
+namespace eval clock_balance {}
+
+# clock_balance::arrival, kind and below follow cts_balance::arrival and walk (cts_balance.tcl); that script is an
+# input of the clock-tree stage, so sharing them would build the tree again
+
+proc clock_balance::arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {$latest eq "" || [$path arrival] > $latest} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc clock_balance::kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return gate
+  } elseif {$master eq "arw_partition"} {
+    return partition
+  } elseif {[string match fakeram* $master]} {
+    return sram
+  } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    return buffer
+  } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+    return register
+  }
+  return other
+}
+
+# load pins of a net (database ITerms), outputs aside
+proc clock_balance::loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# clock pins of registers and SRAMs below a net through buffers; gates and partitions met are returned apart
+proc clock_balance::below {net sinks_var heads_var} {
+  upvar $sinks_var sinks
+  upvar $heads_var heads
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [clock_balance::loads $net] {
+      set inst [$iterm getInst]
+      switch [clock_balance::kind $inst] {
+        buffer {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        }
+        gate - partition {
+          lappend heads $iterm
+        }
+        register - sram {
+          lappend sinks $iterm
+        }
+      }
+    }
+  }
+}
+
+# single-fanout buffers that drive a pin, nearest first
+proc clock_balance::chain {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [clock_balance::loads $net]] != 1} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# the timer's pin of a database pin; database names escape brackets, which the timer's patterns read as literals
+proc clock_balance::sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    error "clock_balance: $name matches [llength $pins] pins"
+  }
+  return $pins
+}
+
+proc clock_balance::mean {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set time [clock_balance::arrival [clock_balance::sta_pin $iterm]]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Groups of one root clock net: a list of dicts {name entry chain sinks mean parent}
+proc clock_balance::groups {block root insertion} {
+  set groups {}
+  # free heads: each load of the root, followed down its single-fanout buffers to where the tree branches
+  set queue {}
+  foreach iterm [clock_balance::loads $root] {
+    set inst [$iterm getInst]
+    set entry $iterm
+    while {[clock_balance::kind $inst] eq "buffer"} {
+      set output [[$inst findITerm Y] getNet]
+      set next [clock_balance::loads $output]
+      if {[llength $next] != 1} {
+        break
+      }
+      set entry [lindex $next 0]
+      set inst [$entry getInst]
+    }
+    if {[clock_balance::kind $inst] in {gate partition}} {
+      lappend queue [list $entry ""]
+      continue
+    }
+    set sinks {}
+    set heads {}
+    if {[clock_balance::kind $inst] eq "buffer"} {
+      clock_balance::below [[$inst findITerm Y] getNet] sinks heads
+    } else {
+      lappend sinks $entry
+    }
+    set name ""
+    if {[llength $sinks]} {
+      set name "[$root getName] free via [[$entry getInst] getName]"
+      lappend groups [dict create name $name entry $entry \
+        chain [clock_balance::chain $entry] sinks $sinks mean [clock_balance::mean $sinks] parent "" kind free]
+    }
+    foreach head $heads {
+      lappend queue [list $head $name]
+    }
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] entry parent
+    set queue [lrange $queue 1 end]
+    set inst [$entry getInst]
+    set name [$inst getName]
+    if {[clock_balance::kind $inst] eq "partition"} {
+      set time [clock_balance::arrival [clock_balance::sta_pin $entry]]
+      lappend groups [dict create name $name entry $entry chain [clock_balance::chain $entry] sinks {} \
+        mean [expr {$time + $insertion}] parent $parent kind partition]
+      continue
+    }
+    set sinks {}
+    set heads {}
+    clock_balance::below [[$inst findITerm GCLK] getNet] sinks heads
+    foreach head $heads {
+      lappend queue [list $head $name]
+    }
+    # a gate with no register of its own (a partition's) is a group with no sinks: its chain and its clock pin move
+    # apart from those of the partition behind it
+    set mean [expr {[llength $sinks] ? [clock_balance::mean $sinks] : ""}]
+    lappend groups [dict create name $name entry $entry chain [clock_balance::chain $entry] sinks $sinks \
+      mean $mean parent $parent kind gate]
+  }
+  return $groups
+}
+
+# delay of a chain's buffers, from the input of the farthest to the output of the nearest
+proc clock_balance::chain_delays {chain} {
+  set delays {}
+  foreach inst $chain {
+    set in [clock_balance::arrival [clock_balance::sta_pin [$inst findITerm A]]]
+    set out [clock_balance::arrival [clock_balance::sta_pin [$inst findITerm Y]]]
+    lappend delays [expr {$out - $in}]
+  }
+  return $delays
+}
+
+# mean delay of the chain buffers of all groups, at the slow corner (latest arrivals) and at the fast (earliest)
+proc clock_balance::min_arrival {pin} {
+  set earliest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {$earliest eq "" || [$path arrival] < $earliest} {
+      set earliest [$path arrival]
+    }
+  }
+  $paths finish
+  return $earliest
+}
+
+proc clock_balance::steps {groups} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach group $groups {
+    foreach inst [dict get $group chain] {
+      set in [clock_balance::sta_pin [$inst findITerm A]]
+      set out [clock_balance::sta_pin [$inst findITerm Y]]
+      set slow [expr {$slow + [clock_balance::arrival $out] - [clock_balance::arrival $in]}]
+      set fast [expr {$fast + [clock_balance::min_arrival $out] - [clock_balance::min_arrival $in]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock_balance: no chain buffer to measure a step on"
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# the group of each launching or capturing instance (database names); an instance in no group is clocked at the
+# root ("root"), a port is "port"
+proc clock_balance::members {groups} {
+  set members {}
+  foreach group $groups {
+    set name [dict get $group name]
+    dict set members [[[dict get $group entry] getInst] getName] $name
+    foreach sink [dict get $group sinks] {
+      dict set members [[$sink getInst] getName] $name
+    }
+  }
+  return $members
+}
+
+proc clock_balance::node_of_pin {pin members} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  if {[dict exists $members $name]} {
+    return [dict get $members $name]
+  }
+  return root
+}
+
+# Worst slack of the paths from each group (and from the input ports) to each group (and the output ports), where
+# it is under limit (seconds): a dict {kind corner from to} -> slack in seconds; kind is max or min
+proc clock_balance::pair_slacks {groups members corners setup_limit hold_limit} {
+  set slacks {}
+  set sources {}
+  foreach group $groups {
+    if {[dict get $group kind] eq "partition"} {
+      set pins [list [clock_balance::sta_pin [dict get $group entry]]]
+    } elseif {[llength [dict get $group sinks]]} {
+      set pins {}
+      foreach sink [dict get $group sinks] {
+        lappend pins [clock_balance::sta_pin $sink]
+      }
+    } else {
+      # a gate with no register launches nothing
+      continue
+    }
+    lappend sources [dict get $group name] $pins
+  }
+  lappend sources port [all_inputs]
+  foreach {name pins} $sources {
+    foreach {kind corner limit} [list max [lindex $corners 0] $setup_limit min [lindex $corners 0] $hold_limit \
+        min [lindex $corners 1] $hold_limit] {
+      set ends [sta::find_timing_paths -from $pins -path_delay $kind -corner $corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max [sta::time_sta_ui $limit]]
+      foreach end $ends {
+        set to [clock_balance::node_of_pin [$end pin] $members]
+        set key [list $kind $corner $name $to]
+        set slack [$end slack]
+        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+          dict set slacks $key $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+# Shifts, in buffers, of each group's entry against its parent's (a dict name -> count; negative takes buffers out
+# of the group's chain), such that each pair's setup slack at the slow corner is at least its target (targets: a dict
+# {from to} -> seconds; target for the others), and its hold slack at each corner at least hold_floor. Constraints
+# x_u - x_v <= w on the groups' total shifts x, solved by Bellman-Ford: direction down gives the greatest solution
+# with no shift above zero, up the least with none below. Returns {shifts {}} where feasible, else {{} cycle}, the
+# setup pairs {from to} on a cycle of constraints that cannot all hold.
+proc clock_balance::solve {groups slacks steps target targets hold_floor max_added direction} {
+  lassign $steps slow_step fast_step
+  set corner_step [dict create slow $slow_step fast $fast_step]
+  set edges {}
+  dict for {key slack} $slacks {
+    lassign $key kind corner from to
+    # Paths within a group are left to repair. Port paths are left out too: sign-off's port budgets count from the
+    # mean arrival of their clock, which moves with the groups.
+    if {$from eq $to || $from eq "port" || $to eq "port"} {
+      continue
+    }
+    set step [dict get $corner_step $corner]
+    if {$kind eq "max"} {
+      set goal [expr {[dict exists $targets [list $from $to]] ? [dict get $targets [list $from $to]] : $target}]
+      # slack + (x_to - x_from) * step >= goal
+      lappend edges [list $from $to [expr {int(floor(($slack - $goal) / $slow_step))}] [list $from $to]]
+    } else {
+      # slack + (x_from - x_to) * step >= hold_floor
+      lappend edges [list $to $from [expr {int(floor(($slack - $hold_floor) / $step))}] {}]
+    }
+  }
+  foreach group $groups {
+    set name [dict get $group name]
+    set parent [dict get $group parent]
+    if {$parent eq ""} {
+      set parent root
+    }
+    # x_parent - x_name <= buffers in the chain; x_name - x_parent <= max_added
+    lappend edges [list $parent $name [llength [dict get $group chain]] {}]
+    lappend edges [list $name $parent $max_added {}]
+  }
+  set nodes [list root]
+  foreach group $groups {
+    lappend nodes [dict get $group name]
+  }
+  set x {}
+  set through {}
+  foreach node $nodes {
+    dict set x $node 0
+  }
+  set last ""
+  for {set round 0} {$round <= [llength $nodes]} {incr round} {
+    set last ""
+    set index 0
+    foreach edge $edges {
+      lassign $edge u v w
+      if {$direction eq "down"} {
+        if {[dict get $x $v] + $w < [dict get $x $u]} {
+          dict set x $u [expr {[dict get $x $v] + $w}]
+          dict set through $u $index
+          set last $u
+        }
+      } else {
+        if {[dict get $x $u] - $w > [dict get $x $v]} {
+          dict set x $v [expr {[dict get $x $u] - $w}]
+          dict set through $v $index
+          set last $v
+        }
+      }
+      incr index
+    }
+    if {$last eq ""} {
+      break
+    }
+  }
+  if {$last ne ""} {
+    # walk back along the edges that last moved each node until a node repeats: that loop is the cycle
+    set node $last
+    for {set i 0} {$i < [llength $nodes]} {incr i} {
+      lassign [lindex $edges [dict get $through $node]] u v
+      set node [expr {$direction eq "down" ? $v : $u}]
+    }
+    set start $node
+    set cycle {}
+    while {1} {
+      set edge [lindex $edges [dict get $through $node]]
+      lassign $edge u v w pair
+      if {$pair ne ""} {
+        lappend cycle $pair
+      }
+      set node [expr {$direction eq "down" ? $v : $u}]
+      if {$node eq $start} {
+        break
+      }
+    }
+    return [list {} $cycle]
+  }
+  set shifts {}
+  foreach group $groups {
+    set name [dict get $group name]
+    set parent [dict get $group parent]
+    if {$parent eq ""} {
+      set parent root
+    }
+    dict set shifts $name [expr {[dict get $x $name] - [dict get $x $parent]}]
+  }
+  return [list $shifts {}]
+}
+
+proc clock_balance::cost {shifts} {
+  set cost 0
+  dict for {name count} $shifts {
+    incr cost [expr {abs($count)}]
+  }
+  return $cost
+}
+
+# Shifts that raise setup between groups as far as they go, hold at either corner kept at hold_floor (ps) or above.
+# The common target rises in steps of 5 ps from low (ps) to high; where a cycle of constraints cannot hold at a
+# target, its setup pairs keep the last target they met, and the others go on. Of the two solutions at each level,
+# the one with fewer buffers added or taken out. Returns {target lowest_held held_pairs cost shifts}, the common
+# target reached and the lowest target at which a pair was held (ps), or "" where even low cannot be met.
+proc clock_balance::plan {groups slacks steps low high hold_floor max_added} {
+  set targets {}
+  set first ""
+  set best ""
+  set lowest ""
+  set floor [expr {$hold_floor * 1e-12}]
+  for {set level $low} {$level <= $high} {incr level 5} {
+    set target [expr {$level * 1e-12}]
+    while {1} {
+      set candidates {}
+      set cycle {}
+      foreach direction {down up} {
+        lassign [clock_balance::solve $groups $slacks $steps $target $targets $floor $max_added $direction] \
+          shifts found
+        if {[dict size $shifts] || ![llength $found]} {
+          lappend candidates [list [clock_balance::cost $shifts] $shifts]
+        } else {
+          set cycle $found
+        }
+      }
+      if {[llength $candidates]} {
+        lassign [lindex [lsort -integer -index 0 $candidates] 0] cost shifts
+        if {$first eq ""} {
+          set first $level
+        }
+        set best [list $level [expr {$lowest eq "" ? $level : $lowest}] [dict size $targets] $cost $shifts]
+        break
+      }
+      # hold the cycle's setup pairs at the level below; with none left to hold, no level is reached above this
+      set held 0
+      foreach pair $cycle {
+        if {![dict exists $targets $pair]} {
+          dict set targets $pair [expr {($level - 5) * 1e-12}]
+          incr held
+          if {$lowest eq ""} {
+            set lowest [expr {$level - 5}]
+          }
+        }
+      }
+      if {!$held || $first eq ""} {
+        return $best
+      }
+    }
+  }
+  return $best
+}
+
+# Applies shifts: buffers leave the group's chain next to its entry pin, or a chain of new ones is put ahead of it
+# at the pin. Returns the nets whose wiring no longer fits (the net that now drives an entry pin); new buffers are
+# found by the caller as new cells.
+proc clock_balance::apply {block groups shifts master prefix} {
+  set touched {}
+  set serial 0
+  foreach group $groups {
+    set name [dict get $group name]
+    set count [dict get $shifts $name]
+    if {!$count} {
+      continue
+    }
+    set entry [dict get $group entry]
+    set chain [dict get $group chain]
+    if {$count < 0} {
+      set removed [lrange $chain 0 [expr {-$count - 1}]]
+      set driver [[[lindex $removed end] findITerm A] getNet]
+      set dead {}
+      foreach inst $removed {
+        lappend dead [[$inst findITerm Y] getNet]
+      }
+      $entry disconnect
+      foreach inst $removed {
+        odb::dbInst_destroy $inst
+      }
+      foreach net $dead {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      $entry connect $driver
+      lappend touched $driver
+      puts "clock_balance: $name, [expr {-$count}] of [llength $chain] buffers taken out of its chain"
+    } else {
+      set driver [$entry getNet]
+      lassign [$entry getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driver
+        [$buffer findITerm Y] connect $output
+        set driver $output
+      }
+      $entry disconnect
+      $entry connect $driver
+      puts "clock_balance: $name, $count buffers added ahead of [[$entry getInst] getName]"
+      incr serial
+    }
+  }
+  return [lsort -unique $touched]
+}

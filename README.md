@@ -116,11 +116,30 @@ read 14.5% from idle to line-rate power (limit 15%), and r14 adds about
 The top's mutation test catches 23 of 30 mutants (bar 85%). None of the
 seven survivors shows at a port in the bench's runs: two only hold a
 partition's clock gate open, and the others are unreachable or change
-nothing that a port shows (`signoff/pending`). The ECO on the routed top
-(`make eco-top`) lost setup in both runs of r13 and now repairs no setup;
-on r14's layout its detailed routing stopped in the first pass on a pin
-without an access point (DRT-1231).
-RTL freeze is not declared. The whole design is not signed off.
+nothing that a port shows (`signoff/pending`).
+
+Run r15 (`runs/r15_top_eco.rst`) is the ECO on r14's routed top (`make
+eco-top`), whose result is now the top's final layout: sign-off, the
+handoff views and the project's own checks read the ECO variant
+(`build/orfs/results/asap7/mouhoun_arw/eco`). On r14's sign-off parasitics
+the free registers of `clk` arrived at 914.6 ps on average and the groups
+behind the top's clock gates at 744 to 955 ps, which gave r14's worst setup
+path. The ECO first shifts the clock tree's groups against each other by
+whole buffers, taken out of their own chains or added ahead of them, from
+difference constraints on the slack between each pair of groups
+(`flow/mouhoun_arw/clock_balance.tcl`; 61 buffers added, 6 taken out), and
+splits the 27 leaf clock nets with a register over 60 ps of slew at SS. It
+then repairs slew, swaps cells between RVT and LVT in place for setup, and
+repairs hold. In the flow's timing (extracted parasitics, changed nets
+estimated) setup went from -74.2 to -21.2 ps (one endpoint left before hold
+repair, the enable of the merge's clock gate) and hold from -26.5 to +8.0 ps.
+Its detailed routing of the 5,239 nets to route again, its final report
+and its sign-off run are not yet in `runs/r15_top_eco.rst`; until they
+are, the top's figures in the table above are r14's.
+
+RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
+whose RTL r14 and r15 build on. From there an RTL change needs a reason from
+a report, a review or a failing test. The whole design is not signed off.
 
 The locked planned sizes (`cells` in `signoff/*.limits.toml`) are 44,000 for
 the partition and 30,000 for the top, twice the specification's 22,000 and
@@ -133,7 +152,7 @@ The top is over the specification's estimate in any case, and
     make ci          # the test command: bench at both levels and its SA index case, partition placement with its checks, early sign-off, floorplan check, reset simulation
     make model       # protocol models in rumur (outside CI)
     make abstract-partition   # the partition to its routed, ECO-fixed layout and timing views
-    make eco-top     # the top to its routed layout, final report and ECO (hours)
+    make eco-top     # the top to its routed layout, final report and ECO, its final layout (hours)
     make signoff     # both levels to GDS, sign-off of each, then the project's own checks (hours)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 
