@@ -200,8 +200,9 @@ final-top: route-top eco-partition
 
 # A scripted ECO mends the top's routed database on the parasitics that the final report extracted: the clock tree
 # first (eco_clock.tcl), then repair (eco.tcl), each in a run of its own, then detailed routing (eco_route.sh); the
-# final report and GDS are then made again in a variant of their own, which is the top's final layout. Its router
-# runs on 8 threads and stops after 24 passes.
+# final report and GDS are then made again in a variant of their own. Its router runs on 8 threads and stops after
+# 24 passes. In run r15 its rerouted nets came out with up to ten times their capacitance (-3,688.9 ps of setup), so
+# the top's final layout is still the routed one and the ECO is not in the chain.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 # The clock balance raises setup between the tree's groups up to this target, and keeps hold between them at the
@@ -226,17 +227,17 @@ eco-top: final-top
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log
 
-abstract-top: eco-top
-	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_FINAL)/$(TOP)_typ.lib \
-		$(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_SETTINGS) -- \
-		bash -c "$(TOP_ECO) CORNERS=slow do-generate_abstract && \
-		$(TOP_ECO) CORNERS=fast do-generate_abstract && \
-		$(TOP_ECO) CORNERS=typ do-generate_abstract"
+abstract-top: final-top
+	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_RESULTS)/$(TOP)_typ.lib \
+		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_SETTINGS) -- \
+		bash -c "$(TOP_BUILD) CORNERS=slow do-generate_abstract && \
+		$(TOP_BUILD) CORNERS=fast do-generate_abstract && \
+		$(TOP_BUILD) CORNERS=typ do-generate_abstract"
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
 handoff: abstract-partition abstract-top
-	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_FINAL); do \
+	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_RESULTS); do \
 		level=$${view%%:*}; results=$${view#*:}; \
 		mkdir -p $(HANDOFF)/$$level && \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
@@ -267,9 +268,9 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
-# each level's final database is its ECO's
+# the partition's final database is its ECO's; the top's is the routed one, since its ECO's routing of r15 detoured
 SCAN_PART_VARIANT ?= eco
-SCAN_TOP_VARIANT ?= eco
+SCAN_TOP_VARIANT ?= base
 shift-sim:
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART)
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) SCAN_TOP_VARIANT=$(SCAN_TOP_VARIANT) scripts/scan/shift_sim.sh $(TOP)
@@ -336,7 +337,7 @@ ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
 own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map
 
 # Sign-off of both levels from a clean checkout, then the project's own checks. It takes hours.
-signoff: abstract-partition eco-top
+signoff: abstract-partition final-top
 	status=0; \
 	signoff run signoff/$(PART).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \

@@ -293,16 +293,18 @@ parasitics of its final report, in three runs of OpenROAD:
   setup repair by swapping cells between RVT and LVT in place (the two share
   size and pins, so no wire changes), ``scan_hold.tcl`` and hold repair.
   Cells that were there before stay locked while new and resized ones are
-  legalized. Global routing runs once repair is done: ahead of it, its own
-  estimates replaced the extracted parasitics on every net (run r15).
+  legalized. Global routing of the whole netlist ahead of repair replaces
+  the extracted parasitics with its own estimates on every net (run r15), so
+  they are read after it.
 - ``flow/mouhoun_arw/eco_route.tcl``, repeated by ``eco_route.sh`` where a
   pin is left without an access point (DRT-1231), routes again the nets of
   the new and moved cells, of the cells that abut them and of the router's
   leftover violations.
 
 ORFS then writes the final report and GDS of this variant
-(``build/orfs/results/asap7/mouhoun_arw/eco``), which is the top's final
-layout. The ECO repairs setup only by the clock balance and by
+(``build/orfs/results/asap7/mouhoun_arw/eco``). In r15, with global routing
+run on the whole netlist after repair, the nets routed again detoured, and
+the top's final layout is still the routed one of ``make final-top``. The ECO repairs setup only by the clock balance and by
 threshold-voltage swaps: in both runs of r13, which ran a full setup repair,
 its gate clones and buffers were legalized far from their drivers around
 the locked cells, and setup fell from -95.1 ps to -296.4 and -262.7 ps.

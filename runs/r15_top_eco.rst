@@ -128,13 +128,77 @@ parasitics (the extracted ones, with the changed nets estimated):
 endpoint left after the swaps is the enable of the merge's clock gate
 (``u_merge_gate/u_icg/ENA``).
 
+The stage first stopped in its second run, in global routing (GRT-0116,
+below). With the layer adjustments added to ``eco.tcl``, the rest of the
+stage's commands (``eco.tcl``, ``eco_route.sh``, the final report and the
+GDS) ran by hand on the database that the first run (``eco_clock.tcl``,
+unchanged since) had written.
+
 Detailed routing
 ----------------
 
-Global routing for the guides, with the flow's layer adjustments, left one
-overflow on a leaf clock net of the merge buffer
-(``clknet_4_11__leaf_u_merge/u_buffer/_07713_``); with the platform's
-adjustments it had ended in congestion (GRT-0116). Detailed routing on 8
-threads (``eco_route.sh``): 26,730 violations after the first pass. The
-rest of the routing, the final report, the GDS and the sign-off run are
-not in this record yet.
+Global routing for the guides ran once repair was done, on the whole
+netlist, with the flow's layer adjustments: one overflow, on a leaf clock
+net of the merge buffer (``clknet_4_11__leaf_u_merge/u_buffer/_07713_``);
+with the platform's adjustments it had ended in congestion (GRT-0116).
+Detailed routing on 8 threads (``eco_route.sh``, one try, no DRT-1231):
+26,730 violations after the first pass, then 2,495, 1,253, 113, 19, 6, 6
+and 0; 1 h 13 min, 22.4 GB at its peak.
+
+Final report
+------------
+
+The final report of the ECO variant (``6_report``, OpenRCX extraction, both
+corners loaded) reads the layout as broken:
+
+- setup -3,688.9 ps, TNS -1,696,391 ps; reg-to-reg -165.9 ps
+  (``u_axi/u_regs/response_data[3]`` to ``u_axi/u_port/s_axi_rdata[3]``);
+  hold -813.9 ps; 1,071 slew and 49 capacitance misses.
+- The worst path is a port path: its input delay counts from
+  ``u_merge/g_lane[3].u_lane/op_free``'s clock pin (the SDC's reference
+  pin), which now sits behind ``clknet_1_1__leaf_merge_clk_regs``, a clock
+  net whose wires were destroyed and routed again. Its capacitance rose
+  from 51.4 to 171.1 fF (the two final SPEFs compared), 1,823 ps of slew at
+  the leaf buffer it drives.
+- Comparing the two SPEFs, 206 nets have over 1.5 times their capacitance
+  and over 10 fF, 26 of them clock nets; the worst from 16.6 to 156.4 fF
+  (``u_lookup/_0695_``). These are nets that the ECO routed again.
+
+The cause read from this: global routing ran on the whole netlist after
+repair, so its guides for the nets routed again assume that every other net
+is routed anew as well, while the detailed router keeps the wires of the
+nets it does not touch, which fill the space the guides offer; the nets
+routed again detour. r14's ECO kept the incremental bracket (routing the
+whole netlist before the edits, then only the changed nets), which the run
+here had given up when it moved global routing after repair. This variant's
+layout is not used: the top's final layout stays r14's routed one, and
+sign-off was not run on the ECO's.
+
+After the run
+-------------
+
+Two trials of the repair run on the clock database of this ECO (OpenROAD
+sessions through ORFS's ``run`` target, their logs kept outside the
+repository), to keep global routing's usage of the unchanged nets while
+repair reads the extracted parasitics:
+
+- global routing of the whole netlist, opened for incremental routing, then
+  the extracted parasitics and placement as the estimate source:
+  repair_design stopped with EST-0104 (inconsistent parasitics state);
+- the extracted parasitics and detailed routing as the source first, then
+  global routing: global routing still replaced the extracted parasitics
+  (setup +140.0 ps, hold -208.0 ps), and repair_design stopped with
+  RSZ-0074 (no tree from the global routes for a net).
+
+Repair on the extracted parasitics therefore runs only without global
+routing in its session, as in this run.
+
+Next
+----
+
+Repair as here, in a run without global routing; then, in a run of its own
+from the database before repair, global routing of the whole netlist opened
+for incremental routing, repair's edits copied from the repaired database
+by name (new cells at their places, changed masters, changed connections),
+and incremental routing of only the nets that these change, so that their
+guides respect the unchanged nets' usage.

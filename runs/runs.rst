@@ -178,12 +178,12 @@ reason from a report, a review or a failing test.
      - 1 after 24 passes (router and sign-off's routing check)
      - 139,666 instances in the whole design (fill, taps and SRAMs aside), 69.4%
    * - :doc:`r15_top_eco`
-     - r15's commit (ECO scripts), on r14's routed layout
+     - 4cc223b
      - mouhoun_arw
-     - ECO: clock balance, repair; detailed routing in progress
-     - -21.2 (flow, before routing)
-     - -127 (flow, before routing)
-     - +8.0 (flow, before routing)
-     - 1 (global routing for the guides)
-     - not yet
-     - 1,452 cells added to r14's layout
+     - ECO on r14's layout: clock balance, repair, routing, final report; layout not used
+     - -21.2 before routing; -3,688.9 in the final report
+     - -127 before routing; -1,696,391 in the final report
+     - +8.0 before routing; -813.9 in the final report
+     - 1 (global routing for the guides, whole netlist)
+     - 0 after 8 passes (router)
+     - 1,452 cells added to r14's layout; 206 rerouted nets over 1.5 times their capacitance

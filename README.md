@@ -119,23 +119,26 @@ partition's clock gate open, and the others are unreachable or change
 nothing that a port shows (`signoff/pending`).
 
 Run r15 (`runs/r15_top_eco.rst`) is the ECO on r14's routed top (`make
-eco-top`), whose result is now the top's final layout: sign-off, the
-handoff views and the project's own checks read the ECO variant
-(`build/orfs/results/asap7/mouhoun_arw/eco`). On r14's sign-off parasitics
-the free registers of `clk` arrived at 914.6 ps on average and the groups
-behind the top's clock gates at 744 to 955 ps, which gave r14's worst setup
-path. The ECO first shifts the clock tree's groups against each other by
-whole buffers, taken out of their own chains or added ahead of them, from
-difference constraints on the slack between each pair of groups
-(`flow/mouhoun_arw/clock_balance.tcl`; 61 buffers added, 6 taken out), and
-splits the 27 leaf clock nets with a register over 60 ps of slew at SS. It
-then repairs slew, swaps cells between RVT and LVT in place for setup, and
-repairs hold. In the flow's timing (extracted parasitics, changed nets
-estimated) setup went from -74.2 to -21.2 ps (one endpoint left before hold
-repair, the enable of the merge's clock gate) and hold from -26.5 to +8.0 ps.
-Its detailed routing of the 5,239 nets to route again, its final report
-and its sign-off run are not yet in `runs/r15_top_eco.rst`; until they
-are, the top's figures in the table above are r14's.
+eco-top`). On r14's sign-off parasitics the free registers of `clk` arrived
+at 914.6 ps on average and the groups behind the top's clock gates at 744
+to 955 ps, which gave r14's worst setup path. The ECO now first shifts the
+clock tree's groups against each other by whole buffers, taken out of
+their own chains or added ahead of them, from difference constraints on
+the slack between each pair of groups (`flow/mouhoun_arw/clock_balance.tcl`;
+61 buffers added, 6 taken out), and splits the 27 leaf clock nets with a
+register over 60 ps of slew at SS. It then repairs slew, swaps cells
+between RVT and LVT in place for setup, and repairs hold. Before routing, in
+the flow's timing (extracted parasitics, changed nets estimated), setup
+went from -74.2 to -21.2 ps and hold from -26.5 to +8.0 ps. Detailed routing
+ended with no violation, but the final report of that layout reads -3,688.9
+ps of setup and -813.9 ps of hold: the 5,239 nets routed again detoured
+(206 nets over 1.5 times their capacitance), since global routing for them
+ran on the whole netlist after repair rather than incrementally; global
+routing in the repair's own run replaces the extracted parasitics, and with
+it opened for incremental routing, repair_design stops (EST-0104). The top's
+final layout therefore stays r14's routed one, and the table above is r14's.
+The next step is to copy the repair's edits into a run that routes only the
+changed nets incrementally (`runs/r15_top_eco.rst`).
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
