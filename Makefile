@@ -198,19 +198,21 @@ final-top: route-top eco-partition
 		bash -c "$(TOP_BUILD) $(BACKEND) do-finish && $(TOP_BUILD) do-gds"
 	scripts/check_flow_log $(call logs,$(TOP))/6_*.log
 
-# A scripted ECO mends the top's routed database on the parasitics that the final report extracted: the clock tree
-# first (eco_clock.tcl), then repair (eco.tcl), each in a run of its own, then detailed routing (eco_route.sh); the
-# final report and GDS are then made again in a variant of their own. Its router runs on 8 threads and stops after
-# 24 passes. In run r15 its rerouted nets came out with up to ten times their capacitance (-3,688.9 ps of setup), so
-# the top's final layout is still the routed one and the ECO is not in the chain.
+# A scripted ECO mends the top's routed database on the parasitics that the final report extracted, in runs of
+# their own: the clock tree (eco_clock.tcl), repair (eco.tcl), the copy of both runs' edits onto the routed database
+# inside global routing's incremental bracket (eco_replay.tcl), then detailed routing (eco_route.sh); the final
+# report and GDS are then made again in a variant of their own. Its router runs on 12 threads, as the routing stage's
+# does, and stops after 24 passes. In run r15, without the copy, global routing of the whole netlist after repair
+# made the rerouted nets detour (-3,688.9 ps of setup), so the top's final layout is still the routed one and the
+# ECO is not in the chain.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 # The clock balance raises setup between the tree's groups up to this target, and keeps hold between them at the
 # floor or above; hold repair follows.
 ECO_SETUP_TARGET_PS = 10
 ECO_HOLD_FLOOR_PS = -30
-ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco_clock.tcl clock_balance.tcl eco.tcl eco_nets.tcl eco_route.tcl eco_route.sh \
-	scan_hold.tcl)
+ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco_clock.tcl clock_balance.tcl eco.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl \
+	eco_route.sh scan_hold.tcl grt_layers.tcl)
 eco-top: final-top
 	scripts/stage $(call stamp,$(TOP)/eco) $(TOP_FINAL)/6_final.gds \
 		$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.spef $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt \
@@ -221,8 +223,9 @@ eco-top: final-top
 		$(TOP_ECO) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) run \
 			RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_replay.tcl RUN_LOG_NAME_STEM=6_eco_replay && \
 		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco $(TOP_FINAL) 3 \
-			$(TOP_ECO) $(BACKEND) ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
+			$(TOP_ECO) NUM_CORES=12 ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route && \
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log

@@ -4,8 +4,9 @@
 #   2. repair_design for slew and capacitance on signal nets;
 #   3. setup by swapping cells between RVT and LVT in place;
 #   4. delay on short scan inputs alone (scan_hold.tcl), then hold repair, each keeping the setup slack it finds;
-#   5. the nets of the detailed router's leftover violations are routed again with the touched ones, and those of
-#      the old cells that abut the new and moved ones (detailed routing is eco_route.tcl, in a run of its own).
+# Its database goes to eco_replay.tcl, which copies its edits and those of eco_clock.tcl onto the routed database for
+# incremental global routing and, in eco_route.tcl, detailed routing. This run has no global routing: with it, the
+# extracted parasitics gave way to global routing's own estimates or repair stopped (run r15).
 # Cells that were there before may not move, so that the wires of untouched nets stay valid. The ECO repairs setup
 # only by swapping cells between RVT and LVT, in place: with the old cells locked, the gate clones and buffers of a
 # full setup repair stood far from their drivers, and the setup of the routed top fell from -95.1 to -262.7 ps
@@ -22,29 +23,6 @@ source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_nets.tcl
 set block [ord::get_db_block]
 set before [eco_snapshot $block]
 set_propagated_clock [all_clocks]
-
-# nets of the detailed router's leftover violations
-set drc_nets {}
-set drc_file $::env(RESULTS_DIR)/5_route_drc.rpt
-if {![file readable $drc_file]} {
-  error "eco: no $drc_file"
-}
-set handle [open $drc_file]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend drc_nets $net
-        }
-      }
-    }
-  }
-}
-close $handle
-set drc_nets [lsort -unique $drc_nets]
-puts "eco: [llength $drc_nets] signal nets in the detailed router's violations"
 
 remove_fillers
 # Repair reads the extracted parasitics of every net that it has not changed, and estimates those it changes from
@@ -87,17 +65,7 @@ eco_place_new_cells $block $before
 check_placement -verbose
 eco_report "after hold repair"
 
-# 5. every net of a cell that is new, moved or resized is routed again, with the violations' nets and the nets of
-# the old cells that abut one of them in its row: the detailed router computes each pin's access points with its
-# neighbours in place, and an untouched flop's SE beside a new hold buffer had none (DRT-1231, run r14)
 lassign [eco_edits $block $before] added changed swapped edited
 puts "eco: $added cells added, $changed moved or resized, $swapped swapped to another threshold voltage in place"
-eco_unroute $block $drc_nets $edited
-
-# guides for every net, the new ones among them, for the detailed router, with the flow's layer adjustments; the
-# router's leftover overflow is reported and left to detailed routing (with the platform's adjustments, global
-# routing ended in congestion, GRT-0116, run r15)
-source $::env(PROJECT_DIR)/flow/mouhoun_arw/grt_layers.tcl
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-# detailed routing follows in eco_route.tcl, in a run of its own that can be repeated
-orfs_write_db $::env(RESULTS_DIR)/6_eco_edit.odb
+# eco_replay.tcl copies these edits onto the routed database inside global routing's incremental bracket
+orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb

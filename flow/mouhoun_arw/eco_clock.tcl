@@ -6,8 +6,8 @@
 #      (clock_balance.tcl), so that setup between groups meets a common target;
 #   1. a leaf clock net with a register over 60 ps of slew at the slow corner has its registers split in two, and
 #      the half further from its driver gets a buffer of its own at its centre.
-# New cells are legalized with the old ones locked; the wires of every net that changed, and of the nets of the
-# cells that abut a new one, are destroyed, for eco.tcl's global routing and eco_route.tcl's detailed routing.
+# New cells are legalized with the old ones locked, and the wires of the changed nets and of the abutting cells' nets
+# are destroyed. eco_replay.tcl copies these edits, with eco.tcl's, onto the routed database, wires and all.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

@@ -137,8 +137,11 @@ ran on the whole netlist after repair rather than incrementally; global
 routing in the repair's own run replaces the extracted parasitics, and with
 it opened for incremental routing, repair_design stops (EST-0104). The top's
 final layout therefore stays r14's routed one, and the table above is r14's.
-The next step is to copy the repair's edits into a run that routes only the
-changed nets incrementally (`runs/r15_top_eco.rst`).
+Run r16 (`runs/r16_top_eco_replay.rst`) copies r15's clock and repair edits
+onto r14's routed database inside global routing's incremental bracket
+(`flow/mouhoun_arw/eco_replay.tcl`), so that only the changed nets are
+routed globally again; its detailed routing and final report are not in
+that record yet.
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
