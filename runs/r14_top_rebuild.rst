@@ -216,7 +216,13 @@ The project's own checks
   ps that ``cts_balance.tcl`` took from r13's flat timing.
 - ``make shift-sim`` (top): 9 chains pass.
 - ``make vt-mix``: 16.0% LVT, no SLVT; ``make utilization``: 69.4%.
-- The power table was not run on this layout.
+- ``make power-table``, run after r15 on this layout's sign-off netlists
+  and TT parasitics: idle 3.434 mW, line rate 23.225 mW, virus 42.948 mW in
+  the standard cells (clock network 1.761, 10.026 and 11.552 mW of them),
+  14.8% from idle to line rate (limit 15%), PASS; 2,109 drivers without
+  parasitics in each run; the SRAM banks by their Liberty views 12.187,
+  50.663 and 50.731 mW, an estimate. Its bad-input case (an activity file
+  without the clock gates) failed as it must.
 
 Not done
 --------

@@ -28,7 +28,8 @@ Every net without a wire has route guides.
 Detailed routing
 ----------------
 
-On 12 threads (``eco_route.sh``): 22,283 violations after the first pass,
-then 4,232, 3,029, 1,196 and 902; against r15's 26,730, 2,495, 1,253, 113
-and 19. The rest of the routing, the final report and any sign-off run are
-not in this record yet.
+On 12 threads (``eco_route.sh``), at most 24 passes, violations after each
+pass so far: 22283, 4232, 3029, 1196, 902, 702, 583, 481. r15's came down faster (26,730, 2,495, 1,253, 113, 19,
+6, 6, 0) on guides that ignored the unchanged nets' usage. The routing was
+still running when this record was written; its end, the final report and
+any sign-off run are not in it.

@@ -188,12 +188,12 @@ reason from a report, a review or a failing test.
      - 0 after 8 passes (router)
      - 1,452 cells added to r14's layout; 206 rerouted nets over 1.5 times their capacitance
    * - :doc:`r16_top_eco_replay`
-     - the commit that adds its record
+     - 8ec6e34
      - mouhoun_arw
      - ECO edits of r15 copied into incremental global routing; detailed routing running
      - not yet
      - not yet
      - not yet
      - not read
-     - 902 after 4 passes (router, running)
+     - 481 after 8 passes (router, running)
      - 1,540 cells added to r14's layout, 6 taken out

@@ -40,7 +40,7 @@ names r13.
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.98%, VSS 1.79% at 1.25 x its virus power (`make ir-map`), VDD 0.74% and VSS 1.27% at workload power in sign-off; SRAM power is an estimate | r10, r14 |
 | setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -74.2 ps at SS on 131 endpoints, hold -26.5 ps at SS on 11, -13.6 ps at TT on 16, -22.7 ps at FF on 90, func and shift; flat across both levels: setup -115.8 ps at SS (into u_part1), hold -29.2 ps at SS and -22.7 ps at FF | r10, r14 |
-| idle power / sustained line-rate power (standard cells) | 15% | r13's layout, not yet measured on r14's: 14.5%: idle 3.32 mW, line rate 22.86 mW (power virus 42.07 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`, on the layout before the ECO); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r13 |
+| idle power / sustained line-rate power (standard cells) | 15% | 14.8%: idle 3.43 mW, line rate 23.23 mW (power virus 42.95 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`; 2,109 drivers without parasitics in each run); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r14 |
 | SLVT share of instances | 25% | 0% SLVT, 16.0% LVT over the whole design's 139,666 instances (`make vt-mix`) | r14 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
@@ -109,9 +109,9 @@ ps at FF. The partitions' registers sit 23.2 to 61.5 ps ahead of the top's
 at SS (limit 56 ps, `u_part2` over) and 15.4 to 28.5 ps at FF, against 118
 to 149 ps at SS in r13. The scan shift simulation passes through the top's
 9 chains (`make shift-sim`). vt_mix reads 16.0% LVT and no SLVT, utilization
-69.4% at the top. The power table was not run on r14's layout; on r13's it
-read 14.5% from idle to line-rate power (limit 15%), and r14 adds about
-7,400 hold buffers, so it has to be run again.
+69.4% at the top. The power table on r14's layout (`make power-table`)
+reads 14.8% from idle to line-rate power in the standard cells (limit 15%;
+r13: 14.5%).
 
 The top's mutation test catches 23 of 30 mutants (bar 85%). None of the
 seven survivors shows at a port in the bench's runs: two only hold a
@@ -140,8 +140,8 @@ final layout therefore stays r14's routed one, and the table above is r14's.
 Run r16 (`runs/r16_top_eco_replay.rst`) copies r15's clock and repair edits
 onto r14's routed database inside global routing's incremental bracket
 (`flow/mouhoun_arw/eco_replay.tcl`), so that only the changed nets are
-routed globally again; its detailed routing and final report are not in
-that record yet.
+routed globally again; its detailed routing was at 481 violations after 8
+passes when this was written, and its final report is not in that record.
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
