@@ -29,7 +29,8 @@ Detailed routing
 ----------------
 
 On 12 threads (``eco_route.sh``), at most 24 passes, violations after each
-pass so far: 22283, 4232, 3029, 1196, 902, 702, 583, 481. r15's came down faster (26,730, 2,495, 1,253, 113, 19,
+pass so far: 22283, 4232, 3029, 1196, 902, 702, 583, 481, 389, 290, 120, 71, 23, 17, 15, 15. r15's came down faster (26,730, 2,495, 1,253, 113, 19,
 6, 6, 0) on guides that ignored the unchanged nets' usage. The routing was
-still running when this record was written; its end, the final report and
-any sign-off run are not in it.
+still running, in its 17th pass at 11 violations, when this session's time
+ran out; its end, the final report and any sign-off run are not in this
+record, and the run is to be repeated from ``make eco-top``.

@@ -195,5 +195,5 @@ reason from a report, a review or a failing test.
      - not yet
      - not yet
      - not read
-     - 481 after 8 passes (router, running)
+     - 15 after 16 passes (router, running when the session ended)
      - 1,540 cells added to r14's layout, 6 taken out

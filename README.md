@@ -140,8 +140,8 @@ final layout therefore stays r14's routed one, and the table above is r14's.
 Run r16 (`runs/r16_top_eco_replay.rst`) copies r15's clock and repair edits
 onto r14's routed database inside global routing's incremental bracket
 (`flow/mouhoun_arw/eco_replay.tcl`), so that only the changed nets are
-routed globally again; its detailed routing was at 481 violations after 8
-passes when this was written, and its final report is not in that record.
+routed globally again; its detailed routing was at 15 violations after 16
+passes when the session ended, and its final report is not in that record.
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
