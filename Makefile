@@ -30,7 +30,7 @@ CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
-.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top abstract-top handoff bump-sources
+.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top abstract-top handoff bump-sources
 .PHONY: bench-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
@@ -203,8 +203,7 @@ final-top: route-top eco-partition
 # inside global routing's incremental bracket (eco_replay.tcl), then detailed routing (eco_route.sh); the final
 # report and GDS are then made again in a variant of their own. Its router runs on 12 threads, as the routing stage's
 # does, and stops after 24 passes. In run r15, without the copy, global routing of the whole netlist after repair
-# made the rerouted nets detour (-3,688.9 ps of setup), so the top's final layout is still the routed one and the
-# ECO is not in the chain.
+# made the rerouted nets detour (-3,688.9 ps of setup); with it (r17) 10 nets came out over 1.5 times their size.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 # The clock balance raises setup between the tree's groups up to this target, and keeps hold between them at the
@@ -229,6 +228,30 @@ eco-top: final-top
 			RUN_LOG_NAME_STEM=6_eco_route && \
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log
+
+# A second round of the same ECO on the first round's final layout and its extracted parasitics, in a variant of its
+# own (eco2): no clock edits, then repair, the copy onto the routed database and detailed routing as above. In run
+# r17 the first round's split of the leaf clock net clknet_2_3_0_u_lookup/_0705_ routed to 43.9 fF, 207.7 ps of slew
+# at the new buffer's input: its three registers took their clock 150 ps late, for -88.7 ps of hold at SS, which
+# repair on the routed first round can see.
+TOP_ECO2_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/eco2
+TOP_ECO2 = $(TOP_BUILD) FLOW_VARIANT=eco2
+eco2-top: eco-top
+	scripts/stage $(call stamp,$(TOP)/eco2) $(TOP_ECO2_RESULTS)/6_final.gds \
+		$(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc $(TOP_FINAL)/6_final.spef \
+		$(ORFS_WORK)/reports/asap7/$(TOP)/eco/6_eco_drc.rpt $(ECO_SCRIPTS) $(TOP_SETTINGS) $(PART_FINAL)/6_final.gds -- \
+		bash -c "mkdir -p $(TOP_ECO2_RESULTS) && cp $(TOP_FINAL)/6_final.odb $(TOP_ECO2_RESULTS)/5_route.odb && \
+		cp $(TOP_FINAL)/6_final.odb $(TOP_ECO2_RESULTS)/6_eco_clock.odb && : > $(TOP_ECO2_RESULTS)/6_eco_clock_nets.txt && \
+		cp $(TOP_FINAL)/6_final.sdc $(TOP_ECO2_RESULTS)/5_route.sdc && \
+		cp $(TOP_FINAL)/6_final.spef $(TOP_ECO2_RESULTS)/5_route.spef && \
+		cp $(ORFS_WORK)/reports/asap7/$(TOP)/eco/6_eco_drc.rpt $(TOP_ECO2_RESULTS)/5_route_drc.rpt && \
+		$(TOP_ECO2) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ECO2) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_replay.tcl RUN_LOG_NAME_STEM=6_eco_replay && \
+		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco2 $(TOP_ECO2_RESULTS) 3 \
+			$(TOP_ECO2) NUM_CORES=12 ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route && \
+		$(TOP_ECO2) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO2) do-gds"
+	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco2/6_*.log
 
 abstract-top: final-top
 	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_RESULTS)/$(TOP)_typ.lib \
@@ -271,7 +294,7 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
-# the partition's final database is its ECO's; the top's is the routed one, since its ECO's routing of r15 detoured
+# the partition's final database is its ECO's; the top's is the routed one until its ECO's layout is signed off
 SCAN_PART_VARIANT ?= eco
 SCAN_TOP_VARIANT ?= base
 shift-sim:

@@ -275,7 +275,7 @@ GDS of this variant (``build/orfs/results/asap7/arw_partition/eco``), which
 sign-off and the top read.
 
 The top's routed database has an ECO of its own (``make eco-top``), on the
-parasitics of its final report, in three runs of OpenROAD:
+parasitics of its final report, in four runs of OpenROAD:
 
 - ``flow/mouhoun_arw/eco_clock.tcl`` balances the clock tree's groups
   against each other (``flow/mouhoun_arw/clock_balance.tcl``): the free
@@ -295,7 +295,11 @@ parasitics of its final report, in three runs of OpenROAD:
   Cells that were there before stay locked while new and resized ones are
   legalized. Global routing of the whole netlist ahead of repair replaces
   the extracted parasitics with its own estimates on every net (run r15), so
-  they are read after it.
+  they are read after it, and this run has no global routing.
+- ``flow/mouhoun_arw/eco_replay.tcl`` copies the edits of both runs, by
+  name, onto the routed database inside global routing's incremental
+  bracket, so that only the changed nets get new guides, routed around the
+  usage of all the others.
 - ``flow/mouhoun_arw/eco_route.tcl``, repeated by ``eco_route.sh`` where a
   pin is left without an access point (DRT-1231), routes again the nets of
   the new and moved cells, of the cells that abut them and of the router's
@@ -303,8 +307,14 @@ parasitics of its final report, in three runs of OpenROAD:
 
 ORFS then writes the final report and GDS of this variant
 (``build/orfs/results/asap7/mouhoun_arw/eco``). In r15, with global routing
-run on the whole netlist after repair, the nets routed again detoured, and
-the top's final layout is still the routed one of ``make final-top``. The ECO repairs setup only by the clock balance and by
+run on the whole netlist after repair, the nets routed again detoured; with
+the copy (r17) 10 nets came out over 1.5 times their capacitance. A second
+round (``make eco2-top``, variant ``eco2``) runs repair, the copy and
+routing again on the first round's final layout and its extracted
+parasitics, without clock edits: in r17 the split leaf clock net
+``clknet_2_3_0_u_lookup/_0705_`` routed to 43.9 fF and took three registers'
+clock 150 ps late, which the first round's repair had estimated from
+placement; the second round's repair reads it extracted. The ECO repairs setup only by the clock balance and by
 threshold-voltage swaps: in both runs of r13, which ran a full setup repair,
 its gate clones and buffers were legalized far from their drivers around
 the locked cells, and setup fell from -95.1 ps to -296.4 and -262.7 ps.

@@ -197,3 +197,13 @@ reason from a report, a review or a failing test.
      - not read
      - 15 after 16 passes (router, running when the session ended)
      - 1,540 cells added to r14's layout, 6 taken out
+   * - :doc:`r17_top_eco`
+     - 143a5c0
+     - mouhoun_arw
+     - ECO on r14's layout from ``make eco-top``: clock balance, repair, copy, routing, final report, GDS
+     - -24.2 (final report)
+     - -263.0 (final report)
+     - -88.7 (final report, SS)
+     - not read
+     - 3 after 24 passes (router)
+     - 1,540 cells added to r14's layout, 6 taken out; 10 rerouted nets over 1.5 times their capacitance

@@ -142,6 +142,21 @@ onto r14's routed database inside global routing's incremental bracket
 (`flow/mouhoun_arw/eco_replay.tcl`), so that only the changed nets are
 routed globally again; its detailed routing was at 15 violations after 16
 passes when the session ended, and its final report is not in that record.
+Run r17 (`runs/r17_top_eco.rst`) ran the whole ECO stage from `make
+eco-top` at commit 143a5c0, with the same edits: detailed routing left 3
+violations after 24 passes (M3 spacings at the top edge of bank 2's SRAM),
+and only 10 rerouted nets came out over 1.5 times their capacitance. The
+flow's final report of that layout reads setup -24.2 ps (r14: -74.2; 29
+endpoints, TNS -263.0 ps against -3,604.9), 48 pins over the slew limit
+(r14: 130), but hold -88.7 ps at SS (r14: -26.5): a split leaf clock net
+of `u_lookup` routed to 43.9 fF and took its registers' clock 150 ps late,
+where the repair had estimated it from placement. A second round of the
+ECO on that layout and its extracted parasitics (`make eco2-top`, run r18)
+repairs hold where it can now see it; its repair run reached hold +8.1 ps
+and setup -24.2 ps (one endpoint, the merge root gate's enable) with 84
+hold and 270 scan-input buffers, and its routing was running at this
+commit. Neither layout has a sign-off run yet, so the table above is
+still r14's.
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
@@ -158,7 +173,8 @@ The top is over the specification's estimate in any case, and
     make ci          # the test command: bench at both levels and its SA index case, partition placement with its checks, early sign-off, floorplan check, reset simulation
     make model       # protocol models in rumur (outside CI)
     make abstract-partition   # the partition to its routed, ECO-fixed layout and timing views
-    make eco-top     # the top to its routed layout, final report and ECO, its final layout (hours)
+    make eco-top     # the top to its routed layout, final report and ECO (hours)
+    make eco2-top    # a second round of the top's ECO on the first round's layout (an hour or more)
     make signoff     # both levels to GDS, sign-off of each, then the project's own checks (hours)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 
