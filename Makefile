@@ -210,6 +210,12 @@ TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 # floor or above; hold repair follows.
 ECO_SETUP_TARGET_PS = 10
 ECO_HOLD_FLOOR_PS = -30
+# Registers on port paths of clk are held within ECO_PORT_WINDOW_PS of their mean at SS, against sign-off's 5% of the
+# period (56 ps), those further than ECO_PORT_SPREAD_PS from their group's median by leaf moves; the partitions'
+# registers within ECO_LEVEL_WINDOW_PS of the same centre, against the specification's 56 ps between levels.
+ECO_PORT_WINDOW_PS = 44
+ECO_PORT_SPREAD_PS = 30
+ECO_LEVEL_WINDOW_PS = 40
 ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco_clock.tcl clock_balance.tcl eco.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl \
 	eco_route.sh scan_hold.tcl grt_layers.tcl)
 eco-top: final-top
@@ -219,7 +225,9 @@ eco-top: final-top
 		bash -c "mkdir -p $(TOP_FINAL) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/ && \
 		cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/5_route.spef && \
 		cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(TOP_FINAL)/5_route_drc.rpt && \
-		$(TOP_ECO) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) run \
+		$(TOP_ECO) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) \
+			ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) ECO_PORT_SPREAD_PS=$(ECO_PORT_SPREAD_PS) \
+			ECO_LEVEL_WINDOW_PS=$(ECO_LEVEL_WINDOW_PS) run \
 			RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_replay.tcl RUN_LOG_NAME_STEM=6_eco_replay && \
