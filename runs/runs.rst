@@ -207,3 +207,13 @@ reason from a report, a review or a failing test.
      - not read
      - 3 after 24 passes (router)
      - 1,540 cells added to r14's layout, 6 taken out; 10 rerouted nets over 1.5 times their capacitance
+   * - :doc:`r18_top_eco2`
+     - 96c8d65
+     - mouhoun_arw
+     - second ECO round on r17's layout: repair, copy, routing (running when recorded)
+     - -24.2 before routing
+     - -24.2 before routing
+     - +8.1 before routing
+     - not read
+     - 46 after 13 passes (router, running)
+     - 556 cells added to r17's layout
