@@ -636,6 +636,25 @@ proc clock_balance::plan {groups slacks steps low high hold_floor max_added {por
   return $best
 }
 
+# A chain of count new buffers (master) put ahead of a clock pin, at the pin: cells PREFIX_SERIAL_I on nets
+# PREFIX_net_SERIAL_I
+proc clock_balance::buffer_ahead {block iterm count master prefix serial} {
+  set driver [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm Y] connect $output
+    set driver $output
+  }
+  $iterm disconnect
+  $iterm connect $driver
+}
+
 # Applies shifts: buffers leave the group's chain next to its entry pin, or a chain of new ones is put ahead of it
 # at the pin. Returns the nets whose wiring no longer fits (the net that now drives an entry pin); new buffers are
 # found by the caller as new cells.
@@ -670,20 +689,7 @@ proc clock_balance::apply {block groups shifts master prefix} {
       lappend touched $driver
       puts "clock_balance: $name, [expr {-$count}] of [llength $chain] buffers taken out of its chain"
     } else {
-      set driver [$entry getNet]
-      lassign [$entry getAvgXY] found x y
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $driver
-        [$buffer findITerm Y] connect $output
-        set driver $output
-      }
-      $entry disconnect
-      $entry connect $driver
+      clock_balance::buffer_ahead $block $entry $count $master $prefix $serial
       puts "clock_balance: $name, $count buffers added ahead of [[$entry getInst] getName]"
       incr serial
     }
@@ -756,21 +762,8 @@ proc clock_balance::port_moves {block groups port_pins totals step window master
         }
       } elseif {$estimate < $mean - $window} {
         set count [expr {int(ceil(($mean - $window - $estimate) / $step))}]
-        set driver [$iterm getNet]
-        lassign [$iterm getAvgXY] found x y
-        for {set i 0} {$i < $count} {incr i} {
-          set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
-          $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-          $buffer setPlacementStatus PLACED
-          set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
-          $output setSigType CLOCK
-          [$buffer findITerm A] connect $driver
-          [$buffer findITerm Y] connect $output
-          set driver $output
-        }
         lappend touched [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $driver
+        clock_balance::buffer_ahead $block $iterm $count $master $prefix $serial
         incr serial
         puts "clock_balance: port pin $label, $count buffers of its own ahead of it"
       }
