@@ -210,12 +210,6 @@ TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 # floor or above; hold repair follows.
 ECO_SETUP_TARGET_PS = 10
 ECO_HOLD_FLOOR_PS = -30
-# Registers on port paths of clk are held within ECO_PORT_WINDOW_PS of their mean at SS, against sign-off's 5% of the
-# period (56 ps), those further than ECO_PORT_SPREAD_PS from their group's median by leaf moves; the partitions'
-# registers within ECO_LEVEL_WINDOW_PS of the same centre, against the specification's 56 ps between levels.
-ECO_PORT_WINDOW_PS = 44
-ECO_PORT_SPREAD_PS = 30
-ECO_LEVEL_WINDOW_PS = 40
 ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco_clock.tcl clock_balance.tcl eco.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl \
 	eco_route.sh scan_hold.tcl grt_layers.tcl)
 eco-top: final-top
@@ -225,9 +219,7 @@ eco-top: final-top
 		bash -c "mkdir -p $(TOP_FINAL) && cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/ && \
 		cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/5_route.spef && \
 		cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(TOP_FINAL)/5_route_drc.rpt && \
-		$(TOP_ECO) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) \
-			ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) ECO_PORT_SPREAD_PS=$(ECO_PORT_SPREAD_PS) \
-			ECO_LEVEL_WINDOW_PS=$(ECO_LEVEL_WINDOW_PS) run \
+		$(TOP_ECO) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) run \
 			RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_replay.tcl RUN_LOG_NAME_STEM=6_eco_replay && \
@@ -261,17 +253,17 @@ eco2-top: eco-top
 		$(TOP_ECO2) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO2) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco2/6_*.log
 
-abstract-top: final-top
-	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_RESULTS)/$(TOP)_typ.lib \
-		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_SETTINGS) -- \
-		bash -c "$(TOP_BUILD) CORNERS=slow do-generate_abstract && \
-		$(TOP_BUILD) CORNERS=fast do-generate_abstract && \
-		$(TOP_BUILD) CORNERS=typ do-generate_abstract"
+abstract-top: eco2-top
+	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_ECO2_RESULTS)/$(TOP)_typ.lib \
+		$(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_SETTINGS) -- \
+		bash -c "$(TOP_ECO2) CORNERS=slow do-generate_abstract && \
+		$(TOP_ECO2) CORNERS=fast do-generate_abstract && \
+		$(TOP_ECO2) CORNERS=typ do-generate_abstract"
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
 handoff: abstract-partition abstract-top
-	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_RESULTS); do \
+	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_ECO2_RESULTS); do \
 		level=$${view%%:*}; results=$${view#*:}; \
 		mkdir -p $(HANDOFF)/$$level && \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
@@ -302,9 +294,9 @@ reset-sim:
 
 # scan shift through every chain of the final layouts, and once through a chain that skips a flop
 SCAN_STAGE ?= 6_final
-# the partition's final database is its ECO's; the top's is the routed one until its ECO's layout is signed off
+# each level's final database is its ECO's; the top's is its ECO's second round (eco2-top)
 SCAN_PART_VARIANT ?= eco
-SCAN_TOP_VARIANT ?= base
+SCAN_TOP_VARIANT ?= eco2
 shift-sim:
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) scripts/scan/shift_sim.sh $(PART)
 	SCAN_STAGE=$(SCAN_STAGE) SCAN_PART_VARIANT=$(SCAN_PART_VARIANT) SCAN_TOP_VARIANT=$(SCAN_TOP_VARIANT) scripts/scan/shift_sim.sh $(TOP)
@@ -371,7 +363,7 @@ ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
 own-checks: reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map
 
 # Sign-off of both levels from a clean checkout, then the project's own checks. It takes hours.
-signoff: abstract-partition final-top
+signoff: abstract-partition eco2-top
 	status=0; \
 	signoff run signoff/$(PART).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \

@@ -48,6 +48,59 @@ Violations after each pass: 10274, 1722, 1226, 489, 205, 150, 109, 80, 79,
 stubborn-tiles passes. From pass 8 the count fell more slowly than r17's,
 which went 389, 290, 120, 71, 23 over passes 8 to 12. After pass 8 most of
 the 79 were shorts and end-of-line keep-outs on M2 and M3 (14 and 10
-shorts, 12 and 3 keep-outs). The
-run was still routing when this record was written; its end, its final
-report and any sign-off run are not in it.
+shorts, 12 and 3 keep-outs). The stubborn-tiles pass 13 took them to 3,
+where passes 14 to 23 left them: M3 spacings between signal wires
+(``sa_cmd_data[77]``, ``u_merge/net6016``, ``u_axi/u_regs/net18133``) and
+the top edges of banks 1, 2 and 3's SRAMs at y = 203.33 um, the kind that
+r14 and r17 left.
+
+Final report
+------------
+
+From ``build/orfs/logs/asap7/mouhoun_arw/eco2/6_report.json`` and
+``build/orfs/reports/asap7/mouhoun_arw/eco2/6_finish.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r17
+     - r18
+   * - worst setup slack
+     - -74.2 ps, 131 endpoints
+     - -24.2 ps, 29 endpoints
+     - -24.9 ps, 2 endpoints (u_part3 into u_merge_gate/u_icg/ENA)
+   * - setup TNS
+     - -3,604.9 ps
+     - -263.0 ps
+     - -25.1 ps
+   * - worst hold slack
+     - -26.5 ps, 99 endpoints
+     - -88.7 ps, 120 endpoints
+     - -7.4 ps at SS, 3 endpoints (u_part3 into u_admission/wait_credits[3][2])
+   * - hold TNS
+     - -408.3 ps
+     - -1,688.7 ps
+     - -8.2 ps
+   * - pins over the slew limit (320 ps)
+     - 130
+     - 48
+     - 50
+   * - router's violations
+     - 1
+     - 3
+     - 3
+
+Of the nets that r14 and r18 both hold, 12 came out over 1.5 times their
+r14 capacitance and over 10 fF (``u_merge/_0394_`` the largest, 9.3 to
+27.7 fF). The whole design has 53,370 instances at the top in the flow's
+count (r14: 51,280).
+
+Decision
+--------
+
+r18's layout is the top's final layout: ``signoff/mouhoun_arw.toml``,
+``make signoff``, ``make handoff``, ``abstract-top``, ``shift-sim``,
+``vt-mix`` and ``utilization`` read the variant ``eco2``. Its sign-off run
+was started at the commit that made that change.

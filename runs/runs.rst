@@ -210,10 +210,10 @@ reason from a report, a review or a failing test.
    * - :doc:`r18_top_eco2`
      - 96c8d65
      - mouhoun_arw
-     - second ECO round on r17's layout: repair, copy, routing (running when recorded)
-     - -24.2 before routing
-     - -24.2 before routing
-     - +8.1 before routing
+     - second ECO round on r17's layout: repair, copy, routing, final report, GDS; the top's final layout
+     - -24.9 (final report)
+     - -25.1 (final report)
+     - -7.4 (final report, SS)
      - not read
-     - 46 after 13 passes (router, running)
-     - 556 cells added to r17's layout
+     - 3 after 24 passes (router)
+     - 556 cells added to r17's layout; 53,370 instances at the top (flow count)

@@ -154,18 +154,23 @@ where the repair had estimated it from placement. A second round of the
 ECO on that layout and its extracted parasitics (`make eco2-top`, run r18)
 repairs hold where it can now see it; its repair run reached hold +8.1 ps
 and setup -24.2 ps (one endpoint, the merge root gate's enable) with 84
-hold and 270 scan-input buffers. Its detailed routing converged more
-slowly than r17's (46 violations after 13 passes, mostly M2 and M3 shorts)
-and was still running at this commit (`runs/r18_top_eco2.rst`). Neither
-layout has a sign-off run yet, so the table above is still r14's.
+hold and 270 scan-input buffers. Its detailed routing left 3 violations
+after 24 passes, M3 spacings at the top edges of three SRAMs, and the flow's
+final report reads setup -24.9 ps on 2 endpoints (TNS -25.1 ps), hold -7.4
+ps on 3 (TNS -8.2 ps) and 50 pins over the slew limit
+(`runs/r18_top_eco2.rst`). r18's layout (variant `eco2`) is now the top's
+final layout, which sign-off, the handoff and the own checks read; its
+sign-off run was started at this commit, and until its figures are in, the
+table above and `signoff/pending` are r14's.
 
-The clock balance now also holds the registers on port paths of `clk` and
-the partitions' registers within windows about one common centre (sign-off's
+Branch `port-window` (commits d778bb2 and b070d33) holds the next change
+to the clock balance: it keeps the registers on port paths of `clk` and the
+partitions' registers within windows about one common centre (sign-off's
 port skew, 56 ps at SS, and the specification's skew between levels), and
 moves the clock pins of the free registers on port paths up their branches
-(`ECO_PORT_WINDOW_PS`, `ECO_PORT_SPREAD_PS`, `ECO_LEVEL_WINDOW_PS`). This
-came after r17 and r18 and has run only in trial sessions on r14's sign-off
-parasitics, not in the flow; the next `make eco-top` runs it.
+(`ECO_PORT_WINDOW_PS`, `ECO_PORT_SPREAD_PS`, `ECO_LEVEL_WINDOW_PS`). It
+has run only in trial sessions on r14's sign-off parasitics, not in the
+flow, and stays off this branch so that `make` rebuilds r18's layout.
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
