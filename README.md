@@ -18,12 +18,13 @@ edge.
 
 ![routed top](doc/images/mouhoun_arw_route.png)
 
-The routed top of run r14, as the flow's final report draws it (`make
-final-top`, reduced to 256 colours): the four partitions as blocks around
-the 116.7 um spine, the association banks in the middle of it, the AXI pins
-on the north edge, the descriptor and verdict pins on the west edge and the
-ICV pins on the east. The white cross marks the one violation that routing
-left, an M3 spacing at bank 1's SRAM. The placed top
+The routed top of run r18 after its ECO rounds, as the flow's final report
+draws it (`make eco2-top`, reduced to 256 colours): the four partitions as
+blocks around the 116.7 um spine, the association banks in the middle of it,
+the AXI pins on the north edge, the descriptor and verdict pins on the west
+edge and the ICV pins on the east. The three white crosses mark the
+violations that routing left, M3 spacings at the top edges of banks 1, 2 and
+3's SRAMs. The placed top
 of r11 is `doc/images/mouhoun_arw_place_r11.png`.
 
 ## Targets
@@ -41,7 +42,7 @@ names r13.
 | static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.98%, VSS 1.79% at 1.25 x its virus power (`make ir-map`), VDD 0.74% and VSS 1.27% at workload power in sign-off; SRAM power is an estimate | r10, r14 |
 | setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -74.2 ps at SS on 131 endpoints, hold -26.5 ps at SS on 11, -13.6 ps at TT on 16, -22.7 ps at FF on 90, func and shift; flat across both levels: setup -115.8 ps at SS (into u_part1), hold -29.2 ps at SS and -22.7 ps at FF | r10, r14 |
 | idle power / sustained line-rate power (standard cells) | 15% | 14.8%: idle 3.43 mW, line rate 23.23 mW (power virus 42.95 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`; 2,109 drivers without parasitics in each run); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r14 |
-| SLVT share of instances | 25% | 0% SLVT, 16.0% LVT over the whole design's 139,666 instances (`make vt-mix`) | r14 |
+| SLVT share of instances | 25% | 0% SLVT, 15.8% LVT over the whole design's 141,756 instances (`make vt-mix`) | r18 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
@@ -51,7 +52,7 @@ names r13.
 | partition cells (plan 22,000) | estimate | 22,616 synthesized (sign-off figure) | r10 |
 | top cells (plan 15,000) | estimate | 30,712 synthesized | r09 |
 | die, within 1.2 of square (plan) | 1.2 | top 268.974 x 322.65 um, 1.1996 | r11 |
-| top utilization | estimate | 69.4% routed, partitions and banks included (`make utilization`) | r14 |
+| top utilization | estimate | 69.6% routed, partitions and banks included (`make utilization`) | r18 |
 | clock skew between levels, SS | 56 ps | partitions' registers 23.2 to 61.5 ps ahead of the top's at SS (u_part2 over), 15.4 to 28.5 ps at FF (`make flat-timing`) | r14 |
 
 ## Status
