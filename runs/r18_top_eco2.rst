@@ -102,5 +102,30 @@ Decision
 
 r18's layout is the top's final layout: ``signoff/mouhoun_arw.toml``,
 ``make signoff``, ``make handoff``, ``abstract-top``, ``shift-sim``,
-``vt-mix`` and ``utilization`` read the variant ``eco2``. Its sign-off run
-was started at the commit that made that change.
+``vt-mix`` and ``utilization`` read the variant ``eco2``.
+
+Sign-off
+--------
+
+``signoff run signoff/mouhoun_arw.toml`` at commit 276d293 ended SIGNOFF
+OPEN: 24 checks passed (among them drc, lvs, equiv, rtl, gatesim, levels,
+power, and ir at workload power: VSS 1.27%, VDD 0.74%, limit 2%), 4 not
+applicable, and open, each on ``signoff/pending``:
+
+- slack: setup -24.9 ps at SS (2 of 13,776 endpoints, ``u_part3/cmt_valid``
+  into ``u_merge_gate/u_icg/ENA``); hold -7.4 ps at SS (2), -5.2 ps at TT
+  (2), -5.0 ps at FF (5), all from ``u_part3/wait_credit_return[2]`` into
+  ``u_admission/wait_credits[3]``; shift mode the same for hold;
+- electrical: 50 pins over 320 ps of slew at SS (worst
+  ``u_merge/scan_hold_2115_15758/A``, 513.9 ps), 13 at TT, 12 at FF;
+- clocks: 7 clock pins over 60 ps of slew at TT (worst 122.5 ps,
+  ``u_lookup/read_seq[10]``); port skew 226.9 ps at SS against 56.0, with
+  ``u_reset_ctrl/port_rst_n`` at 1,067 ps against a mean of 840.4 ps, 125 of
+  745 port registers over at SS, 16 at TT, 1 at FF (r14: 154.2 ps, 42 over);
+- routing: the router's three M3 spacings;
+- mutants: 23 of 30 (the RTL is unchanged);
+- record: no row for the top in ``runs/signoff.csv``.
+
+The clock balance raised setup between the tree's groups by moving whole
+groups; it held no window on the registers on port paths, and their spread
+grew from 154.2 to 226.9 ps at SS.

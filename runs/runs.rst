@@ -210,10 +210,10 @@ reason from a report, a review or a failing test.
    * - :doc:`r18_top_eco2`
      - 96c8d65
      - mouhoun_arw
-     - second ECO round on r17's layout: repair, copy, routing, final report, GDS; the top's final layout
-     - -24.9 (final report)
+     - second ECO round on r17's layout: repair, copy, routing, final report, GDS, sign-off run (SIGNOFF OPEN); the top's final layout
+     - -24.9 (sign-off)
      - -25.1 (final report)
-     - -7.4 (final report, SS)
+     - -7.4 (sign-off, SS), -5.0 (FF)
      - not read
      - 3 after 24 passes (router)
      - 556 cells added to r17's layout; 53,370 instances at the top (flow count)

@@ -32,15 +32,16 @@ of r11 is `doc/images/mouhoun_arw_place_r11.png`.
 Figures come from the runs named in `runs/runs.rst`, at the commit each run
 names; the sign-off figures of the partition are in `runs/signoff.csv`. The
 partition has a routed, ECO-fixed layout and a sign-off run of it (r10, run
-again on the RTL of r12). The top, rebuilt from its floorplan in r14 (flow at
-commit 151fca0), is routed and has a sign-off run of its layout, which
-failed; the whole design's targets below are that layout's unless a row
-names r13.
+again on the RTL of r12). The top, rebuilt from its floorplan in r14 and
+mended by two ECO rounds (r17, r18), is routed and has a sign-off run of its
+final layout (r18, commit 276d293's flow), which ended SIGNOFF OPEN: every
+check it failed is on `signoff/pending`. Rows that name r14 were not yet run
+again on r18's layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.98%, VSS 1.79% at 1.25 x its virus power (`make ir-map`), VDD 0.74% and VSS 1.27% at workload power in sign-off; SRAM power is an estimate | r10, r14 |
-| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -74.2 ps at SS on 131 endpoints, hold -26.5 ps at SS on 11, -13.6 ps at TT on 16, -22.7 ps at FF on 90, func and shift; flat across both levels: setup -115.8 ps at SS (into u_part1), hold -29.2 ps at SS and -22.7 ps at FF | r10, r14 |
+| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.98%, VSS 1.79% at 1.25 x its virus power (`make ir-map`, r14), VDD 0.74% and VSS 1.27% at workload power in sign-off (r18: the same); SRAM power is an estimate | r10, r14, r18 |
+| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -24.9 ps at SS on 2 endpoints, hold -7.4 ps at SS on 2, -5.2 ps at TT on 2, -5.0 ps at FF on 5, func and shift (r14: -74.2 on 131, -26.5 on 11); flat across both levels on r14: setup -115.8 ps at SS (into u_part1), hold -29.2 ps at SS and -22.7 ps at FF | r10, r18, r14 |
 | idle power / sustained line-rate power (standard cells) | 15% | 14.8%: idle 3.43 mW, line rate 23.23 mW (power virus 42.95 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`; 2,109 drivers without parasitics in each run); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r14 |
 | SLVT share of instances | 25% | 0% SLVT, 15.8% LVT over the whole design's 141,756 instances (`make vt-mix`) | r18 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
@@ -80,16 +81,17 @@ channels along the partitions, where the M6 VSS strap is cut to 32 nm
 (`MACRO_ROWS_HALO_Y`); north pins two pitches clear of the straps; leaf
 buffers moved to their loads and a chain ahead of each partition's clock
 pin (`flow/mouhoun_arw/cts_balance.tcl`); repairs at a slew margin of 20%;
-setup repair after global routing to 30 ps. The router left 1 violation
-(r13: 5). The sign-off run of that layout (commit 151fca0's flow) ended
-SIGNOFF FAIL with 23 checks passed, among them drc, lvs, equiv, rtl,
-gatesim, levels and the IR drop at workload power (VSS 1.27%, VDD 0.74%,
-limit 2%). Its one failed check, ir, failed only on the stale pending row
-of r13's VSS drop, which is removed. Open: setup -74.2 ps at SS on 131
-endpoints and hold -26.5 ps at SS, -13.6 at TT and -22.7 at FF; 130 pins
-over the slew limit at SS; 22 clock pins over 60 ps of slew at TT and a
-port skew of 154.2 ps at SS (42 of 745 port registers over 56 ps); the one
-routing violation; mutants.
+setup repair after global routing to 30 ps. Two rounds of a scripted ECO
+(r17, r18, below) then mended its routed layout. The sign-off run of r18's
+layout (commit 276d293) ended SIGNOFF OPEN with 24 checks passed, among them
+drc, lvs, equiv, rtl, gatesim, levels, power and the IR drop at workload
+power (VSS 1.27%, VDD 0.74%, limit 2%). Open: setup -24.9 ps at SS on 2
+endpoints (`u_part3` into the merge root gate's enable) and hold -7.4 ps at
+SS, -5.2 at TT and -5.0 at FF (`u_part3` into `u_admission`); 50 pins over
+the slew limit at SS; 7 clock pins over 60 ps of slew at TT and a port skew
+of 226.9 ps at SS (125 of 745 port registers over 56 ps; r14: 154.2 ps, 42
+over), which the ECO's clock balance made worse since it moves its groups
+for setup alone; three routing violations at SRAM edges; mutants.
 
 Three of r13's failures were closed on r13's layout before the rebuild and
 pass on r14's. The partition's assertions wait for a reset as the top's do
@@ -100,6 +102,12 @@ while `scan_en` is high), `equiv` and `rtl` pass; the `rtl` failures had
 come from the pairing of registers that synthesis widens
 (`u_merge.u_buffer.entries`, 8 x 128 bits, becomes 2 x 512), which the check
 reads correctly once no other point differs.
+
+The project's own checks on r18's layout: the scan shift simulation passes
+through the top's 9 chains (`make shift-sim`), vt_mix reads 15.8% LVT and
+no SLVT, utilization 69.6% at the top. Flat timing, the power table and the
+power-virus IR map were run again on r18's sign-off outputs after it; until
+their figures are in the table, those below are r14's.
 
 The project's own checks on r14's layout: the power-virus IR map at 1.25
 times its power reads VDD 0.98% and VSS 1.79% (limit 3%,
@@ -136,8 +144,8 @@ ps of setup and -813.9 ps of hold: the 5,239 nets routed again detoured
 (206 nets over 1.5 times their capacitance), since global routing for them
 ran on the whole netlist after repair rather than incrementally; global
 routing in the repair's own run replaces the extracted parasitics, and with
-it opened for incremental routing, repair_design stops (EST-0104). The top's
-final layout therefore stays r14's routed one, and the table above is r14's.
+it opened for incremental routing, repair_design stops (EST-0104). r15's
+layout was therefore not used.
 Run r16 (`runs/r16_top_eco_replay.rst`) copies r15's clock and repair edits
 onto r14's routed database inside global routing's incremental bracket
 (`flow/mouhoun_arw/eco_replay.tcl`), so that only the changed nets are
@@ -161,8 +169,7 @@ final report reads setup -24.9 ps on 2 endpoints (TNS -25.1 ps), hold -7.4
 ps on 3 (TNS -8.2 ps) and 50 pins over the slew limit
 (`runs/r18_top_eco2.rst`). r18's layout (variant `eco2`) is now the top's
 final layout, which sign-off, the handoff and the own checks read; its
-sign-off run was started at this commit, and until its figures are in, the
-table above and `signoff/pending` are r14's.
+sign-off figures are in the table above and in `signoff/pending`.
 
 Branch `port-window` (commits d778bb2 and b070d33) holds the next change
 to the clock balance: it keeps the registers on port paths of `clk` and the
@@ -171,7 +178,7 @@ port skew, 56 ps at SS, and the specification's skew between levels), and
 moves the clock pins of the free registers on port paths up their branches
 (`ECO_PORT_WINDOW_PS`, `ECO_PORT_SPREAD_PS`, `ECO_LEVEL_WINDOW_PS`). It
 has run only in trial sessions on r14's sign-off parasitics, not in the
-flow, and stays off this branch so that `make` rebuilds r18's layout.
+flow, and stays off the main line so that `make` rebuilds r18's layout.
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
