@@ -40,8 +40,8 @@ again on r18's layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.98%, VSS 1.79% at 1.25 x its virus power (`make ir-map`, r14), VDD 0.74% and VSS 1.27% at workload power in sign-off (r18: the same); SRAM power is an estimate | r10, r14, r18 |
-| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -24.9 ps at SS on 2 endpoints, hold -7.4 ps at SS on 2, -5.2 ps at TT on 2, -5.0 ps at FF on 5, func and shift (r14: -74.2 on 131, -26.5 on 11); flat across both levels on r14: setup -115.8 ps at SS (into u_part1), hold -29.2 ps at SS and -22.7 ps at FF | r10, r18, r14 |
+| static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.99%, VSS 1.82% at 1.25 x its virus power of 91.7 mW (`make ir-map`), VDD 0.74% and VSS 1.27% at workload power in sign-off; SRAM power is an estimate | r10, r18 |
+| setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -24.9 ps at SS on 2 endpoints, hold -7.4 ps at SS on 2, -5.2 ps at TT on 2, -5.0 ps at FF on 5, func and shift (r14: -74.2 on 131, -26.5 on 11); flat across both levels: setup -111.5 ps at SS on 174 endpoints (into u_part1), hold -36.1 ps at SS and -23.0 ps at FF (`make flat-timing`) | r10, r18 |
 | idle power / sustained line-rate power (standard cells) | 15% | 14.8%: idle 3.43 mW, line rate 23.23 mW (power virus 42.95 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`; 2,109 drivers without parasitics in each run); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r14 |
 | SLVT share of instances | 25% | 0% SLVT, 15.8% LVT over the whole design's 141,756 instances (`make vt-mix`) | r18 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
@@ -54,7 +54,7 @@ again on r18's layout.
 | top cells (plan 15,000) | estimate | 30,712 synthesized | r09 |
 | die, within 1.2 of square (plan) | 1.2 | top 268.974 x 322.65 um, 1.1996 | r11 |
 | top utilization | estimate | 69.6% routed, partitions and banks included (`make utilization`) | r18 |
-| clock skew between levels, SS | 56 ps | partitions' registers 23.2 to 61.5 ps ahead of the top's at SS (u_part2 over), 15.4 to 28.5 ps at FF (`make flat-timing`) | r14 |
+| clock skew between levels, SS | 56 ps | partitions' registers 66.6 to 106.1 ps ahead of the top's at SS (all four over; r14: 23.2 to 61.5), 38.7 to 52.4 ps at FF (`make flat-timing`) | r18 |
 
 ## Status
 
@@ -105,9 +105,16 @@ reads correctly once no other point differs.
 
 The project's own checks on r18's layout: the scan shift simulation passes
 through the top's 9 chains (`make shift-sim`), vt_mix reads 15.8% LVT and
-no SLVT, utilization 69.6% at the top. Flat timing, the power table and the
-power-virus IR map were run again on r18's sign-off outputs after it; until
-their figures are in the table, those below are r14's.
+no SLVT, utilization 69.6% at the top. The power-virus IR map at 1.25 times
+its power reads VDD 0.99% and VSS 1.82% (`doc/images/mouhoun_arw_ir_VSS.png`).
+Flat timing reads -111.5 ps setup at SS (r14: -115.8) and hold -36.1 ps at
+SS and -23.0 ps at FF; across the partitions' edges hold is now -19.4 ps at
+SS (r14: +4.8), from `u_part3` into `u_admission`. The partitions' registers
+sit 66.6 to 106.1 ps ahead of the top's at SS (limit 56 ps; r14: 23.2 to
+61.5): the clock balance moved the partitions earlier and the top's groups
+later for setup, with no window between the levels, which branch
+`port-window` adds. The power table on r18's layout was running at this
+commit; its row in the table is r14's.
 
 The project's own checks on r14's layout: the power-virus IR map at 1.25
 times its power reads VDD 0.98% and VSS 1.79% (limit 3%,
