@@ -42,7 +42,7 @@ again on r18's layout.
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power | 3% (top 2.0%, partition 0.4% at workload power) | partition: VDD 0.17%, VSS 0.19% at 1.25 x its virus power (`make ir-map`, 16.1 mW before scaling); top, with the partitions at their own runs' power: VDD 0.99%, VSS 1.82% at 1.25 x its virus power of 91.7 mW (`make ir-map`), VDD 0.74% and VSS 1.27% at workload power in sign-off; SRAM power is an estimate | r10, r18 |
 | setup and hold in every mode | met | partition: +37.1 ps setup at SS, +3.4 ps hold at FF, func and shift, every corner (sign-off PASS); top (sign-off, partitions by their Liberty views): setup -24.9 ps at SS on 2 endpoints, hold -7.4 ps at SS on 2, -5.2 ps at TT on 2, -5.0 ps at FF on 5, func and shift (r14: -74.2 on 131, -26.5 on 11); flat across both levels: setup -111.5 ps at SS on 174 endpoints (into u_part1), hold -36.1 ps at SS and -23.0 ps at FF (`make flat-timing`) | r10, r18 |
-| idle power / sustained line-rate power (standard cells) | 15% | 14.8%: idle 3.43 mW, line rate 23.23 mW (power virus 42.95 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`; 2,109 drivers without parasitics in each run); SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r14 |
+| idle power / sustained line-rate power (standard cells) | 15% | 15.4% (missed): idle 3.63 mW, line rate 23.62 mW (power virus 43.60 mW), standard cells of both levels from gate-level runs of the bench on the final netlists with both levels' parasitics at TT (`make power-table`; 2,109 drivers without parasitics in each run); r14 read 14.8%; SRAM banks by their Liberty views 12.2 and 50.7 mW, an estimate | r18 |
 | SLVT share of instances | 25% | 0% SLVT, 15.8% LVT over the whole design's 141,756 instances (`make vt-mix`) | r18 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r10 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r10 |
@@ -113,8 +113,10 @@ SS (r14: +4.8), from `u_part3` into `u_admission`. The partitions' registers
 sit 66.6 to 106.1 ps ahead of the top's at SS (limit 56 ps; r14: 23.2 to
 61.5): the clock balance moved the partitions earlier and the top's groups
 later for setup, with no window between the levels, which branch
-`port-window` adds. The power table on r18's layout was running at this
-commit; its row in the table is r14's.
+`port-window` adds. The power table on r18's layout (`make power-table`)
+reads 15.4% from idle to line-rate power in the standard cells, over the
+15% limit (r14: 14.8%): idle rose from 3.43 to 3.63 mW, 1.96 mW of it in
+the clock network, after the ECO's clock and repair buffers.
 
 The project's own checks on r14's layout: the power-virus IR map at 1.25
 times its power reads VDD 0.98% and VSS 1.79% (limit 3%,
