@@ -30,7 +30,7 @@ CI_MUTANTS ?= 1
 CI_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
-.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top abstract-top handoff bump-sources
+.PHONY: interface-partition views-partition synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top eco3-top abstract-top handoff bump-sources
 .PHONY: bench-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci ci-arw_partition ci-mouhoun_arw
 
 # arw_partition
@@ -252,6 +252,39 @@ eco2-top: eco-top
 			RUN_LOG_NAME_STEM=6_eco_route && \
 		$(TOP_ECO2) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO2) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco2/6_*.log
+
+# A third round on the second round's final layout (r18) and its extracted parasitics, in a variant of its own
+# (eco3): the clock balance again, now with windows (eco_clock.tcl with ECO_PORT_WINDOW_PS set), then repair, the
+# copy onto the routed database and detailed routing as above. On r18 the registers on port paths of clk spread
+# 226.9 ps at SS against sign-off's window of 5% of the period (56 ps) about their mean, and the partitions' registers
+# ran 66.6 to 106.1 ps ahead of the top's against the specification's 56 ps between levels: rounds one and two shift
+# whole groups for setup with no window. Registers on port paths of clk are held within ECO_PORT_WINDOW_PS of their
+# mean at SS, those further than ECO_PORT_SPREAD_PS from their group's median by leaf moves; the partitions'
+# registers within ECO_LEVEL_WINDOW_PS of the same centre.
+ECO_PORT_WINDOW_PS = 44
+ECO_PORT_SPREAD_PS = 30
+ECO_LEVEL_WINDOW_PS = 40
+TOP_ECO3_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/eco3
+TOP_ECO3 = $(TOP_BUILD) FLOW_VARIANT=eco3
+eco3-top: eco2-top
+	scripts/stage $(call stamp,$(TOP)/eco3) $(TOP_ECO3_RESULTS)/6_final.gds \
+		$(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/6_final.spef \
+		$(ORFS_WORK)/reports/asap7/$(TOP)/eco2/6_eco_drc.rpt $(ECO_SCRIPTS) $(TOP_SETTINGS) $(PART_FINAL)/6_final.gds -- \
+		bash -c "mkdir -p $(TOP_ECO3_RESULTS) && cp $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/5_route.odb && \
+		cp $(TOP_ECO2_RESULTS)/6_final.sdc $(TOP_ECO3_RESULTS)/5_route.sdc && \
+		cp $(TOP_ECO2_RESULTS)/6_final.spef $(TOP_ECO3_RESULTS)/5_route.spef && \
+		cp $(ORFS_WORK)/reports/asap7/$(TOP)/eco2/6_eco_drc.rpt $(TOP_ECO3_RESULTS)/5_route_drc.rpt && \
+		$(TOP_ECO3) $(BACKEND) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) \
+			ECO_PORT_WINDOW_PS=$(ECO_PORT_WINDOW_PS) ECO_PORT_SPREAD_PS=$(ECO_PORT_SPREAD_PS) \
+			ECO_LEVEL_WINDOW_PS=$(ECO_LEVEL_WINDOW_PS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock && \
+		$(TOP_ECO3) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(TOP_ECO3) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_replay.tcl RUN_LOG_NAME_STEM=6_eco_replay && \
+		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco3 $(TOP_ECO3_RESULTS) 3 \
+			$(TOP_ECO3) NUM_CORES=12 ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route && \
+		$(TOP_ECO3) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO3) do-gds"
+	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco3/6_*.log
 
 abstract-top: eco2-top
 	scripts/stage $(call stamp,$(TOP)/abstract) $(TOP_ECO2_RESULTS)/$(TOP)_typ.lib \

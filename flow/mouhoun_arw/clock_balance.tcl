@@ -13,6 +13,12 @@
 #     which may be none (a partition's gate);
 #   - a partition: its clock pin; its registers sit PARTITION_CLOCK_INSERTION_PS behind the pin;
 #   - free registers (and SRAM clock pins) of a root clock: the first pin below the root where the tree branches.
+#
+# With port windows, the plan also keeps each group's registers on port paths, and each partition's registers,
+# within a window about one common centre (a node "ports" of the constraints), and port_moves then moves the clock
+# pins of the registers that the groups' shifts leave outside it. On r14's routed top the registers on port paths of
+# clk spread over 718 to 1008 ps at SS (sign-off allows 56 ps about their mean), and u_part2's registers stood 61.5 ps
+# ahead of the top's.
 
 namespace eval clock_balance {}
 
@@ -254,6 +260,139 @@ proc clock_balance::members {groups} {
   return $members
 }
 
+# Sequential instances on the port paths of the functional mode: registers and clock gates whose data pins an input
+# port reaches through logic, and registers whose outputs reach an output port. Ports that match skip (clocks, the
+# scan enable, the scan chains' ends) are left out, and the walk stops at partitions and SRAMs. A dict: instance
+# name -> 1.
+proc clock_balance::port_registers {block skip} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set skipped [expr {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}}]
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        # forward the loads of each net, backward its driver
+        if {[$iterm isOutputSignal] == $forward} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set kind [clock_balance::kind $inst]
+        if {$kind in {register gate}} {
+          if {!$forward || [[$iterm getMTerm] getName] ne "CLK"} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        if {$kind in {partition sram}} {
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next getNet] eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock pins on port paths in each group, with their arrival at the slow corner: a dict group -> {{iterm seconds} ...}.
+# A gate on a port path counts with its own group, where its clock pin is the entry.
+proc clock_balance::port_pins {groups ports} {
+  set pins {}
+  foreach group $groups {
+    set name [dict get $group name]
+    set entry [dict get $group entry]
+    set candidates [dict get $group sinks]
+    if {[dict get $group kind] eq "gate"} {
+      lappend candidates $entry
+    }
+    foreach iterm $candidates {
+      if {[dict exists $ports [[$iterm getInst] getName]]} {
+        dict lappend pins $name [list $iterm [clock_balance::arrival [clock_balance::sta_pin $iterm]]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean arrival of the port pins once each group has moved by its total shift (buffers; a dict group -> count from the
+# root) at step seconds a buffer
+proc clock_balance::port_mean {port_pins totals step} {
+  set sum 0.0
+  set count 0
+  dict for {name pins} $port_pins {
+    set shift [expr {[dict exists $totals $name] ? [dict get $totals $name] * $step : 0.0}]
+    foreach pin $pins {
+      set sum [expr {$sum + [lindex $pin 1] + $shift}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Port windows as hard constraints on each group's total shift: its port pins, but for those further than spread
+# seconds from the group's own median (left to leaf moves), within window seconds of a common node "ports", whose
+# shift from the root moves the window as a whole; mean is the port pins' mean arrival before any shift. The groups
+# named in loose are left to leaf moves alone. A list of constraints {u v w pair}, x_u - x_v <= w.
+proc clock_balance::port_edges {port_pins mean window spread step loose} {
+  set edges {}
+  dict for {name pins} $port_pins {
+    if {$name in $loose} {
+      continue
+    }
+    set times [lsort -real [lmap pin $pins {lindex $pin 1}]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    set core {}
+    foreach time $times {
+      if {abs($time - $median) <= $spread} {
+        lappend core $time
+      }
+    }
+    set early [lindex $core 0]
+    set late [lindex $core end]
+    # late + x * step <= mean + m * step + window; early + x * step >= mean + m * step - window
+    lappend edges [list $name ports [expr {int(floor(($mean + $window - $late) / $step))}] {}]
+    lappend edges [list ports $name [expr {int(floor(($early - $mean + $window) / $step))}] {}]
+  }
+  return $edges
+}
+
+# Level windows: each partition's registers (a dict group -> mean arrival, seconds) within window seconds of the
+# same node "ports", which stands for the top's registers, since those on port paths are spread over the top's
+# groups and their mean came within 0.1 ps of the top's mean register arrival that the partitions' skew counts from
+# on r14 (843 ps at SS).
+proc clock_balance::level_edges {level_means mean window step} {
+  set edges {}
+  dict for {name time} $level_means {
+    lappend edges [list $name ports [expr {int(floor(($mean + $window - $time) / $step))}] {}]
+    lappend edges [list ports $name [expr {int(floor(($time - $mean + $window) / $step))}] {}]
+  }
+  return $edges
+}
+
 proc clock_balance::node_of_pin {pin members} {
   if {[$pin is_top_level_port]} {
     return port
@@ -307,9 +446,10 @@ proc clock_balance::pair_slacks {groups members corners setup_limit hold_limit} 
 # of the group's chain), such that each pair's setup slack at the slow corner is at least its target (targets: a dict
 # {from to} -> seconds; target for the others), and its hold slack at each corner at least hold_floor. Constraints
 # x_u - x_v <= w on the groups' total shifts x, solved by Bellman-Ford: direction down gives the greatest solution
-# with no shift above zero, up the least with none below. Returns {shifts {}} where feasible, else {{} cycle}, the
-# setup pairs {from to} on a cycle of constraints that cannot all hold.
-proc clock_balance::solve {groups slacks steps target targets hold_floor max_added direction} {
+# with no shift above zero, up the least with none below. extra holds further constraints {u v w pair}. Returns
+# {shifts {} totals 1 {}} where feasible, totals being the groups' shifts from the root, else {{} cycle {} 0 edges}:
+# the setup pairs {from to} on a cycle of constraints that cannot all hold, and the cycle's constraints {u v w}.
+proc clock_balance::solve {groups slacks steps target targets hold_floor max_added direction {extra {}}} {
   lassign $steps slow_step fast_step
   set corner_step [dict create slow $slow_step fast $fast_step]
   set edges {}
@@ -340,9 +480,17 @@ proc clock_balance::solve {groups slacks steps target targets hold_floor max_add
     lappend edges [list $parent $name [llength [dict get $group chain]] {}]
     lappend edges [list $name $parent $max_added {}]
   }
+  lappend edges {*}$extra
   set nodes [list root]
   foreach group $groups {
     lappend nodes [dict get $group name]
+  }
+  foreach edge $extra {
+    foreach node [lrange $edge 0 1] {
+      if {$node ni $nodes} {
+        lappend nodes $node
+      }
+    }
   }
   set x {}
   set through {}
@@ -383,9 +531,11 @@ proc clock_balance::solve {groups slacks steps target targets hold_floor max_add
     }
     set start $node
     set cycle {}
+    set cycle_edges {}
     while {1} {
       set edge [lindex $edges [dict get $through $node]]
       lassign $edge u v w pair
+      lappend cycle_edges [list $u $v $w]
       if {$pair ne ""} {
         lappend cycle $pair
       }
@@ -394,9 +544,10 @@ proc clock_balance::solve {groups slacks steps target targets hold_floor max_add
         break
       }
     }
-    return [list {} $cycle]
+    return [list {} $cycle {} 0 $cycle_edges]
   }
   set shifts {}
+  set totals {}
   foreach group $groups {
     set name [dict get $group name]
     set parent [dict get $group parent]
@@ -404,8 +555,9 @@ proc clock_balance::solve {groups slacks steps target targets hold_floor max_add
       set parent root
     }
     dict set shifts $name [expr {[dict get $x $name] - [dict get $x $parent]}]
+    dict set totals $name [expr {[dict get $x $name] - [dict get $x root]}]
   }
-  return [list $shifts {}]
+  return [list $shifts {} $totals 1 {}]
 }
 
 proc clock_balance::cost {shifts} {
@@ -416,12 +568,28 @@ proc clock_balance::cost {shifts} {
   return $cost
 }
 
+# One solve, with the port and level windows where ports ({port_pins window spread level_means level_window loose},
+# seconds) is given
+proc clock_balance::plan_ports {groups slacks steps target targets floor max_added direction ports} {
+  set extra {}
+  if {[llength $ports]} {
+    lassign $ports port_pins window spread level_means level_window loose
+    set step [lindex $steps 0]
+    set mean [clock_balance::port_mean $port_pins {} $step]
+    set extra [clock_balance::port_edges $port_pins $mean $window $spread $step $loose]
+    lappend extra {*}[clock_balance::level_edges $level_means $mean $level_window $step]
+  }
+  return [clock_balance::solve $groups $slacks $steps $target $targets $floor $max_added $direction $extra]
+}
+
 # Shifts that raise setup between groups as far as they go, hold at either corner kept at hold_floor (ps) or above.
 # The common target rises in steps of 5 ps from low (ps) to high; where a cycle of constraints cannot hold at a
 # target, its setup pairs keep the last target they met, and the others go on. Of the two solutions at each level,
-# the one with fewer buffers added or taken out. Returns {target lowest_held held_pairs cost shifts}, the common
-# target reached and the lowest target at which a pair was held (ps), or "" where even low cannot be met.
-proc clock_balance::plan {groups slacks steps low high hold_floor max_added} {
+# the one with fewer buffers added or taken out. Returns {target lowest_held held_pairs cost shifts totals}, the common
+# target reached and the lowest target at which a pair was held (ps), or "" where even low cannot be met; totals are
+# the groups' shifts from the root. With ports ({port_pins window spread}), each group's port pins stay in a window
+# about their mean (plan_ports).
+proc clock_balance::plan {groups slacks steps low high hold_floor max_added {ports {}}} {
   set targets {}
   set first ""
   set best ""
@@ -433,20 +601,20 @@ proc clock_balance::plan {groups slacks steps low high hold_floor max_added} {
       set candidates {}
       set cycle {}
       foreach direction {down up} {
-        lassign [clock_balance::solve $groups $slacks $steps $target $targets $floor $max_added $direction] \
-          shifts found
-        if {[dict size $shifts] || ![llength $found]} {
-          lappend candidates [list [clock_balance::cost $shifts] $shifts]
+        lassign [clock_balance::plan_ports $groups $slacks $steps $target $targets $floor $max_added $direction \
+          $ports] shifts found totals feasible
+        if {$feasible} {
+          lappend candidates [list [clock_balance::cost $shifts] $shifts $totals]
         } else {
           set cycle $found
         }
       }
       if {[llength $candidates]} {
-        lassign [lindex [lsort -integer -index 0 $candidates] 0] cost shifts
+        lassign [lindex [lsort -integer -index 0 $candidates] 0] cost shifts totals
         if {$first eq ""} {
           set first $level
         }
-        set best [list $level [expr {$lowest eq "" ? $level : $lowest}] [dict size $targets] $cost $shifts]
+        set best [list $level [expr {$lowest eq "" ? $level : $lowest}] [dict size $targets] $cost $shifts $totals]
         break
       }
       # hold the cycle's setup pairs at the level below; with none left to hold, no level is reached above this
@@ -466,6 +634,25 @@ proc clock_balance::plan {groups slacks steps low high hold_floor max_added} {
     }
   }
   return $best
+}
+
+# A chain of count new buffers (master) put ahead of a clock pin, at the pin: cells PREFIX_SERIAL_I on nets
+# PREFIX_net_SERIAL_I
+proc clock_balance::buffer_ahead {block iterm count master prefix serial} {
+  set driver [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm Y] connect $output
+    set driver $output
+  }
+  $iterm disconnect
+  $iterm connect $driver
 }
 
 # Applies shifts: buffers leave the group's chain next to its entry pin, or a chain of new ones is put ahead of it
@@ -502,22 +689,84 @@ proc clock_balance::apply {block groups shifts master prefix} {
       lappend touched $driver
       puts "clock_balance: $name, [expr {-$count}] of [llength $chain] buffers taken out of its chain"
     } else {
-      set driver [$entry getNet]
-      lassign [$entry getAvgXY] found x y
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $driver
-        [$buffer findITerm Y] connect $output
-        set driver $output
-      }
-      $entry disconnect
-      $entry connect $driver
+      clock_balance::buffer_ahead $block $entry $count $master $prefix $serial
       puts "clock_balance: $name, $count buffers added ahead of [[$entry getInst] getName]"
       incr serial
+    }
+  }
+  return [lsort -unique $touched]
+}
+
+# Leaf moves for the port pins that the groups' shifts leave outside the window about the port mean (registers only;
+# a gate moves with its group). Arrivals are estimated: each pin's extracted arrival plus its group's total shift at
+# step seconds a buffer. A late register takes its clock from a net further up its own branch, at most up to the
+# group's entry; an early one gets buffers of its own ahead of its clock pin. Returns the nets whose wiring no longer
+# fits; new buffers are found by the caller as new cells.
+proc clock_balance::port_moves {block groups port_pins totals step window master prefix} {
+  set mean [clock_balance::port_mean $port_pins $totals $step]
+  puts [format "clock_balance: port pins' mean %.1f ps after the shifts, window %.1f ps" [expr {$mean * 1e12}] \
+    [expr {$window * 1e12}]]
+  set entries {}
+  foreach group $groups {
+    dict set entries [dict get $group name] [[dict get $group entry] getInst]
+  }
+  set touched {}
+  set serial 0
+  dict for {name pins} $port_pins {
+    set shift [expr {[dict exists $totals $name] ? [dict get $totals $name] * $step : 0.0}]
+    set entry [dict get $entries $name]
+    foreach pin $pins {
+      lassign $pin iterm time
+      set inst [$iterm getInst]
+      if {[clock_balance::kind $inst] ne "register"} {
+        continue
+      }
+      set estimate [expr {$time + $shift}]
+      set label [format "%s/CLK at %.1f ps" [$inst getName] [expr {$estimate * 1e12}]]
+      if {$estimate > $mean + $window} {
+        # up the branch: the input net of each buffer that drives the current net, below the group's entry
+        set net [$iterm getNet]
+        set best $net
+        set best_time $estimate
+        while {1} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || $driver eq ""} {
+            break
+          }
+          set buffer [$driver getInst]
+          if {$buffer eq $entry || [clock_balance::kind $buffer] ne "buffer"} {
+            break
+          }
+          set input [$buffer findITerm A]
+          set up [$input getNet]
+          set up_time [expr {[clock_balance::arrival [clock_balance::sta_pin $input]] + $shift}]
+          if {abs($up_time - $mean) >= abs($best_time - $mean)} {
+            break
+          }
+          set best $up
+          set best_time $up_time
+          set net $up
+          if {$up_time <= $mean + $window} {
+            break
+          }
+        }
+        if {$best ne [$iterm getNet]} {
+          set old [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $best
+          lappend touched $old $best
+          puts [format "clock_balance: port pin %s to %s, about %.1f ps" $label [$best getName] \
+            [expr {$best_time * 1e12}]]
+        } else {
+          puts "clock_balance: port pin $label, late, has no earlier net in its branch"
+        }
+      } elseif {$estimate < $mean - $window} {
+        set count [expr {int(ceil(($mean - $window - $estimate) / $step))}]
+        lappend touched [$iterm getNet]
+        clock_balance::buffer_ahead $block $iterm $count $master $prefix $serial
+        incr serial
+        puts "clock_balance: port pin $label, $count buffers of its own ahead of it"
+      }
     }
   }
   return [lsort -unique $touched]

@@ -4,6 +4,8 @@
 #   0. the clock tree's groups (behind each gate, each partition, the free registers of each root) are shifted
 #      against each other by taking buffers out of their chains or adding buffers ahead of them
 #      (clock_balance.tcl), so that setup between groups meets a common target;
+#      with the registers on port paths of clk held in a window about their mean, the groups by the balance and
+#      the outliers in a group by moves of their clock pins up their branch or behind buffers of their own;
 #   1. a leaf clock net with a register over 60 ps of slew at the slow corner has its registers split in two, and
 #      the half further from its driver gets a buffer of its own at its centre.
 # New cells are legalized with the old ones locked, and the wires of the changed nets and of the abutting cells' nets
@@ -50,8 +52,9 @@ foreach pin [get_pins -hierarchical */CLK] {
 sta::find_timing 1
 set balance_groups {}
 foreach root {clk axi_clk} {
-  lappend balance_groups {*}[clock_balance::groups $block [$block findNet $root] \
+  set root_groups($root) [clock_balance::groups $block [$block findNet $root] \
     [expr {$::env(PARTITION_CLOCK_INSERTION_PS) * 1e-12}]]
+  lappend balance_groups {*}$root_groups($root)
 }
 set balance_steps [clock_balance::steps $balance_groups]
 puts [format "eco: %d clock groups, a chain buffer %.1f ps at the slow corner and %.1f at the fast" \
@@ -68,18 +71,60 @@ set balance_slacks [clock_balance::pair_slacks $balance_groups [clock_balance::m
 dict for {key slack} $balance_slacks {
   puts [format "eco: pair %s %.1f ps" $key [expr {$slack * 1e12}]]
 }
+# Registers on port paths of clk are held within ECO_PORT_WINDOW_PS of their mean at the slow corner (sign-off
+# allows 5% of the period about the mean at every corner), the groups as a whole by the balance, and the registers
+# that lie further than ECO_PORT_SPREAD_PS from their group's median by leaf moves after it. On r14's routed top they
+# spread over 718 to 1008 ps: the free registers of clk (911 to 1008 ps) against the gated ones (817 to 860). Those
+# of axi_clk met their window at every corner (r14) and are not held here.
+# The windows are on where ECO_PORT_WINDOW_PS is set and not empty (the third round, eco3-top); without it the plan
+# is the balance between groups alone, as in the first round (eco-top, run r17).
+set port_instances {}
+set port_pins {}
+set ports {}
+if {[info exists ::env(ECO_PORT_WINDOW_PS)] && $::env(ECO_PORT_WINDOW_PS) ne ""} {
+  set port_window [expr {$::env(ECO_PORT_WINDOW_PS) * 1e-12}]
+  set port_instances [clock_balance::port_registers $block {clk axi_clk scan_en scan_in* scan_out*}]
+  set port_pins [clock_balance::port_pins $root_groups(clk) $port_instances]
+  set port_count 0
+  dict for {name pins} $port_pins {
+    incr port_count [llength $pins]
+  }
+  puts [format "eco: %d clock pins of clk on port paths in %d groups, mean %.1f ps" $port_count \
+    [dict size $port_pins] [expr {[clock_balance::port_mean $port_pins {} [lindex $balance_steps 0]] * 1e12}]]
+  # The partitions' registers are held within ECO_LEVEL_WINDOW_PS of the same window's centre, which stands for the
+  # top's registers (the specification's skew between levels, 56 ps at SS). The free registers' group keeps the
+  # shift that setup asks for, and its registers on port paths (37 on r14, at 911 to 1008 ps) are left to leaf moves.
+  set level_means {}
+  set loose {}
+  foreach group $root_groups(clk) {
+    switch [dict get $group kind] {
+      partition {
+        dict set level_means [dict get $group name] [dict get $group mean]
+      }
+      free {
+        lappend loose [dict get $group name]
+      }
+    }
+  }
+  set ports [list $port_pins $port_window [expr {$::env(ECO_PORT_SPREAD_PS) * 1e-12}] $level_means \
+    [expr {$::env(ECO_LEVEL_WINDOW_PS) * 1e-12}] $loose]
+}
 set balance [clock_balance::plan $balance_groups $balance_slacks $balance_steps -80 $::env(ECO_SETUP_TARGET_PS) \
-  $::env(ECO_HOLD_FLOOR_PS) 6]
+  $::env(ECO_HOLD_FLOOR_PS) 6 $ports]
 if {$balance eq ""} {
   error "eco: no clock balance meets a setup target of -80 ps between groups"
 }
-lassign $balance balance_target balance_lowest balance_held balance_cost balance_shifts
+lassign $balance balance_target balance_lowest balance_held balance_cost balance_shifts balance_totals
 puts "eco: clock balance for a setup target of $balance_target ps between groups, $balance_held pairs held at\
   targets down to $balance_lowest ps, hold at $::env(ECO_HOLD_FLOOR_PS) ps or above, $balance_cost buffers added or\
   taken out"
 
 remove_fillers
 set balance_nets [clock_balance::apply $block $balance_groups $balance_shifts $clock_buffer eco_balance]
+if {[llength $ports]} {
+  lappend balance_nets {*}[clock_balance::port_moves $block $root_groups(clk) $port_pins $balance_totals \
+    [lindex $balance_steps 0] $port_window $clock_buffer eco_port]
+}
 
 # 1. the registers of each such clock net split in two by distance (two-means on their positions); the cluster
 # whose centre lies further from the net's driver gets a buffer of its own at that centre, driven by the net
@@ -102,6 +147,10 @@ dict for {name flag} $slow_nets {
   # registers only: buffers and gates on the net keep their subtrees' timing
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [clock_balance::kind [$iterm getInst]] ne "register"} {
+      continue
+    }
+    # registers on port paths stay on their net, which the port window chose
+    if {[dict exists $port_instances [[$iterm getInst] getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
