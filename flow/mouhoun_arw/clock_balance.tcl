@@ -643,9 +643,15 @@ proc clock_balance::buffer_ahead {block iterm count master prefix serial} {
   lassign [$iterm getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $master ${prefix}_${serial}_$i]
+    if {$buffer eq "NULL"} {
+      error "clock_balance: cell ${prefix}_${serial}_$i exists"
+    }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${prefix}_net_${serial}_$i]
+    if {$output eq "NULL"} {
+      error "clock_balance: net ${prefix}_net_${serial}_$i exists"
+    }
     $output setSigType CLOCK
     [$buffer findITerm A] connect $driver
     [$buffer findITerm Y] connect $output

@@ -21,6 +21,9 @@ source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_nets.tcl
 source $::env(PROJECT_DIR)/flow/mouhoun_arw/clock_balance.tcl
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+# New cells and nets are named after the round's variant (eco, eco3), since a later round's layout holds the
+# earlier rounds' eco_balance_*, eco_clock_* cells: a name taken makes odb give NULL (run r19's first try).
+set eco_prefix [file tail $::env(RESULTS_DIR)]
 # Clock pins are held to 60 ps of slew at TT; wire-bound clock slews at SS read 1.10 to 1.15 times those at TT on
 # the routed top of r14, where 22 pins were over (u_merge/u_buffer's leaves spread their registers over 60 to 130 um).
 set clock_slew_target 60.0
@@ -120,10 +123,10 @@ puts "eco: clock balance for a setup target of $balance_target ps between groups
   taken out"
 
 remove_fillers
-set balance_nets [clock_balance::apply $block $balance_groups $balance_shifts $clock_buffer eco_balance]
+set balance_nets [clock_balance::apply $block $balance_groups $balance_shifts $clock_buffer ${eco_prefix}_balance]
 if {[llength $ports]} {
   lappend balance_nets {*}[clock_balance::port_moves $block $root_groups(clk) $port_pins $balance_totals \
-    [lindex $balance_steps 0] $port_window $clock_buffer eco_port]
+    [lindex $balance_steps 0] $port_window $clock_buffer ${eco_prefix}_port]
 }
 
 # 1. the registers of each such clock net split in two by distance (two-means on their positions); the cluster
@@ -189,10 +192,16 @@ dict for {name flag} $slow_nets {
   }
   set far [expr {[eco_distance [lindex $centres 1] $driver] > [eco_distance [lindex $centres 0] $driver] ? 1 : 0}]
   lassign [lindex $centres $far] x y
-  set inst [odb::dbInst_create $block $clock_buffer eco_clock_$serial]
+  set inst [odb::dbInst_create $block $clock_buffer ${eco_prefix}_clock_$serial]
+  if {$inst eq "NULL"} {
+    error "eco: cell ${eco_prefix}_clock_$serial exists"
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_clock_net_$serial]
+  set output [odb::dbNet_create $block ${eco_prefix}_clock_net_$serial]
+  if {$output eq "NULL"} {
+    error "eco: net ${eco_prefix}_clock_net_$serial exists"
+  }
   $output setSigType CLOCK
   foreach load [lindex $members $far] {
     set iterm [lindex $load 0]
