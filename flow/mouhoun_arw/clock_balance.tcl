@@ -703,12 +703,56 @@ proc clock_balance::apply {block groups shifts master prefix} {
   return [lsort -unique $touched]
 }
 
+# Worst slacks at a register's data pins and at its outputs, seconds: {setup_in hold_in setup_out hold_out}, 1 where
+# no path is constrained
+proc clock_balance::register_room {inst} {
+  set room [dict create setup_in 1.0 hold_in 1.0 setup_out 1.0 hold_out 1.0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} {
+      continue
+    }
+    set side [expr {[$iterm isOutputSignal] ? "out" : "in"}]
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} {
+        continue
+      }
+      set slack [sta::time_ui_sta $value]
+      if {$slack < [dict get $room ${kind}_$side]} {
+        dict set room ${kind}_$side $slack
+      }
+    }
+  }
+  return $room
+}
+
+# Room of each register among the port pins before any edit: a dict instance name -> register_room
+proc clock_balance::port_rooms {port_pins} {
+  set rooms {}
+  dict for {name pins} $port_pins {
+    foreach pin $pins {
+      set inst [[lindex $pin 0] getInst]
+      if {[clock_balance::kind $inst] eq "register"} {
+        dict set rooms [$inst getName] [clock_balance::register_room $inst]
+      }
+    }
+  }
+  return $rooms
+}
+
 # Leaf moves for the port pins that the groups' shifts leave outside the window about the port mean (registers only;
 # a gate moves with its group). Arrivals are estimated: each pin's extracted arrival plus its group's total shift at
 # step seconds a buffer. A late register takes its clock from a net further up its own branch, at most up to the
 # group's entry; an early one gets buffers of its own ahead of its clock pin. Returns the nets whose wiring no longer
-# fits; new buffers are found by the caller as new cells.
-proc clock_balance::port_moves {block groups port_pins totals step window master prefix} {
+# fits; new buffers are found by the caller as new cells. Each move keeps the register's own paths: an earlier clock
+# takes its setup slack at the data pins down to setup_floor at most, and the hold slack of what it launches to
+# hold_floor; a later one the reverse (rooms from port_rooms, before any edit; floors in seconds). In run r19's first
+# plan, without these bounds, u_clock_control's registers moved 216 ps earlier for -217.7 ps of setup into them.
+proc clock_balance::port_moves {block groups port_pins totals step window master prefix rooms setup_floor hold_floor} {
   set mean [clock_balance::port_mean $port_pins $totals $step]
   puts [format "clock_balance: port pins' mean %.1f ps after the shifts, window %.1f ps" [expr {$mean * 1e12}] \
     [expr {$window * 1e12}]]
@@ -729,6 +773,9 @@ proc clock_balance::port_moves {block groups port_pins totals step window master
       }
       set estimate [expr {$time + $shift}]
       set label [format "%s/CLK at %.1f ps" [$inst getName] [expr {$estimate * 1e12}]]
+      set room [dict get $rooms [$inst getName]]
+      set earlier [expr {min([dict get $room setup_in] - $setup_floor, [dict get $room hold_out] - $hold_floor)}]
+      set later [expr {min([dict get $room setup_out] - $setup_floor, [dict get $room hold_in] - $hold_floor)}]
       if {$estimate > $mean + $window} {
         # up the branch: the input net of each buffer that drives the current net, below the group's entry
         set net [$iterm getNet]
@@ -746,7 +793,7 @@ proc clock_balance::port_moves {block groups port_pins totals step window master
           set input [$buffer findITerm A]
           set up [$input getNet]
           set up_time [expr {[clock_balance::arrival [clock_balance::sta_pin $input]] + $shift}]
-          if {abs($up_time - $mean) >= abs($best_time - $mean)} {
+          if {abs($up_time - $mean) >= abs($best_time - $mean) || $estimate - $up_time > $earlier} {
             break
           }
           set best $up
@@ -764,10 +811,15 @@ proc clock_balance::port_moves {block groups port_pins totals step window master
           puts [format "clock_balance: port pin %s to %s, about %.1f ps" $label [$best getName] \
             [expr {$best_time * 1e12}]]
         } else {
-          puts "clock_balance: port pin $label, late, has no earlier net in its branch"
+          puts [format "clock_balance: port pin %s, late, has no earlier net in its branch within %.1f ps" $label \
+            [expr {$earlier * 1e12}]]
         }
       } elseif {$estimate < $mean - $window} {
-        set count [expr {int(ceil(($mean - $window - $estimate) / $step))}]
+        set count [expr {min(int(ceil(($mean - $window - $estimate) / $step)), int(floor($later / $step)))}]
+        if {$count <= 0} {
+          puts [format "clock_balance: port pin %s, early, has %.1f ps to move later" $label [expr {$later * 1e12}]]
+          continue
+        }
         lappend touched [$iterm getNet]
         clock_balance::buffer_ahead $block $iterm $count $master $prefix $serial
         incr serial

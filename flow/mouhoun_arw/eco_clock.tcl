@@ -112,6 +112,9 @@ if {[info exists ::env(ECO_PORT_WINDOW_PS)] && $::env(ECO_PORT_WINDOW_PS) ne ""}
   set ports [list $port_pins $port_window [expr {$::env(ECO_PORT_SPREAD_PS) * 1e-12}] $level_means \
     [expr {$::env(ECO_LEVEL_WINDOW_PS) * 1e-12}] $loose]
 }
+if {[llength $ports]} {
+  set port_rooms [clock_balance::port_rooms $port_pins]
+}
 set balance [clock_balance::plan $balance_groups $balance_slacks $balance_steps -80 $::env(ECO_SETUP_TARGET_PS) \
   $::env(ECO_HOLD_FLOOR_PS) 6 $ports]
 if {$balance eq ""} {
@@ -126,7 +129,8 @@ remove_fillers
 set balance_nets [clock_balance::apply $block $balance_groups $balance_shifts $clock_buffer ${eco_prefix}_balance]
 if {[llength $ports]} {
   lappend balance_nets {*}[clock_balance::port_moves $block $root_groups(clk) $port_pins $balance_totals \
-    [lindex $balance_steps 0] $port_window $clock_buffer ${eco_prefix}_port]
+    [lindex $balance_steps 0] $port_window $clock_buffer ${eco_prefix}_port $port_rooms \
+    [expr {$::env(ECO_SETUP_TARGET_PS) * 1e-12}] [expr {$::env(ECO_HOLD_FLOOR_PS) * 1e-12}]]
 }
 
 # 1. the registers of each such clock net split in two by distance (two-means on their positions); the cluster
