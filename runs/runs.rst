@@ -217,3 +217,13 @@ reason from a report, a review or a failing test.
      - not read
      - 3 after 24 passes (router)
      - 556 cells added to r17's layout; 53,370 instances at the top (flow count)
+   * - :doc:`r19_top_eco3`
+     - eabd2c0
+     - mouhoun_arw
+     - third ECO round on r18's layout, with port and level windows: clock edits, repair, copy, routing, final report, GDS, sign-off of slack and clocks; not taken
+     - -13.5 (sign-off)
+     - -26.1 (final report)
+     - -33.8 (sign-off, SS), -27.6 (FF)
+     - not read
+     - 1 after 24 passes (router)
+     - 39 clock buffers added by the clock step and 1,081 cells by repair; 54,484 instances at the top (flow count)

@@ -33,7 +33,8 @@ Figures come from the runs named in `runs/runs.rst`, at the commit each run
 names; the sign-off figures of the partition are in `runs/signoff.csv`. The
 partition has a routed, ECO-fixed layout and a sign-off run of it (r10, run
 again on the RTL of r12). The top, rebuilt from its floorplan in r14 and
-mended by two ECO rounds (r17, r18), is routed and has a sign-off run of its
+mended by two ECO rounds (r17, r18; a third, r19, was tried and not
+taken), is routed and has a sign-off run of its
 final layout (r18, commit 276d293's flow), which ended SIGNOFF OPEN: every
 check it failed is on `signoff/pending`. Rows that name r14 were not yet run
 again on r18's layout.
@@ -112,11 +113,13 @@ SS and -23.0 ps at FF; across the partitions' edges hold is now -19.4 ps at
 SS (r14: +4.8), from `u_part3` into `u_admission`. The partitions' registers
 sit 66.6 to 106.1 ps ahead of the top's at SS (limit 56 ps; r14: 23.2 to
 61.5): the clock balance moved the partitions earlier and the top's groups
-later for setup, with no window between the levels, which branch
-`port-window` adds. The power table on r18's layout (`make power-table`)
+later for setup, with no window between the levels. The power table on r18's layout (`make power-table`)
 reads 15.4% from idle to line-rate power in the standard cells, over the
 15% limit (r14: 14.8%): idle rose from 3.43 to 3.63 mW, 1.96 mW of it in
-the clock network, after the ECO's clock and repair buffers.
+the clock network, after the ECO's clock and repair buffers. A probe of the
+idle run puts 1.03 mW of that in the tree's BUFx12 buffers, 0.56 mW in the
+BUFx12 delay buffers of its chains and 0.18 mW in the ECO's chain buffers,
+all on the ungated part of the tree (`signoff/pending`, idle_power_ratio).
 
 The project's own checks on r14's layout: the power-virus IR map at 1.25
 times its power reads VDD 0.98% and VSS 1.79% (limit 3%,
@@ -180,14 +183,20 @@ ps on 3 (TNS -8.2 ps) and 50 pins over the slew limit
 final layout, which sign-off, the handoff and the own checks read; its
 sign-off figures are in the table above and in `signoff/pending`.
 
-Branch `port-window` (commits d778bb2 and b070d33) holds the next change
-to the clock balance: it keeps the registers on port paths of `clk` and the
-partitions' registers within windows about one common centre (sign-off's
-port skew, 56 ps at SS, and the specification's skew between levels), and
-moves the clock pins of the free registers on port paths up their branches
-(`ECO_PORT_WINDOW_PS`, `ECO_PORT_SPREAD_PS`, `ECO_LEVEL_WINDOW_PS`). It
-has run only in trial sessions on r14's sign-off parasitics, not in the
-flow, and stays off the main line so that `make` rebuilds r18's layout.
+A third round (`make eco3-top`, run r19, `runs/r19_top_eco3.rst`) ran the
+clock balance on r18's layout with windows: the registers on port paths of
+`clk` and the partitions' registers were planned within 44 and 40 ps of one
+common centre (`ECO_PORT_WINDOW_PS`, `ECO_PORT_SPREAD_PS`,
+`ECO_LEVEL_WINDOW_PS`), and late registers on port paths moved up their
+branches as far as their own setup and hold slacks allow. Its layout was
+signed off for slack and clocks alone (`signoff run ... --only clocks,slack
+-D layout=eco3`). Setup came to -13.5 ps and the router left one
+violation. Hold fell to -33.8 ps at SS and -27.6 ps at FF, 647 of 745 port
+registers fell outside sign-off's window (r18: 125), and 16 clock pins went
+over 60 ps of slew, so r19 was not taken. With the windows off, as
+`eco-top` runs it, the changed clock step writes r17's clock database again
+(compared as DEF). The ECO stages' stamps still change with the scripts, so
+`make signoff` builds rounds one and two again (about five hours).
 
 RTL freeze: the RTL (`rtl/`, `designs/`) is frozen at commit b66fe32,
 whose RTL r14 and r15 build on. From there an RTL change needs a reason from
@@ -206,6 +215,7 @@ The top is over the specification's estimate in any case, and
     make abstract-partition   # the partition to its routed, ECO-fixed layout and timing views
     make eco-top     # the top to its routed layout, final report and ECO (hours)
     make eco2-top    # a second round of the top's ECO on the first round's layout (an hour or more)
+    make eco3-top    # a trial third round with port and level windows on the second round's layout (r19, not taken)
     make signoff     # both levels to GDS, sign-off of each, then the project's own checks (hours)
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 
