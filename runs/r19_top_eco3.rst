@@ -159,8 +159,15 @@ window. The clock arrivals of the top's registers at SS, from sign-off's
 timing tables, moved later by module means of 24 ps (``u_axi``), 55 ps
 (``u_lookup``) and 62 ps (``u_merge``), while ``gen_skid`` and
 ``u_response_xbar`` kept theirs (799 and 815 ps). The plan had put the
-port registers within 44 ps of 865.9 ps. Why the routed arrivals differ
-from the plan was not traced. The hold misses are new. Hold repair had
+port registers within 44 ps of their own mean, 865.9 ps. Sign-off's window
+is centred elsewhere: its mean is that of every register clock pin of
+``clk`` at the top, 840.4 ps on r18 and 886.3 ps on r19 over the same
+5,955 pins of its timing tables, equal to the figures that its port-skew
+items print. ``u_merge`` holds 3,711 of those pins, and the two buffers
+ahead of the merge root gate moved it, and so the centre, by about 60 ps.
+The balance has to hold the port registers about the mean of every
+register, weighted by each group's sinks, which a difference constraint
+on one centre node does not express. The hold misses are new. Hold repair had
 read +8.0 ps with the clock edits' nets estimated from placement, and the
 difference was not traced.
 

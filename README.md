@@ -193,7 +193,10 @@ signed off for slack and clocks alone (`signoff run ... --only clocks,slack
 -D layout=eco3`). Setup came to -13.5 ps and the router left one
 violation. Hold fell to -33.8 ps at SS and -27.6 ps at FF, 647 of 745 port
 registers fell outside sign-off's window (r18: 125), and 16 clock pins went
-over 60 ps of slew, so r19 was not taken. With the windows off, as
+over 60 ps of slew, so r19 was not taken. The balance centred the port
+registers on their own mean, but sign-off centres them on the mean of every
+register of `clk` at the top, which moved 46 ps with the merge's 3,711
+registers. With the windows off, as
 `eco-top` runs it, the changed clock step writes r17's clock database again
 (compared as DEF). The ECO stages' stamps still change with the scripts, so
 `make signoff` builds rounds one and two again (about five hours).
