@@ -355,7 +355,7 @@ proc clock_balance::port_mean {port_pins totals step} {
 
 # Port windows as hard constraints on each group's total shift: its port pins, but for those further than spread
 # seconds from the group's own median (left to leaf moves), within window seconds of a common node "ports", whose
-# shift from the root moves the window as a whole; mean is the window's centre before any shift. The groups
+# shift from the root moves the window as a whole; mean is the port pins' mean arrival before any shift. The groups
 # named in loose are left to leaf moves alone. A list of constraints {u v w pair}, x_u - x_v <= w.
 proc clock_balance::port_edges {port_pins mean window spread step loose} {
   set edges {}
@@ -568,68 +568,18 @@ proc clock_balance::cost {shifts} {
   return $cost
 }
 
-# Mean clock arrival of the registers of groups (seconds) and each group's count of registers: {mean weights}
-proc clock_balance::centre {groups} {
-  set sum 0.0
-  set count 0
-  set weights {}
-  foreach group $groups {
-    set registers {}
-    foreach iterm [dict get $group sinks] {
-      if {[clock_balance::kind [$iterm getInst]] eq "register"} {
-        lappend registers $iterm
-      }
-    }
-    if {![llength $registers]} {
-      continue
-    }
-    dict set weights [dict get $group name] [llength $registers]
-    foreach iterm $registers {
-      set sum [expr {$sum + [clock_balance::arrival [clock_balance::sta_pin $iterm]]}]
-      incr count
-    }
-  }
-  return [list [expr {$count ? $sum / $count : 0.0}] $weights]
-}
-
-# One solve, with the port and level windows where ports ({port_pins window spread level_means level_window loose
-# centre}, seconds; centre from clock_balance::centre) is given. Sign-off centres the port window on the mean of
-# every register of the clock, so the windows sit about that mean: the node "ports" is pinned to the registers'
-# weighted mean shift, found again after each solve until it stays (r19 held the port registers about their own
-# mean, and the merge's 3,711 registers took sign-off's centre 46 ps away from it).
+# One solve, with the port and level windows where ports ({port_pins window spread level_means level_window loose},
+# seconds) is given
 proc clock_balance::plan_ports {groups slacks steps target targets floor max_added direction ports} {
-  if {![llength $ports]} {
-    return [clock_balance::solve $groups $slacks $steps $target $targets $floor $max_added $direction]
+  set extra {}
+  if {[llength $ports]} {
+    lassign $ports port_pins window spread level_means level_window loose
+    set step [lindex $steps 0]
+    set mean [clock_balance::port_mean $port_pins {} $step]
+    set extra [clock_balance::port_edges $port_pins $mean $window $spread $step $loose]
+    lappend extra {*}[clock_balance::level_edges $level_means $mean $level_window $step]
   }
-  lassign $ports port_pins window spread level_means level_window loose centre
-  lassign $centre mean weights
-  set step [lindex $steps 0]
-  set windows [clock_balance::port_edges $port_pins $mean $window $spread $step $loose]
-  lappend windows {*}[clock_balance::level_edges $level_means $mean $level_window $step]
-  set total 0
-  dict for {name count} $weights {
-    incr total $count
-  }
-  set shift 0
-  for {set round 0} {$round < 6} {incr round} {
-    set extra $windows
-    lappend extra [list ports root $shift {}] [list root ports [expr {-$shift}] {}]
-    set result [clock_balance::solve $groups $slacks $steps $target $targets $floor $max_added $direction $extra]
-    lassign $result shifts found totals feasible
-    if {!$feasible} {
-      return $result
-    }
-    set moved 0.0
-    dict for {name count} $weights {
-      set moved [expr {$moved + $count * [dict get $totals $name]}]
-    }
-    set next [expr {int(round($moved / $total))}]
-    if {$next == $shift} {
-      break
-    }
-    set shift $next
-  }
-  return $result
+  return [clock_balance::solve $groups $slacks $steps $target $targets $floor $max_added $direction $extra]
 }
 
 # Shifts that raise setup between groups as far as they go, hold at either corner kept at hold_floor (ps) or above.
@@ -794,26 +744,17 @@ proc clock_balance::port_rooms {port_pins} {
   return $rooms
 }
 
-# Leaf moves for the port pins that the groups' shifts leave outside the window about the registers' mean (centre;
-# registers only, a gate moves with its group). Arrivals are estimated: each pin's extracted arrival plus its group's
-# total shift at step seconds a buffer. A late register takes its clock from a net further up its own branch, at most up
-# to the group's entry; an early one gets buffers of its own ahead of its clock pin. Returns the nets whose wiring no
-# longer fits; new buffers are found by the caller as new cells. Each move keeps the register's own paths: an earlier
-# clock takes its setup slack at the data pins down to setup_floor at most, and the hold slack of what it launches to
+# Leaf moves for the port pins that the groups' shifts leave outside the window about the port mean (registers only;
+# a gate moves with its group). Arrivals are estimated: each pin's extracted arrival plus its group's total shift at
+# step seconds a buffer. A late register takes its clock from a net further up its own branch, at most up to the
+# group's entry; an early one gets buffers of its own ahead of its clock pin. Returns the nets whose wiring no longer
+# fits; new buffers are found by the caller as new cells. Each move keeps the register's own paths: an earlier clock
+# takes its setup slack at the data pins down to setup_floor at most, and the hold slack of what it launches to
 # hold_floor; a later one the reverse (rooms from port_rooms, before any edit; floors in seconds). In run r19's first
 # plan, without these bounds, u_clock_control's registers moved 216 ps earlier for -217.7 ps of setup into them.
-proc clock_balance::port_moves {block groups port_pins totals step window master prefix rooms setup_floor hold_floor \
-  centre} {
-  lassign $centre mean weights
-  set moved 0.0
-  set total 0
-  dict for {name count} $weights {
-    set moved [expr {$moved + $count * [dict get $totals $name]}]
-    incr total $count
-  }
-  set mean [expr {$mean + $step * $moved / $total}]
-  puts [format "clock_balance: registers' mean %.1f ps after the shifts, port pins' %.1f ps, window %.1f ps" \
-    [expr {$mean * 1e12}] [expr {[clock_balance::port_mean $port_pins $totals $step] * 1e12}] \
+proc clock_balance::port_moves {block groups port_pins totals step window master prefix rooms setup_floor hold_floor} {
+  set mean [clock_balance::port_mean $port_pins $totals $step]
+  puts [format "clock_balance: port pins' mean %.1f ps after the shifts, window %.1f ps" [expr {$mean * 1e12}] \
     [expr {$window * 1e12}]]
   set entries {}
   foreach group $groups {

@@ -109,11 +109,8 @@ if {[info exists ::env(ECO_PORT_WINDOW_PS)] && $::env(ECO_PORT_WINDOW_PS) ne ""}
       }
     }
   }
-  set centre [clock_balance::centre $root_groups(clk)]
-  puts [format "eco: %d registers of clk at the top, mean %.1f ps" \
-    [tcl::mathop::+ {*}[dict values [lindex $centre 1]]] [expr {[lindex $centre 0] * 1e12}]]
   set ports [list $port_pins $port_window [expr {$::env(ECO_PORT_SPREAD_PS) * 1e-12}] $level_means \
-    [expr {$::env(ECO_LEVEL_WINDOW_PS) * 1e-12}] $loose $centre]
+    [expr {$::env(ECO_LEVEL_WINDOW_PS) * 1e-12}] $loose]
 }
 if {[llength $ports]} {
   set port_rooms [clock_balance::port_rooms $port_pins]
@@ -133,7 +130,7 @@ set balance_nets [clock_balance::apply $block $balance_groups $balance_shifts $c
 if {[llength $ports]} {
   lappend balance_nets {*}[clock_balance::port_moves $block $root_groups(clk) $port_pins $balance_totals \
     [lindex $balance_steps 0] $port_window $clock_buffer ${eco_prefix}_port $port_rooms \
-    [expr {$::env(ECO_SETUP_TARGET_PS) * 1e-12}] [expr {$::env(ECO_HOLD_FLOOR_PS) * 1e-12}] $centre]
+    [expr {$::env(ECO_SETUP_TARGET_PS) * 1e-12}] [expr {$::env(ECO_HOLD_FLOOR_PS) * 1e-12}]]
 }
 
 # 1. the registers of each such clock net split in two by distance (two-means on their positions); the cluster
