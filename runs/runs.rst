@@ -227,3 +227,13 @@ reason from a report, a review or a failing test.
      - not read
      - 1 after 24 passes (router)
      - 39 clock buffers added by the clock step and 1,081 cells by repair; 54,484 instances at the top (flow count)
+   * - :doc:`r20_top_eco3_centre`
+     - 581299e
+     - mouhoun_arw
+     - third ECO round as r19, the port window about every register's mean: clock edits, stopped in repair
+     - -85.5 (clock edits, estimated)
+     - not read
+     - -38.0 (clock edits, estimated)
+     - not read
+     - not routed
+     - 771 cells added by the clock step, 247 buffers added or taken out by the balance
