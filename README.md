@@ -196,7 +196,9 @@ registers fell outside sign-off's window (r18: 125), and 16 clock pins went
 over 60 ps of slew, so r19 was not taken. The balance centred the port
 registers on their own mean, but sign-off centres them on the mean of every
 register of `clk` at the top, which moved 46 ps with the merge's 3,711
-registers. With the windows off, as
+registers. Run r20 (`runs/r20_top_eco3_centre.rst`) centred the windows on
+that weighted mean, found again after each solve; the plan drifted 194 ps
+later with 247 buffers, so it was stopped in repair and taken back. With the windows off, as
 `eco-top` runs it, the changed clock step writes r17's clock database again
 (compared as DEF). The ECO stages' stamps still change with the scripts, so
 `make signoff` builds rounds one and two again (about five hours).
