@@ -122,7 +122,9 @@ BUFx12 delay buffers of its chains and 0.18 mW in the ECO's chain buffers,
 all on the ungated part of the tree (`signoff/pending`, idle_power_ratio).
 Swapping the 153 chain buffers that drive one buffer to BUFx4 in the same
 STA session, wires unchanged, took the idle clock power from 1.960 to
-1.633 mW; this is an estimate and no layout has it yet.
+1.633 mW. It moved the top's register groups 0 (`u_merge`) to 70 ps
+(`u_clock_control`) later at TT, so the chains would need balancing again.
+This is an estimate and no layout has it yet.
 
 The project's own checks on r14's layout: the power-virus IR map at 1.25
 times its power reads VDD 0.98% and VSS 1.79% (limit 3%,
