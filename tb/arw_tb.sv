@@ -142,6 +142,23 @@ module arw_tb;
   bit reader_run;
   bit reader_done;
 
+  // power virus activity, from the ports
+  bit virus_measure;
+  bit tag_live [4][32];
+  bit tag_epoch [4][32];
+  int tag_sa [4][32];
+  bit [63:0] tag_esn [4][32];
+  bit [63:0] virus_edge [1024];
+  bit [63:0] window_shadow [4][1024];
+  bit word_written [4][1024];
+  bit word_changed [4][1024];
+  longint bit_flips;
+  int group_checks [4];
+  int response_lane_checks [4][4];
+  int icv_lane_results [4][4];
+  int axi_reads;
+  bit counter_read [bit [11:0]];
+
   // axi master and monitor
   bit write_busy;
   bit read_busy;
@@ -298,6 +315,8 @@ module arw_tb;
         fail($sformatf("verdict%0d_data has unknown bits", g));
       copy = model.check(item.id, g, item.data, k + 1, verdict_data[g]);
       item_copy[item.id] = copy;
+      if (virus_measure)
+        observe_verdict(g, item, k);
       if (item.expect_code >= 0 && copy.code != item.expect_code)
         fail($sformatf("expected %s from the case table, seen %s", code_name(item.expect_code), copy.describe()));
       if (record_verdicts)
@@ -468,6 +487,8 @@ module arw_tb;
       if (placed[l] != null) begin
         icv_data[l] = placed[l].data;
         model.icv_sampled(placed[l].data, k + 1);
+        if (virus_measure)
+          observe_icv(l, placed[l].data, k + 1);
       end else begin
         icv_data[l] = 16'($urandom);
       end
@@ -572,6 +593,10 @@ module arw_tb;
     end
     if (s_axi_arvalid && s_axi_arready === 1'b1) begin
       read_accept.push_back(e);
+      if (virus_measure && e >= window_start && e < window_end && is_counter(s_axi_araddr)) begin
+        axi_reads++;
+        counter_read[s_axi_araddr] = 1;
+      end
       if (core_blocked(e))
         fail("AXI read accepted during core reset or sweep");
     end
@@ -1141,6 +1166,193 @@ module arw_tb;
     case_end("review07_merge_refill_many_sa");
   endtask
 
+  function automatic void observe_verdict(int group, arw_tb_desc item, longint k);
+    bit [79:0] verdict;
+    int stripe;
+    int slot;
+
+    verdict = verdict_data[group];
+    stripe = int'(verdict[68:67]);
+    slot = int'(verdict[73:69]);
+    if (verdict[66:64] == CODE_NEW || verdict[66:64] == CODE_CONDITIONAL) begin
+      tag_live[stripe][slot] = 1;
+      tag_epoch[stripe][slot] = verdict[79];
+      tag_sa[stripe][slot] = int'(item.data[41:32]);
+      tag_esn[stripe][slot] = verdict[63:0];
+    end
+    if (k >= window_start && k < window_end) begin
+      group_checks[group]++;
+      response_lane_checks[stripe][group]++;
+    end
+  endfunction
+
+  // Results come in lane order, so of two results for one slot the second
+  // finds the tag spent, as the partition takes it for an orphan. A commit
+  // counts in the span only when its merge update, COMMIT_MIN_EDGES to
+  // SETTLE_EDGES after the pass, cannot fall outside it.
+  function automatic void observe_icv(int lane, bit [15:0] data, longint y);
+    int stripe;
+    int slot;
+
+    stripe = int'(data[3:2]);
+    slot = int'(data[8:4]);
+    if (y >= window_start && y < window_end)
+      icv_lane_results[lane][stripe]++;
+    if (!tag_live[stripe][slot] || tag_epoch[stripe][slot] != data[1])
+      return;
+    tag_live[stripe][slot] = 0;
+    if (data[0])
+      window_commit(tag_sa[stripe][slot], tag_esn[stripe][slot],
+                    y + COMMIT_MIN_EDGES >= window_start && y + SETTLE_EDGES <= window_end);
+  endfunction
+
+  // The merge rule for one commit, on the bench's own copy of every right
+  // edge and window word, in the order of the passes. Commits of different
+  // stripes can reach the merge a few cycles apart, which changes only which
+  // empty positions a short right-edge move clears. A word counts as written
+  // when a commit changes its bits. Every virus SA is installed with ESN on
+  // and W = 256.
+  function automatic void window_commit(int sa, bit [63:0] esn, bit in_span);
+    bit [63:0] right_edge;
+    bit [63:0] old_word [4];
+
+    right_edge = virus_edge[sa];
+    if (too_old(esn, right_edge, 256))
+      return;
+    for (int p = 0; p < 4; p++)
+      old_word[p] = window_shadow[p][sa];
+    if (esn > right_edge) begin
+      if (esn - right_edge > 256) begin
+        for (int p = 0; p < 4; p++)
+          window_shadow[p][sa] = '0;
+      end else begin
+        for (bit [63:0] x = right_edge + 1; x < esn; x++)
+          window_shadow[x[1:0]][sa][x[7:2]] = 1'b0;
+      end
+      virus_edge[sa] = esn;
+    end
+    window_shadow[esn[1:0]][sa][esn[7:2]] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (window_shadow[p][sa] == old_word[p])
+        continue;
+      word_changed[p][sa] = 1;
+      if (!in_span)
+        continue;
+      word_written[p][sa] = 1;
+      bit_flips += $countones(window_shadow[p][sa] ^ old_word[p]);
+    end
+  endfunction
+
+  // admission takes one check per cycle over the four groups, so a group at
+  // full rate has 250 of every 1000 cycles
+  function automatic void virus_group_rates();
+    int rate;
+
+    for (int g = 0; g < 4; g++) begin
+      rate = int'((longint'(group_checks[g]) * 1000) / (window_end - window_start));
+      $display("FIGURE virus_group%0d_checks_per_kcycle %0d", g, rate);
+      if (rate < 250)
+        fail($sformatf("group %0d took %0d checks per 1000 cycles in the measured span, below its full-rate 250", g, rate));
+    end
+  endfunction
+
+  function automatic void virus_activity();
+    int written;
+    int first;
+    string missed;
+    int checks;
+    int used;
+    int fewest;
+    int counters;
+
+    // window words, stripe p in partition p
+    for (int p = 0; p < 4; p++) begin
+      written = 0;
+      first = -1;
+      missed = "";
+      for (int sa = 0; sa < 1024; sa++) begin
+        if (word_written[p][sa]) begin
+          written++;
+          continue;
+        end
+        if (first < 0)
+          first = sa;
+        missed = {missed, $sformatf(" %0d", sa)};
+      end
+      $display("FIGURE virus_part%0d_window_words_written %0d", p, written);
+      if (written < 1024) begin
+        fail($sformatf("partition %0d: %0d of its 1024 window words not written in the measured span, the first bank %0d word %0d (SA %0d)",
+                       p, 1024 - written, first % 4, first / 4, first));
+        $display("NOTE partition %0d, SAs whose window word was not written:%s", p, missed);
+      end
+    end
+    $display("FIGURE virus_window_bit_flips %0d", bit_flips);
+    written = 0;
+    foreach (word_changed[p, sa])
+      written += word_changed[p][sa];
+    $display("NOTE %0d of the 4096 window words were written over the whole run", written);
+
+    // request crossbar, check into partition p
+    used = 0;
+    for (int p = 0; p < 4; p++) begin
+      checks = 0;
+      for (int g = 0; g < 4; g++)
+        checks += response_lane_checks[p][g];
+      if (checks > 0)
+        used++;
+      else
+        fail($sformatf("request crossbar lane into partition %0d carried no check in the measured span", p));
+    end
+    $display("FIGURE virus_request_lanes_used %0d", used);
+
+    // response crossbar, partition p to verdict port g
+    used = 0;
+    fewest = 1 << 30;
+    for (int p = 0; p < 4; p++)
+      for (int g = 0; g < 4; g++) begin
+        if (response_lane_checks[p][g] > 0)
+          used++;
+        else
+          fail($sformatf("response crossbar lane from partition %0d to verdict port %0d carried no verdict in the measured span", p, g));
+        if (response_lane_checks[p][g] < fewest)
+          fewest = response_lane_checks[p][g];
+      end
+    $display("FIGURE virus_response_lanes_used %0d", used);
+    $display("FIGURE virus_response_lane_fewest_verdicts %0d", fewest);
+
+    // icv lane l into partition p
+    used = 0;
+    fewest = 1 << 30;
+    for (int l = 0; l < 4; l++)
+      for (int p = 0; p < 4; p++) begin
+        if (icv_lane_results[l][p] > 0)
+          used++;
+        else
+          fail($sformatf("ICV lane %0d into partition %0d carried no result in the measured span", l, p));
+        if (icv_lane_results[l][p] < fewest)
+          fewest = icv_lane_results[l][p];
+      end
+    $display("FIGURE virus_icv_lanes_used %0d", used);
+    $display("FIGURE virus_icv_lane_fewest_results %0d", fewest);
+
+    // counter sweep
+    counters = 0;
+    first = -1;
+    for (int a = 0; a < 4096; a += 4) begin
+      if (!is_counter(12'(a)))
+        continue;
+      if (counter_read.exists(12'(a)))
+        counters++;
+      else if (first < 0)
+        first = a;
+    end
+    $display("FIGURE virus_axi_counter_reads %0d", axi_reads);
+    $display("FIGURE virus_axi_counters_read %0d", counters);
+    if (counters < COUNTER_REGISTERS)
+      fail($sformatf("the counter sweep read %0d of the %0d counters in the measured span, not the one at 0x%03h",
+                     counters, COUNTER_REGISTERS, first));
+  endfunction
+
   // every group presents in every cycle, so admission takes one check per
   // cycle, and every result returns at the full-rate delay. sas k and
   // 1023 - k alternate with right edges of complementary bit patterns, so the
@@ -1150,9 +1362,14 @@ module arw_tb;
   // clears its word in every stripe. the jump waits because commits of
   // different stripes may reach the merge a few cycles out of order, and a
   // commit behind the jump would be dropped. the stripe turns so that every
-  // group meets every stripe.
+  // group, and the ICV lane of its results, meets every stripe. the traffic
+  // runs 16 steps into a second pass, numbered from the right edges the jumps
+  // left, because the measured span opens about ten steps in and must hold a
+  // whole pass. meanwhile the axi port reads COMMITS and each other counter in
+  // turn.
   task automatic t_virus();
     bit [63:0] edges [2];
+    bit [31:0] right_edge [1024];
     bit [31:0] seq;
     longint start;
     int j;
@@ -1173,6 +1390,9 @@ module arw_tb;
         sa_wait_idle(sa);
       end
     end
+    for (sa = 0; sa < 1024; sa++)
+      virus_edge[sa] = edges[sa / 512];
+    virus_measure = 1;
 
     // one descriptor alone, for the latency figure. it goes on group 3, so
     // admission takes group 0 next and the groups in the order of the list.
@@ -1182,28 +1402,33 @@ module arw_tb;
     exact_icv_delay = 1;
     icv_delay_default = ICV_FULL_RATE_DELAY;
     start = edge_count + 20;
+    for (sa = 0; sa < 1024; sa++)
+      right_edge[sa] = edges[sa / 512][31:0];
     j = 0;
-    for (int pair = 0; pair <= 512; pair++) begin
+    for (int step = 0; step <= 512 + 16; step++) begin
+      int pair;
       int count [2];
 
+      pair = step % 512;
       count = '{0, 0};
       for (int q = 0; q < 32; q++) begin
         int half;
 
         half = q % 2;
         if (q == 4 || q == 5) begin
-          if (pair == 0)
+          if (step == 0)
             continue;
-          sa = half ? 1024 - pair : pair - 1;
-          seq = edges[half][31:0] + 32'd2048;
+          sa = half ? 1023 - (pair + 511) % 512 : (pair + 511) % 512;
+          right_edge[sa] += 32'd2048;
+          seq = right_edge[sa];
         end else begin
-          if (pair == 512)
+          if (step == 512 + 16)
             continue;
           sa = half ? 1023 - pair : pair;
           if (count[half] < 8)
-            seq = edges[half][31:0] - 32'd160 + 32'(4 * count[half]);
+            seq = right_edge[sa] - 32'd160 + 32'(4 * count[half]);
           else
-            seq = edges[half][31:0] + 32'(4 * (count[half] - 7));
+            seq = right_edge[sa] + 32'(4 * (count[half] - 7));
           count[half]++;
         end
         stripe = (j + j / 4) % 4;
@@ -1225,6 +1450,7 @@ module arw_tb;
     wait (reader_done);
     record_verdicts = 0;
     exact_icv_delay = 0;
+    virus_measure = 0;
 
     window_rates(checks_rate, commits_rate);
     $display("FIGURE virus_checks_per_kcycle %0d", checks_rate);
@@ -1233,7 +1459,12 @@ module arw_tb;
     $display("FIGURE workload_end_ns %0.1f", window_end_ns);
     if (checks_rate < 1000 || commits_rate < 1000)
       fail($sformatf("full rate not sustained: %0d checks and %0d commits per 1000 cycles", checks_rate, commits_rate));
+    virus_group_rates();
     case_end("power_virus_full_rate");
+
+    case_begin();
+    virus_activity();
+    case_end("power_virus_activity");
   endtask
 
   task automatic t_line_rate();

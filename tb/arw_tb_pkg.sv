@@ -14,6 +14,9 @@ package arw_tb_pkg;
   localparam bit [11:0] REG_RELEASES = 12'h064;
   localparam bit [11:0] REG_GROUP = 12'h080;
 
+  // counters: VERDICTS0..5, COMMITS, RELEASES and five per group
+  localparam int COUNTER_REGISTERS = 28;
+
   localparam bit [31:0] ID_VALUE = 32'h4D41_5257;
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -77,6 +80,16 @@ package arw_tb_pkg;
     data[DESC_LEN_OK] = len_ok;
     data[DESC_ESP_OK] = esp_ok;
     return data;
+  endfunction
+
+  function automatic bit is_counter(input bit [11:0] addr);
+    if (addr[1:0] != 2'b00)
+      return 0;
+    if (addr >= REG_VERDICTS && addr < REG_VERDICTS + 12'h18)
+      return 1;
+    if (addr == REG_COMMITS || addr == REG_RELEASES)
+      return 1;
+    return addr >= REG_GROUP && addr < REG_GROUP + 12'h80 && addr[4:0] <= 5'h10;
   endfunction
 
   function automatic bit [127:0] make_entry(input bit [63:0] t, input int window, input bit esn_on,
