@@ -224,7 +224,7 @@ final-top: route-top eco-partition
 # One scripted ECO mends the last violations of the top's routed database, on the parasitics that the final report
 # extracted, in runs of its own: repair (eco.tcl), the copy of its edits onto the routed database inside global
 # routing's incremental bracket (eco_replay.tcl), then detailed routing (eco_route.sh); the final report and GDS are
-# then made again in a variant of their own. Its router runs on 12 threads, as the routing stage's does, and stops
+# then made again in a variant of their own. Its router runs on 12 threads and stops
 # after 24 passes. In run r15, without the copy, global routing of the whole netlist after repair made the rerouted
 # nets detour (-3,688.9 ps of setup); with it (r17) 10 nets came out over 1.5 times their size.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
@@ -257,15 +257,8 @@ abstract-top: eco-top
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
 handoff: abstract-partition abstract-top
-	for view in $(PART):$(PART_FINAL) $(TOP):$(TOP_FINAL); do \
-		level=$${view%%:*}; results=$${view#*:}; \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
-		cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-		cp $$results/$$level.lef $$results/$${level}_*.lib $(HANDOFF)/$$level/ && \
-		cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
+	scripts/handoff.sh $(PART) $(PART_FINAL) $(HANDOFF)/$(PART)
+	scripts/handoff.sh $(TOP) $(TOP_FINAL) $(HANDOFF)/$(TOP)
 
 # The north pins' clearance from the straps fails on a strap that spans every pin.
 pin-clearance-case: floorplan-top
@@ -334,14 +327,27 @@ power-table:
 # Power-virus IR map of each level: sign-off's power and ir checks on the virus run of the bench, then the drop of
 # each rail at 1.25 times that power against the specification's 3%, at the typical corner's 0.7 V. The sign-off run
 # may fail its own ir limit, which is set at the workload's power; the map then reads the voltage files it left,
-# and fails where they are missing.
+# and fails where they are missing. The top's run counts each partition copy at the partition's own virus power,
+# where sign-off would take its workload power, and the design's figure of each rail adds the partition's own drop
+# to the top's drop at the copies' pins.
 IR_FACTOR = 1.25
 IR_LIMIT_PCT = 3
 IR_SUPPLY_V = 0.7
-ir-map-%:
-	signoff run signoff/$*.toml --only power,ir -D workload=+test=virus --out $(BUILD)/signoff/virus/$* || true
+IR_VIRUS = $(BUILD)/signoff/virus
+ir-map-$(PART):
+	signoff run signoff/$(PART).toml --only power,ir -D workload=+test=virus --out $(IR_VIRUS)/$(PART) || true
 	mkdir -p $(BUILD)/ir_map
-	python3 scripts/ir_map.py $(BUILD)/signoff/virus/$*/ir $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/$*
+	python3 scripts/ir_map.py $(IR_VIRUS)/$(PART)/ir $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/$(PART)
+
+ir-map-$(TOP): ir-map-$(PART)
+	partition_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(IR_VIRUS)/$(PART)/report.json) && \
+	printf 'include = "signoff/%s.toml"\nname = "%s"\n[power]\nmacro_mw.%s = %s\n' \
+		$(TOP) $(TOP) $(PART) $$partition_mw > $(IR_VIRUS)/$(TOP).toml
+	signoff run $(IR_VIRUS)/$(TOP).toml --only power,ir -D workload=+test=virus --out $(IR_VIRUS)/$(TOP) || true
+	python3 scripts/ir_map.py $(IR_VIRUS)/$(TOP)/ir $(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/$(TOP)
+	python3 scripts/ir_design.py $(IR_VIRUS)/$(TOP)/ir $(IR_VIRUS)/$(PART)/ir u_part $(IR_SUPPLY_V) $(IR_FACTOR) \
+		$(IR_LIMIT_PCT) $(BUILD)/ir_map/design.txt
 
 ir-map-cases:
 	mkdir -p $(BUILD)/ir_map
@@ -351,6 +357,13 @@ ir-map-cases:
 			> $(BUILD)/ir_map/$$case.log 2>&1; then echo "ir_map passed the case $$case"; exit 1; fi; \
 		grep '^ir_map: FAIL' $(BUILD)/ir_map/$$case.log; \
 	done
+	python3 scripts/ir_design.py tests/cases/ir_design_within/top tests/cases/ir_design_within/partition u_part \
+		$(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/design_within.txt
+	if python3 scripts/ir_design.py tests/cases/ir_design_sum_over/top tests/cases/ir_design_sum_over/partition u_part \
+		$(IR_SUPPLY_V) $(IR_FACTOR) $(IR_LIMIT_PCT) $(BUILD)/ir_map/design_sum_over.txt > $(BUILD)/ir_map/design_sum_over.log 2>&1; then \
+		echo "ir_design passed a partition whose drop and the top's add up over the limit"; exit 1; \
+	fi
+	grep '^ir_design: FAIL' $(BUILD)/ir_map/design_sum_over.log
 
 ir-map: ir-map-cases ir-map-$(PART) ir-map-$(TOP)
 
@@ -374,7 +387,8 @@ early: place-partition synth-top
 	signoff run signoff/$(PART).toml --early $(PART_RESULTS)/3_place.odb --out $(BUILD)/signoff/early/$(PART)
 	signoff run signoff/$(TOP).toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early/$(TOP)
 
-# The bench's SA index case fails on a front end that holds bit 5 of the SA field.
+# The bench's SA index case fails on a front end that holds bit 5 of the SA field, and the power virus on a stimulus
+# that leaves out an ICV lane.
 BENCH_CASE = $(BUILD)/bench_case
 bench-case:
 	rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE)
@@ -393,6 +407,14 @@ bench-case:
 		echo "the bench passed a merge that answers an SA read with the written-back entry"; exit 1; \
 	fi
 	grep 'sa_read_behind_write_back' $(BENCH_CASE)/write_back/idle.log | grep -i fail
+	rm -rf $(BENCH_CASE)/virus && mkdir -p $(BENCH_CASE)/virus
+	cp -r rtl model tb $(BENCH_CASE)/virus/
+	sed -i -f tests/cases/virus_icv_lane_skipped.sed $(BENCH_CASE)/virus/tb/arw_tb.sv
+	! grep -q 'item.icv_lane = j % 4;' $(BENCH_CASE)/virus/tb/arw_tb.sv
+	if (cd $(BENCH_CASE)/virus && BUILD=$(BENCH_CASE)/virus/build tb/run.sh virus) > $(BENCH_CASE)/virus/virus.log 2>&1; then \
+		echo "the bench passed a power virus that returns no ICV result on lane 3"; exit 1; \
+	fi
+	grep 'BENCH FAIL.*ICV lane 3 into partition' $(BENCH_CASE)/virus/build/virus.log
 
 # The top's assertion on the merge gate fails on an RTL whose merge gate misses the partitions' busy.
 MERGE_GATE_CASE = $(BUILD)/merge_gate_case

@@ -21,7 +21,7 @@ PIXELS_PER_SQUARE = 2
 
 
 def fail(text):
-    print(f"ir_map: FAIL {text}")
+    print(f"{pathlib.Path(sys.argv[0]).stem}: FAIL {text}")
     sys.exit(1)
 
 
