@@ -31,10 +31,18 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
 est::set_parasitics_src placement
+# The port budgets count from the registers' mean arrival, which the final SDC took at the clock-tree stage: on the
+# extracted parasitics sign-off took another reference pin, and scan_in[7]'s hold read -28.0 ps at SS against
+# -18.3 ps here (r21). Sourced again, the SDC adds delays from the reference pins of the extracted tree.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 eco_report "on the extracted parasitics"
 
-# repair; no resized cell changes its footprint, so that no placed neighbour has to move
+# repair, first within each cell's footprint, so that no placed neighbour has to move
 repair_design -match_cell_footprint
+eco_place_new_cells $block $before
+# what keeping footprints leaves, on the extracted parasitics
+eco_size_slew $block 4
 eco_place_new_cells $block $before
 # setup by threshold voltage alone, which moves no cell and no wire (gate clones and buffers did, run r13)
 repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 0

@@ -140,3 +140,57 @@ proc eco_unroute {block nets edited} {
   puts "eco: [llength $neighbours] old cells abut the edited ones; [llength $touched] nets to route again"
   return [llength $touched]
 }
+
+# The drivers of the pins over their slew limit are swapped a size up in their own family and threshold voltage, a
+# step a round. repair_design estimates the nets that it looks at from placement, and passed the port buffers of the
+# north AXI pins, which drive 106 um of wire over u_part0 and u_part1, at up to 360 ps on the extracted parasitics
+# (r21). Returns the number of swaps.
+proc eco_size_slew {block rounds} {
+  set pattern {^([A-Za-z0-9]+)x([0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$}
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $pattern [$master getName] -> family drive vt]} {
+        dict lappend sizes "$family $vt" [list [$master getWidth] $master]
+      }
+    }
+  }
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+      }
+    }
+    set swapped 0
+    foreach inst [dict keys $drivers] {
+      if {![regexp $pattern [[$inst getMaster] getName] -> family drive vt]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      foreach size [lsort -integer -index 0 [dict get $sizes "$family $vt"]] {
+        if {[lindex $size 0] > $width} {
+          $inst swapMaster [lindex $size 1]
+          incr swapped
+          break
+        }
+      }
+    }
+    puts "eco: slew round [expr {$round + 1}], [dict size $drivers] drivers, $swapped swapped a size up"
+    incr swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $swaps
+}
