@@ -285,7 +285,7 @@ stalled on them (r13). The routed top read 55 ps less setup slack than
 global routing had (r13), hence the margin, which hold repair keeps too.
 Every repair of the top keeps slew 20% under the limit (``SLEW_MARGIN``),
 since 108 pins exceeded it after global routing and 316 after detailed
-routing (r13). Detailed routing of the top runs on 12 threads and
+routing (r13). Detailed routing of the top runs on 14 threads, alone on the machine (about 23 GB), and
 stops after 24 passes.
 
 ECO
@@ -356,32 +356,184 @@ top         M8, M9    1.600         12.0        mesh under the bumps
 Each pitch holds one VDD and one VSS strap. Bumps are on a 48 um grid over
 the whole die, centred on it (6 x 7 bumps on the present die), with VDD and
 VSS alternating in a checkerboard. Each bump feeds sign-off through three
-points on every M9 strap of its net under its 20 um pad. ``scripts/bump_sources.tcl`` reads the
-M9 straps from the top's floorplan and writes these points into
-``signoff/mouhoun_arw.toml``. The M9 straps are offset from the bumps
-(``flow/mouhoun_arw/pdn.tcl``) so that every pad covers two straps of its
-own net, 3 um and 9 um from its centre. At the earlier offset a VSS pad
-covered one strap and a VDD pad two, so VSS was fed at 63 points and VDD at
-126, and the top's power-virus map read VSS 1.82% against VDD 0.99% (r18).
-An estimate by OpenROAD's ``analyze_power_grid`` on r18's layout with the
-virus run's instance powers, which reproduces sign-off's figures on the
-grid as built, gives VSS 1.30% and VDD 1.02% with the new offset.
-
-The IR limit is 3% per rail at 1.25 times power-virus power. Static drop is
-proportional to current, so at the power-virus power itself the limit is
-2.4%. It is split between the levels because their drops add:
-
-==============================================  ========  ==================
-share                                           limit     at 0.7 V (typical)
-==============================================  ========  ==================
-top, bump to partition pins and to top cells    2.0%      14.0 mV
-partition, supply pin to cell                   0.4%      2.8 mV
-==============================================  ========  ==================
+points on every M9 strap of its net under its 20 um pad.
+``scripts/bump_sources.tcl`` reads the M9 straps from the top's floorplan
+and writes these points into ``signoff/mouhoun_arw.toml``. The M9 straps are
+offset from the bumps (``flow/mouhoun_arw/pdn.tcl``) so that every pad
+covers two straps of its own net, 3 um and 9 um from its centre, and each
+rail is fed at 126 points.
 
 The plan's estimate of 60 to 90 mW over the die gives 0.9 to 1.4 W/mm2, so
 the top's M7 to M9 mesh is dense from the first floorplan. Sign-off ``ir``
 adds 0.8 mW to each ``fakeram_256x128``, the difference between the 2.0 mW
 of an access a cycle and the 1.2 mW that its Liberty clock energy gives.
+
+IR drop
+~~~~~~~
+
+The specification's IR limit is 3% per rail at 1.25 times power-virus power.
+Static drop is proportional to current, so at the power-virus power itself
+the limit is 2.4%. It is split between the levels because their drops add:
+
+==============================================  ==============  ==============
+share                                           virus power     1.25 x virus
+==============================================  ==============  ==============
+top, bump to partition pins and to top cells    2.0% (14.0 mV)  2.5% (17.5 mV)
+partition, supply pin to cell                   0.4% (2.8 mV)   0.5% (3.5 mV)
+design                                          2.4% (16.8 mV)  3.0% (21.0 mV)
+==============================================  ==============  ==============
+
+Millivolts are at the typical corner's 0.7 V. Sign-off's ``ir`` check
+applies the two shares at the workload's power (``ir_drop_pct`` in each
+level's limits file). The power-virus figures below come from ``make
+ir-map``, which runs sign-off's power and ir checks on the bench's virus run
+and scales the drop by 1.25.
+
+The levels are analysed apart. The partition's run feeds its M6 supply
+pins at the ideal supply and gives the drop from pin to cell. The top's run
+treats each partition as one load on those pins and gives the drop from the
+bumps to the partitions' pins and to the top's cells. A cell in a partition
+sees both, so the design's figure for a rail is the top's drop at the
+partitions' supply pins plus the partition's drop at its own virus power,
+both at 1.25 times the virus run's power. The top's voltage file holds one
+point for each partition (``u_part0`` to ``u_part3``), and the worst of the
+four is taken. A top cell sees the top's drop alone, so the top's worst cell
+is judged against the top's share. ``make ir-map`` maps each level, and
+``scripts/ir_design.py`` adds the levels and judges each rail's sum against
+3%. The design figures of the runs before r21 were added up in the same
+way, from the voltage files of r18 and of the estimate, and from the maps
+of r13 and r14.
+
+The partition's drop is that of its final layout (r10, 16.1 mW before
+scaling): VDD 1.18 mV (0.17%) and VSS 1.34 mV (0.19%), both at bank clock
+buffers near its north edge, farthest from its supply pins. Note that the
+top's run counts each partition at 14.25 mW, the power of the partition's
+sign-off run at the workload, which is sign-off's default for a hardened
+block, and not at its virus power, so the top's drop at the partition pins
+in those rows is somewhat low. From r21 on, ``make ir-map`` sets each copy
+to the power of the partition's own virus run. SRAM power comes from the banks' Liberty views and
+the added 0.8 mW, so every IR figure here is an estimate.
+
+.. list-table:: Power-virus drop at 1.25 times the virus run's power
+   :header-rows: 1
+
+   * - run
+     - VDD, top cells
+     - VDD, partition pins
+     - VDD, design
+     - VSS, top cells
+     - VSS, partition pins
+     - VSS, design
+   * - r13
+     - 0.93%
+     - 0.92%
+     - 1.09%
+     - 12.16%
+     - 1.63%
+     - 1.82%
+   * - r14
+     - 0.98%
+     - 0.93%
+     - 1.10%
+     - 1.79%
+     - 1.64%
+     - 1.83%
+   * - r18
+     - 0.99%
+     - 0.94%
+     - 1.10%
+     - 1.82%
+     - 1.64%
+     - 1.83%
+   * - r18's layout with r21's M9 offset (estimate)
+     - 1.02%
+     - 0.96%
+     - 1.13%
+     - 1.30%
+     - 1.18%
+     - 1.37%
+   * - r21
+     - not measured yet
+     -
+     -
+     -
+     -
+     -
+
+Design figures are summed before rounding. The top's worst VDD cell in r14
+and r18 is ``clkbuf_0_clk_regs`` and its worst VSS cell
+``clkbuf_1_1__f_merge_clk_regs``, both at x = 126.1 um in the logic column
+between the banks. The virus run drew 90.1 mW at the top in r13 and 91.7 mW
+in r18. The voltage files of r13 and r14 were not kept, so their drops at
+the partition pins were read back from the colour of the pins' square in
+the maps of those runs. ``scripts/ir_map.py`` colours each square on a
+linear scale up to the map's worst drop, and read in the same way, r18's map
+gives its voltage files' figures to within 0.01%. On r13's VSS map, whose
+scale runs to 12.16%, the reading is good to about 0.03%.
+
+In the maps below, each square of 1 um shows the worst drop in it, from blue
+(none) to red at that map's worst drop, white over 3% and black where no
+cell lies. Colours therefore compare only within one map. A partition or a
+bank is black except for one square at its centre, where the top's run
+reports the voltage at its supply pins.
+
+.. figure:: images/arw_partition_ir_VDD.png
+
+   Partition, VDD, r10 (worst 0.17%).
+
+.. figure:: images/arw_partition_ir_VSS.png
+
+   Partition, VSS, r10 (worst 0.19%).
+
+North channel VSS, r13 to r14
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In r13 one row of cells ran along the north channel over each north
+partition. There the core's edge cuts the channel's M6 VSS strap to a 32 nm
+sliver, and the row's ground reached the grid through that sliver alone. The
+map read VSS 12.16% (85.1 mV at ``hold8418``, at (99.1, 321.8) um), and
+sign-off read 9.71% at the workload. r14 raised the rows' keep-out around
+macros to 1.62 um (see Top floorplan), which leaves no row in the north and
+south channels along a partition. VSS fell to 1.79%, with its worst in the
+logic column between the banks, and the drop at the partition pins stayed
+where it was.
+
+.. figure:: images/mouhoun_arw_ir_VSS_r13.png
+
+   Top, VSS, r13, before the fix (worst 12.16%, the row north of the
+   partitions in white).
+
+.. figure:: images/mouhoun_arw_ir_VSS_r14.png
+
+   Top, VSS, r14, after the fix (worst 1.79%).
+
+VSS feed at the bumps, after r18
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Up to r18 the M9 straps had a fixed offset of 3.0 um. A VSS pad then
+covered one strap and a VDD pad two, so VSS was fed at 63 points and VDD at
+126, and in r18 VSS read 1.82% against VDD's 0.99%. The offset is now
+computed from the bump positions (``pdn.tcl``), and the rebuilt top of r21
+is the first layout built with it.
+
+The figures after the fix are an estimate by OpenROAD's
+``analyze_power_grid`` on r18's layout, with the grid rebuilt by the present
+``pdn.tcl``, the kit's resistances, the bump feed points and the virus run's
+instance powers (91.7 mW, the partitions at 14.25 mW as in sign-off). On
+the grid as built, the same estimate gives r18's figures and r18's map, so
+it reproduces sign-off on this layout. With the new offset it gives VSS
+1.30% and VDD 1.02%, and 1.37% and 1.13% for the design. The map after the
+fix is drawn by ``scripts/ir_map.py`` from that estimate's voltage files.
+No map of the rebuilt top exists yet.
+
+.. figure:: images/mouhoun_arw_ir_VSS_r18.png
+
+   Top, VSS, r18, before the fix (worst 1.82%).
+
+.. figure:: images/mouhoun_arw_ir_VSS_r18_offset_estimate.png
+
+   Top, VSS, r18's layout with r21's M9 offset, an estimate and not a
+   sign-off figure (worst 1.30%).
 
 Port budgets
 ------------
