@@ -45,12 +45,14 @@ level              layout                                                files
 =================  ====================================================  ==============================
 ``arw_partition``  run r10, routed, ECO-fixed and signed off               in the ``eco`` variant
                    (SIGNOFF PASS)
-``mouhoun_arw``    run r21, the final top run, rebuilt from synthesis      not made yet
-                   and now in detailed routing
+``mouhoun_arw``    run r21, rebuilt from synthesis, routed, ECO-fixed;     in the ``eco`` variant
+                   not signed off (SIGNOFF FAIL, see below)
 =================  ====================================================  ==============================
 
-The top's files will come from r21 once its routing, ECO and timing views
-are done. None of r21's final timing, sign-off, power or IR figures is in yet.
+The top's files are those of r21's final layout, which is routed clean and
+meets hold but misses setup at SS by 14.1 ps, the slew limit on 11 pins,
+the port window on 5 registers and the clock-pin slew limit on 21 pins (its
+record in ``runs/``). They are views of a layout that is not signed off.
 
 ASAP7 has one set of extraction rules, so the flow extracts one RC corner
 and the one SPEF serves SS, TT and FF alike. Sign-off also times all three
@@ -140,12 +142,24 @@ The row "banks" is the mean over the four bank clock pins. At 20 ps and SS
 the registers' arrivals span 248.7 to 320.4 ps. The table also holds 30,
 60, 120 and 160 ps.
 
-The top's latency at its ``clk`` and ``axi_clk`` pins has not been measured,
-because its views are written only from r21's finished layout. At r21's
-clock-tree stage, on placement parasitics at SS, every group of ``clk``
-(the free registers, the registers behind each clock gate and each
-partition) lay within 21.9 ps of the target of 705.7 ps. These are flow
-figures of a layout that routing and the ECO will still change.
+The top's views of r21 give these arcs at its clock pins (rising edge):
+
+=================  =============  ================  ================
+top view           pin            min               max
+=================  =============  ================  ================
+SS                 ``clk``        255.7 ps          743.7 ps
+SS                 ``axi_clk``    512.5 ps          585.3 ps
+TT                 ``clk``        194.4 ps          554.4 ps
+TT                 ``axi_clk``    378.3 ps          426.9 ps
+FF                 ``clk``        159.8 ps          454.0 ps
+FF                 ``axi_clk``    297.3 ps          331.2 ps
+=================  =============  ================  ================
+
+The minimum of ``clk`` is at the root gates and the banks, which hang near
+the clock root. The mean arrival at the top's own ``clk`` registers, from
+which the port budgets count, is 642.7 ps at SS, 472.8 ps at TT and
+374.6 ps at FF, and at its ``axi_clk`` registers 542.6, 399.2 and 312.7 ps
+(r21's sign-off run).
 
 Resets
 ------
@@ -291,7 +305,9 @@ levels, whose drops add.
 ===============================================  ==============  ================================
 share                                            at virus power  measured
 ===============================================  ==============  ================================
-top, bump to partition pins and to top cells     2.0% (14.0 mV)  not measured yet on r21
+top, bump to partition pins and to top cells     2.0% (14.0 mV)  r21, VDD 1.08% and VSS 1.32% at
+                                                                 the partitions' pins at 1.25
+                                                                 times its virus power
 partition, supply pin to cell                    0.4% (2.8 mV)   r10, VDD 0.17% and VSS 0.19% at
                                                                  1.25 times its virus power
                                                                  (``make ir-map``)
@@ -301,8 +317,10 @@ Millivolts are at TT's 0.7 V. Every drop ahead of the bumps, in the package,
 the board and the regulator, is the chip's own and comes on top of these.
 
 The partition draws 14.25 mW at the sign-off workload (r10), of which
-10.16 mW is in its four window banks. The top's power on r21 has not been
-measured.
+10.16 mW is in its four window banks. The whole design draws 81.5 mW at the
+sign-off workload and 97.5 mW in the power virus (r21, SRAM part an
+estimate). With the partition's own drop added, the design's figure at
+1.25 times virus power is VDD 1.25% and VSS 1.51% (``make ir-map``).
 
 Figures on the SRAM models
 --------------------------

@@ -453,12 +453,12 @@ the added 0.8 mW, so every IR figure here is an estimate.
      - 1.18%
      - 1.37%
    * - r21
-     - not measured yet
-     -
-     -
-     -
-     -
-     -
+     - 0.89%
+     - 1.08%
+     - 1.25%
+     - 1.12%
+     - 1.32%
+     - 1.51%
 
 Design figures are summed before rounding. The top's worst VDD cell in r14
 and r18 is ``clkbuf_0_clk_regs`` and its worst VSS cell
@@ -524,7 +524,10 @@ the grid as built, the same estimate gives r18's figures and r18's map, so
 it reproduces sign-off on this layout. With the new offset it gives VSS
 1.30% and VDD 1.02%, and 1.37% and 1.13% for the design. The map after the
 fix is drawn by ``scripts/ir_map.py`` from that estimate's voltage files.
-No map of the rebuilt top exists yet.
+The rebuilt top, r21, read VSS 1.51% and VDD 1.25% for the design (``make
+ir-map``): its virus run drew 97.5 mW at the top, with each partition copy at
+its own virus power of 16.1 mW, and the worst drops are at the south copies'
+supply pins. Its top cells read VSS 1.12% against 1.82% in r18.
 
 .. figure:: images/mouhoun_arw_ir_VSS_r18.png
 
@@ -534,6 +537,16 @@ No map of the rebuilt top exists yet.
 
    Top, VSS, r18's layout with r21's M9 offset, an estimate and not a
    sign-off figure (worst 1.30%).
+
+.. figure:: images/mouhoun_arw_ir_VSS.png
+
+   Top, VSS, r21 (worst 1.32%, at ``u_part2``'s supply pins; top cells
+   1.12%).
+
+.. figure:: images/mouhoun_arw_ir_VDD.png
+
+   Top, VDD, r21 (worst 1.08%, at ``u_part3``'s supply pins; top cells
+   0.89%).
 
 Port budgets
 ------------

@@ -238,12 +238,12 @@ reason from a report, a review or a failing test.
      - not routed
      - 771 cells added by the clock step, 247 buffers added or taken out by the balance
    * - :doc:`r21_top_rebuild`
-     - d1d0b49
+     - f7695c2
      - mouhoun_arw
-     - rebuilt from synthesis: balanced clock tree, merge gate enable register, M9 offset, bank edge strips; global route; detailed routing killed out of memory beside CI, not run again
-     - -22.9 (global route)
-     - -22.9 (global route)
-     - +9.6 (global route)
+     - rebuilt from synthesis (balanced clock tree, merge gate enable register, M9 offset, bank edge strips), routed, one ECO, final report, GDS, sign-off run (SIGNOFF FAIL: stale pending row, partition run older than the RTL)
+     - -14.1 (sign-off)
+     - -85.7 (sign-off)
+     - +1.3 (sign-off)
      - 0
-     - not routed
-     - 5,725 hold buffers after the tree, 2,516 at global routing
+     - 0 after 8 passes (router), 0 after the ECO
+     - 776 cells added by the ECO, 16 resized; 50,473 standard cells at the top before it (flow count)
