@@ -391,8 +391,8 @@ chain      clock        path                                             flops
 Each top segment holds 744 or 745 flops (r21's stitching) and each
 partition chain 551, or 550 for chain 7 (r10). A partition on its own has
 eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The shift
-simulation passes through all eight chains of r10's layout. It has not run
-on r21.
+simulation passes through all eight chains of r10's layout and all nine of
+r21's top, with the partitions' netlists inside (``make shift-sim``).
 
 Note that from an arbitrary scan-loaded state the first capture cycle can
 find the merge's clock gate closed while a partition shows a commit. This

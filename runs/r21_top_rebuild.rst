@@ -333,7 +333,21 @@ partition copy at its own virus power (16.1 mW): the virus run drew
 VSS 1.51% (the top's drop at ``u_part3``'s and ``u_part2``'s pins, 1.08%
 and 1.32%, plus the partition's 0.17% and 0.19%); the top's cells alone
 read 0.89% and 1.12%, where r18's read 0.99% and 1.82% with the old M9
-offset. ``make handoff`` wrote both levels' views from these layouts.
+offset. ``make handoff`` wrote both levels' views from these layouts, and ``make
+shift-sim`` passes through all nine chains of the top (2,944 to 2,949
+flops with the partitions', and 176 on ``axi_clk``). The chains are whole,
+but ``cts_restitch.tcl`` ordered only 688 of chain 6's 744 top flops and 11
+of chain 7's by clock arrival (``scan_chains_cts.txt``): its walk back from
+the chain's end stops at a buffer on the shift path that it does not take
+out, and the flops ahead of that keep their order by location. Sign-off
+found no hold miss in shift mode on this layout.
+
+The partition's sign-off was run again on r10's layout with the present
+RTL and signoff 1.6d: SIGNOFF PASS, 29 checks passed. With it, and the
+routing rows taken off ``signoff/pending``, the top's ``levels`` and
+``routing`` checks run alone (``--only levels,routing``) both pass, so
+every check of the top that still fails is on the pending list; a whole
+sign-off run of the top has not been repeated.
 
 What the next run needs
 -----------------------
