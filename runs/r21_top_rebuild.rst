@@ -349,6 +349,11 @@ routing rows taken off ``signoff/pending``, the top's ``levels`` and
 every check of the top that still fails is on the pending list; a whole
 sign-off run of the top has not been repeated.
 
+``make power-table`` on r21 was started twice: the first start was stopped
+because the partition's sign-off was rewriting the files that it reads,
+and the second was still compiling the gate-level bench of both levels
+when this record was written, so the idle ratio of r21 is not measured.
+
 What the next run needs
 -----------------------
 
