@@ -32,7 +32,7 @@ Figures that rest on the SRAMs' abstract, typical-only models are estimates.
 | slew at 320 ps, clock-pin slew at 60 ps (TT) | met | 11 data pins over at SS, 5 at FF; 21 clock pins over at TT (missed) | r21 |
 | port skew, SS | 56 ps | 62.0 ps, 5 of 744 port registers over (missed) | r21 |
 | clock skew between levels, SS | 56 ps | south copies 71.5 ps before the top's registers, north 31.8 ps (missed) | r21 |
-| idle power / sustained line-rate power (standard cells) | 15% | not measured on r21 (`make power-table` did not finish in time); r18 read 15.4% (missed) | r18 |
+| idle power / sustained line-rate power (standard cells) | 15% | 12.4%: idle 2.81 mW (clock network 1.19 mW), line rate 22.58 mW, power virus 42.11 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks 12.2, 50.7 and 50.7 mW, an estimate | r21 |
 | SLVT share of instances | 25% at most | 0% SLVT, 15.7% LVT of 139,643 instances (`make vt-mix`) | r21 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r21 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r21 |
@@ -59,7 +59,7 @@ more, and the levels check on a partition sign-off report older than the
 RTL change 0892183); the routing and levels checks run alone afterwards pass. What stays open is listed in `signoff/pending`
 with its figure: setup at SS (-14.1 ps), slew after the ECO's rerouting,
 the port window and clock-pin slew of the gated trees' leaf nets, flat
-timing and the skew between levels, the top's mutants (23 of 30) and the idle power ratio, which has not been measured on r21.
+timing and the skew between levels and the top's mutants (23 of 30).
 The causes and the next run's fixes are in `runs/r21_top_rebuild.rst`.
 
 ## Use
