@@ -215,16 +215,28 @@ partition's final layout, at SS, TT and FF, for pin slews from 10 to
 200 ps, and the balance reads the late mean at SS (305 ps at 20 ps of
 slew). The four copies had read 284.5 to 314.5 ps in r13's flat timing
 because the south copies' pins were reached over 130 um of wire at up to
-165 ps of slew. The balance works in five steps:
+165 ps of slew. The balance works in six steps:
 
 #. The tree builder's delay buffers, which it puts ahead of the gates to
    balance its macro and register trees, are taken out (120 on r14's
    placement).
 #. Each gate gets a ``BUFx12`` beside its output, since an ``ICGx1`` cannot
-   drive a tree's root wire, and each leaf buffer more than 10 um from the
-   centroid of its registers moves to it. The tree builder had left the
-   leaves of the inference's gated trees in the logic column between the
-   banks, and 209 clock pins read more than 60 ps of slew at TT (r13).
+   drive a tree's root wire. Each partition's clock pin gets a ``BUFx12``
+   1.5 um outside the partition's edge in front of it, and the wire from
+   its gate's drive buffer a repeater every 60 um: one buffer for each
+   north copy, three for each south copy, whose pins lie 128 to 132 um
+   from the gates. In r21, with one ``BUFx12`` at the gate, the south pins
+   read 221 to 230 ps of slew on the estimate and 115 to 120 ps extracted,
+   so the balance took their insertion, and their wire, longer than
+   routing gave them, and they sat 71 ps before the top's registers. Each
+   leaf net of registers whose loads span more than 30 um (half perimeter)
+   is cut in parts that span less, each part with a copy of the leaf
+   buffer at its centre (r21: leaves of small gated groups spanning up to
+   139 um, and 21 clock pins over 60 ps of slew at TT), and a leaf buffer
+   more than 10 um from the centroid of its registers moves to it. Leaves
+   that serve only clock gates stay as the tree builder made them: split,
+   they lengthened the nets above them and took the merge's gated groups
+   26 to 52 ps later (a trial of r22).
 #. The delay that each group lacks is added in ``BUFx4`` chains, top down:
    a gate takes what every group below it lacks, and the rest goes further
    down. A root gate takes its delay after it, where an idle gate stops it,
@@ -232,8 +244,16 @@ because the south copies' pins were reached over 130 um of wire at up to
    time that its enable has. Only the free registers take delay on the
    ungated tree.
 #. Two rounds correct each group at its own entry on the measured delays.
-#. A root gate whose enable then misses setup takes buffers of its delay
-   from after it to ahead of it.
+#. A root gate whose enable then has less than 20 ps of setup slack takes
+   buffers of its delay from after it to ahead of it.
+#. A group whose latest register lies further after the mean of every
+   register of ``clk`` than its earliest lies before it, by more than a
+   chain buffer, loses a buffer at its entry, and one the other way gains
+   one. Sign-off centres the port window on that mean. The free tree's
+   registers spread from -7.4 to +67.4 ps about it on r22's placement,
+   six of its leaves behind one 60 um net from a level-3 buffer; with a
+   buffer fewer at its root, every register of ``clk`` lay within
+   38.2 ps of the mean.
 
 On run r14's placement the groups then lay within 21 ps of 737.8 ps, and
 every top register of ``clk`` within 51.7 ps of their mean, against 56 ps
@@ -279,7 +299,13 @@ off): repair_design, setup repair to a margin of 30 ps
 (``GRT_SETUP_MARGIN``), then delay on short scan inputs alone
 (``flow/mouhoun_arw/scan_hold.tcl``: a chain of ``BUFx2`` cells between a
 scan input and its net, so that no functional load sees them), then the
-flow's hold repair. On the global-route parasitics the shift steps into
+flow's hold repair. The clock network's buffers and inverters are held
+from these repairs (``setDoNotTouch``) and released after them: in r21 the
+setup repair here swapped ten ``BUFx12`` of the trunk and the free tree to
+LVT, which took the groups below them 37 to 90 ps earlier than the tree had
+balanced them. The clock gates are not held, since a held gate stops the
+repair of the signal net on its enable (RSZ-3006). On the global-route
+parasitics the shift steps into
 ``u_inference`` missed hold by up to 124 ps, and the flow's repair alone
 stalled on them (r13). The routed top read 55 ps less setup slack than
 global routing had (r13), hence the margin, which hold repair keeps too.

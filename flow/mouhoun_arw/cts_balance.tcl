@@ -10,6 +10,15 @@ namespace eval cts_balance {
   variable chain_master BUFx4_ASAP7_75t_R
   variable drive_master BUFx12_ASAP7_75t_R
   variable serial 0
+  # A leaf net whose loads span more than this (half perimeter of their box, in um) is split: in run r21 the leaves
+  # of small gated groups spanned up to 139 um under one BUFx12 and gave the clock pins 130.8 ps of slew at TT.
+  variable leaf_span_um 30.0
+  # A partition's clock pin gets a buffer in front of it, and the wire from its gate's drive buffer a repeater every
+  # repeat_um: the south copies' pins were driven over 113 um from the spine's north end, at 120 ps of slew routed
+  # and 221 to 230 ps estimated, so that the tree balanced them on an insertion that routing did not give (r21).
+  variable repeat_um 60.0
+  # setup slack that a root gate's enable keeps at this stage, in ps, for what routing takes from it
+  variable enable_margin 20.0
 }
 
 # latest arrival of the rising clock edge at a pin, in seconds, at whichever corner is slowest
@@ -336,12 +345,68 @@ proc cts_balance::plan {block contexts context needs step offset} {
   return $added
 }
 
-# leaf buffers moved to the centroid of their loads, where they stand further than limit_um from it
-proc cts_balance::relocate_leaves {block limit_um} {
+# half perimeter of the box around points {iterm x y}, in database units
+proc cts_balance::span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+    [tcl::mathfunc::min {*}$ys]}]
+}
+
+# points cut in halves across their longer side until each part spans at most limit
+proc cts_balance::bisect {points limit} {
+  if {[llength $points] < 2 || [cts_balance::span $points] <= $limit} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cts_balance::bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [cts_balance::bisect [lrange $sorted $half end] $limit]]
+}
+
+proc cts_balance::centre {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc cts_balance::place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# The leaf nets of the tree, each buffer's net that serves registers or SRAMs: where their loads span more
+# than leaf_span_um, the loads are cut into parts that span less, and each part gets a buffer of the driver's master
+# at its centre. A tree buffer is copied beside itself on its input net, so that the parts keep their depth; a gate's
+# drive buffer, which an ICGx1 drives, keeps its net and drives a buffer for each part. A leaf that spans less keeps
+# its buffer, moved to the centre of its loads where it stands further than 10 um from it. Nets that serve clock gates
+# alone are left as the tree builder made them: split, the leaves of the merge gate's tree lengthened the nets above
+# them, and every gated group of the merge came 26 to 52 ps later (a trial of this stage on r21's placement).
+# Returns {moved split added}.
+proc cts_balance::split_leaves {block} {
+  variable leaf_span_um
   set dbu [$block getDefUnits]
-  set moved 0
+  set limit [expr {int($leaf_span_um * $dbu)}]
+  set leaves {}
   foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -349,43 +414,182 @@ proc cts_balance::relocate_leaves {block limit_um} {
       continue
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_R"} {
+    if {[cts_balance::kind $inst] ne "buffer" || [regexp {^(clk_(port|root|units)_buffer|cts_pin_)} [$inst getName]]} {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    set loads 0
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
+    set served 0
+    set partition 0
+    foreach iterm [cts_balance::loads $net] {
+      switch [cts_balance::kind [$iterm getInst]] {
+        sink {
+          set served 1
+        }
+        partition {
+          set partition 1
+        }
       }
+    }
+    if {$served && !$partition} {
+      lappend leaves $net
+    }
+  }
+  set moved 0
+  set split 0
+  set added 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set points {}
+    foreach iterm [cts_balance::loads $net] {
       lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
-      set load_master [[$iterm getInst] getMaster]
-      if {[string match *DFF* [$load_master getName]] || [string match SDF* [$load_master getName]]} {
-        incr registers
+      if {$found} {
+        lappend points [list $iterm [expr {int($x)}] [expr {int($y)}]]
       }
     }
-    if {!$registers} {
+    if {![llength $points]} {
       continue
     }
-    set centre_x [expr {$sum_x / $loads}]
-    set centre_y [expr {$sum_y / $loads}]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
-    if {$distance <= $limit_um} {
+    set parts [cts_balance::bisect $points $limit]
+    if {[llength $parts] == 1} {
+      lassign [cts_balance::centre $points] centre_x centre_y
+      lassign [$driver getAvgXY] found x y
+      if {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu > 10.0} {
+        cts_balance::place_at $inst $centre_x $centre_y
+        incr moved
+      }
       continue
     }
     set master [$inst getMaster]
-    $inst setLocation [expr {int($centre_x - [$master getWidth] / 2)}] [expr {int($centre_y - [$master getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
-    puts [format "cts_balance: %s moved %.1f um to the centroid of its %d loads" [$inst getName] $distance $loads]
-    incr moved
+    set drive [string match cts_balance_drive_* [$inst getName]]
+    set input [[$inst findITerm A] getNet]
+    set first 1
+    foreach part $parts {
+      lassign [cts_balance::centre $part] centre_x centre_y
+      if {$first && !$drive} {
+        cts_balance::place_at $inst $centre_x $centre_y
+        set first 0
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master cts_split_$added]
+      set output [odb::dbNet_create $block cts_split_net_$added]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [expr {$drive ? $net : $input}]
+      [$buffer findITerm Y] connect $output
+      foreach point $part {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      cts_balance::place_at $buffer $centre_x $centre_y
+      incr added
+    }
+    puts [format "cts_balance: %s, %d loads over %.1f um, cut into %d parts" [$net getName] [llength $points] \
+      [expr {double([cts_balance::span $points]) / $dbu}] [llength $parts]]
+    incr split
   }
-  return $moved
+  return [list $moved $split $added]
+}
+
+# Each partition's clock pin gets a buffer just outside the partition's edge in front of it, and the wire from its
+# gate's drive buffer a repeater every repeat_um on the way. Returns the buffers added.
+proc cts_balance::partition_pins {block} {
+  variable drive_master
+  variable repeat_um
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $drive_master]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[cts_balance::kind $inst] ne "partition"} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set gap [expr {round(1.5 * $dbu)}]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {[$box yMin] - $gap - [$master getHeight] / 2}]
+    } else {
+      set y [expr {[$box yMax] + $gap + [$master getHeight] / 2}]
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
+    set distance [expr {(abs($from_x - $pin_x) + abs($from_y - $y)) / $dbu}]
+    set count [expr {max(1, int(ceil($distance / $repeat_um)))}]
+    set driver $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set buffer [odb::dbInst_create $block $master cts_pin_${name}_$i]
+      set output [odb::dbNet_create $block cts_pin_${name}_net_$i]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $driver
+      [$buffer findITerm Y] connect $output
+      set fraction [expr {double($i) / $count}]
+      cts_balance::place_at $buffer [expr {$from_x + ($pin_x - $from_x) * $fraction}] \
+        [expr {$from_y + ($y - $from_y) * $fraction}]
+      set driver $output
+      incr added
+    }
+    $pin disconnect
+    $pin connect $driver
+    puts [format "cts_balance: %s/clk %.1f um from its drive buffer, %d buffers" $name $distance $count]
+  }
+  return $added
+}
+
+# Each group's own registers spread about its mean, most in the free tree, whose leaves the tree builder left up to
+# 67 ps apart (on r21's placement, with a late tail of six leaves behind one 60 um net). Sign-off centres the port
+# window on the mean of every register of clk, so a group whose latest register is further after that mean than its
+# earliest is before it, by more than a chain buffer, loses a buffer at its entry, and one the other way gains one.
+# Returns {mean shortened lengthened}.
+proc cts_balance::centre_groups {block contexts step} {
+  set all {}
+  set spans {}
+  dict for {name context} $contexts {
+    set times {}
+    foreach iterm [dict get $context sinks] {
+      if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set time [cts_balance::arrival [cts_balance::sta_pin $iterm]]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times]} {
+      lappend all {*}$times
+      dict set spans $name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set shortened 0
+  set lengthened 0
+  dict for {name span} $spans {
+    lassign $span earliest latest
+    set imbalance [expr {($latest - $mean) + ($earliest - $mean)}]
+    if {abs($imbalance) <= $step} {
+      continue
+    }
+    if {[llength [dict get $contexts $name children]] || $name eq ""} {
+      set entries [cts_balance::own_entries [cts_balance::context_net $block $contexts $name]]
+    } else {
+      set entries [list [cts_balance::pad_pin $contexts $name]]
+    }
+    foreach entry $entries {
+      if {$imbalance > 0} {
+        if {[llength [cts_balance::own_chain $entry]]} {
+          cts_balance::shorten $entry 1
+          incr shortened
+        }
+      } else {
+        cts_balance::chain $block $entry 1
+        incr lengthened
+      }
+    }
+    puts [format "cts_balance: %s, registers from %+.1f to %+.1f ps about the mean of %.1f ps" \
+      [expr {$name eq "" ? "clk free" : $name}] [expr {($earliest - $mean) * 1e12}] [expr {($latest - $mean) * 1e12}] \
+      [expr {$mean * 1e12}]]
+  }
+  return [list $mean $shortened $lengthened]
 }
 
 proc cts_balance::report {title groups target} {
@@ -455,7 +659,9 @@ foreach inst [$block getInsts] {
   incr drives
 }
 puts "cts_balance: $drives gates got a drive buffer"
-puts "cts_balance: [cts_balance::relocate_leaves $block 10.0] leaf buffers moved to their loads"
+puts "cts_balance: [cts_balance::partition_pins $block] buffers on the partitions' clock pins"
+lassign [cts_balance::split_leaves $block] moved split added
+puts "cts_balance: $moved leaf buffers moved to their loads, $split leaves split by $added buffers"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -537,7 +743,8 @@ for {set round 1} {$round <= 2} {incr round} {
   sta::find_timing 1
 }
 
-# A root gate whose enable misses setup takes buffers of its delay from after it to ahead of its clock pin.
+# A root gate whose enable has less than enable_margin of setup slack takes buffers of its delay from after it to
+# ahead of its clock pin.
 for {set round 1} {$round <= 2} {incr round} {
   set moved 0
   dict for {name context} $contexts {
@@ -545,11 +752,12 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     set slack [get_property [get_pins $name/ENA] slack_max]
-    if {$slack eq "INF" || $slack >= 0} {
+    if {$slack eq "INF" || $slack >= $cts_balance::enable_margin} {
       continue
     }
     set entry [dict get $context entry]
-    set count [expr {min(int(ceil(-$slack * 1e-12 / $step)), [llength [cts_balance::own_chain $entry]])}]
+    set count [expr {min(int(ceil(($cts_balance::enable_margin - $slack) * 1e-12 / $step)), \
+      [llength [cts_balance::own_chain $entry]])}]
     if {$count <= 0} {
       puts [format "cts_balance: enable of %s at %.1f ps, no delay after the gate to move" $name $slack]
       continue
@@ -562,6 +770,14 @@ for {set round 1} {$round <= 2} {incr round} {
   if {!$moved} {
     break
   }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::find_timing 1
+}
+lassign [cts_balance::centre_groups $block $contexts $step] mean shortened lengthened
+if {$shortened || $lengthened} {
+  puts "cts_balance: groups centred on the registers' mean, $shortened entries a buffer shorter, $lengthened longer"
   global_connect
   detailed_placement
   estimate_parasitics -placement

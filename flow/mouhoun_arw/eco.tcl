@@ -38,22 +38,52 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 eco_report "on the extracted parasitics"
 
-# repair, first within each cell's footprint, so that no placed neighbour has to move
-repair_design -match_cell_footprint
+# The clock network's buffers and inverters are held from repair, as at global routing (grt_repair.tcl), and
+# released before the database is written: a threshold voltage swap of a clock buffer moves every register below it
+# against the port window and the partitions (run r21, at global routing).
+set clock_cells {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && $driver ne "" && \
+    [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    lappend clock_cells [$driver getInst]
+  }
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+# the cells' own limit, the Liberty default of every standard cell library of the kit, in the SDC's ps
+set eco_slew_limit 320
+# Setup slack that the threshold voltage swap and hold repair keep (ps), and how far under the limit slew is repaired
+# (percent): r21's rerouted nets took 14.1 ps of setup and up to 5% of slew from what the ECO estimated.
+set eco_setup_margin 15
+set eco_slew_margin 10
+
+# repair, first within each cell's footprint, so that no placed neighbour has to move. Slew is repaired to
+# eco_slew_margin percent under the limit, since the nets that the ECO routes again come out longer than estimated:
+# r21's ECO left 11 pins over the limit at SS (worst 335.2 ps, 5% over) on nets that it had rerouted.
+repair_design -match_cell_footprint -slew_margin $eco_slew_margin
 eco_place_new_cells $block $before
 # what keeping footprints leaves, on the extracted parasitics
+set_max_transition [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}] [current_design]
 eco_size_slew $block 4
+set_max_transition $eco_slew_limit [current_design]
 eco_place_new_cells $block $before
 # setup by threshold voltage alone, which moves no cell and no wire (gate clones and buffers did, run r13)
-repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 0
+# Setup keeps eco_setup_margin, and so does hold repair: r21's ECO kept 0 ps.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin $eco_setup_margin
 eco_report "after repair_design and the threshold voltage swap"
 set scan_hold::legalize {eco_place_new_cells $block $before}
 set scan_hold::prefix eco_hold
 scan_hold::repair $::env(HOLD_SLACK_MARGIN) extracted 3
-repair_timing -hold -hold_margin 8 -setup_margin 0 -match_cell_footprint
+repair_timing -hold -hold_margin 8 -setup_margin $eco_setup_margin -match_cell_footprint
 eco_place_new_cells $block $before
 check_placement -verbose
 eco_report "after hold repair"
+
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 
 lassign [eco_edits $block $before] added changed swapped edited
 puts "eco: $added cells added, $changed moved or resized, $swapped swapped to another threshold voltage in place"

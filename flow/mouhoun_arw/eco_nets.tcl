@@ -174,7 +174,7 @@ proc eco_size_slew {block rounds} {
     }
     set swapped 0
     foreach inst [dict keys $drivers] {
-      if {![regexp $pattern [[$inst getMaster] getName] -> family drive vt]} {
+      if {[$inst isDoNotTouch] || ![regexp $pattern [[$inst getMaster] getName] -> family drive vt]} {
         continue
       }
       set width [[$inst getMaster] getWidth]

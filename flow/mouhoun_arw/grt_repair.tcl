@@ -14,6 +14,31 @@ source $::env(PROJECT_DIR)/flow/mouhoun_arw/scan_hold.tcl
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 
 namespace eval grt_repair {}
+
+# The clock network's buffers and inverters are not repair's to change: in run r21 the setup repair here swapped ten
+# BUFx12 of the trunk and of the free tree to LVT, which moved the registers below them 37 to 90 ps earlier than the
+# tree had balanced them, and with them the port window and the partitions' place against the registers. They are
+# held for the repairs of this stage and released at its end, since the ECO edits the database again. The clock
+# gates are not held: their enable pins belong to signal nets that repair buffers (RSZ-3006 on a held gate), and
+# no repair changed a gate in r21.
+proc grt_repair::clock_cells {block} {
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && $driver ne "" && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      dict set cells [$driver getInst] 1
+    }
+  }
+  return [dict keys $cells]
+}
+proc grt_repair::hold_clock {cells held} {
+  foreach inst $cells {
+    $inst setDoNotTouch $held
+  }
+}
 proc grt_repair::report {title} {
   puts "grt_repair: $title"
   report_worst_slack -max
@@ -21,6 +46,10 @@ proc grt_repair::report {title} {
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
 }
+
+set clock_cells [grt_repair::clock_cells [ord::get_db_block]]
+grt_repair::hold_clock $clock_cells 1
+puts "grt_repair: [llength $clock_cells] buffers and inverters of the clock network held from repair"
 
 estimate_parasitics -global_routing
 grt_repair::report "before repair"
@@ -53,3 +82,4 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 estimate_parasitics -global_routing
 grt_repair::report "after repair"
+grt_repair::hold_clock $clock_cells 0
