@@ -1,8 +1,9 @@
 r22: the top rebuilt from the clock tree on r21's placement
 ==========================================================
 
-The top was rebuilt from the clock-tree stage on r21's placement (the
-``base`` variant's ``3_place.odb``, RTL and synthesis unchanged), with the
+The top was rebuilt from the clock-tree stage at commit a589758 on r21's
+placement (the ``base`` variant's ``3_place.odb``, RTL and synthesis
+unchanged), with the
 fixes that r21's sign-off and a comparison of its layout called for. The
 partition was not built again.
 

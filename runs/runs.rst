@@ -247,3 +247,13 @@ reason from a report, a review or a failing test.
      - 0
      - 0 after 8 passes (router), 0 after the ECO
      - 776 cells added by the ECO, 16 resized; 50,473 standard cells at the top before it (flow count)
+   * - :doc:`r22_top_clock_rebuild`
+     - a589758
+     - mouhoun_arw
+     - rebuilt from the clock tree on r21's placement (partition pin buffers, leaves split, groups centred on the register mean, clock buffers held from repair); global routing
+     - -11.3 (global route)
+     - -18.0 (global route)
+     - +4.9 (global route)
+     - 0
+     - not run
+     - 189 leaf-split and 8 partition pin buffers, 276 chain buffers
