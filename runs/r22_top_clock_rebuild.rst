@@ -177,3 +177,37 @@ gate of the ICV port. No pin was over the slew limit after repair. Before
 repair the worst slews were scan inputs and flop outputs at 640 to 936 ps,
 nets that the scan stitching and the tree's hold buffers had left to this
 stage's ``repair_design``.
+
+Detailed routing and final report
+---------------------------------
+
+``make route-top``, 14 threads, 1 h 15 min, 23.3 GB at its peak. The
+violations fell from 22,205 after the first pass to 0 after the ninth
+(5,339, 4,182, 458, 39, 21, 16, 16, 0). 498,544 um of wire and 477,509
+vias. The final report (``make final-top``, 8 min) read, with the flow's
+parasitics from its own extraction: setup -56.3 ps at SS, TNS
+-1,349.9 ps; hold -16.3 ps; 18 slew violators (r21: -33.4 ps, -220.3 ps,
+-18.3 ps, 20 violators); 50,515 standard cells with taps and without fill.
+
+ECO
+---
+
+``make eco-top`` from the routed database. ``eco.tcl`` read, on the
+extracted parasitics, setup -56.3 ps (worst endpoint an input of
+``u_assoc_table/gen_bank[2]``'s bank), hold -24.3 ps, 18 pins over the slew
+limit (``output465/Y`` at 422.1 ps, the port buffers of the north AXI
+pins). ``repair_design`` to 10% under the limit resized 12 cells and put
+19 buffers on 44 nets, the ECO's own slew sizing swapped 28 drivers a size
+up, and the threshold voltage swap, keeping 15 ps of setup, took 36 cells
+to LVT: setup +15.1 ps on the ECO's parasitics. The scan delays (403
+buffers) and hold repair (3 buffers) left setup +15.6 ps and hold +8.0 ps;
+662 cells added, 39 moved or resized, 36 swapped in place.
+
+The ECO's report after repair listed about 200 of the partitions' input
+pins over 320 ps of slew (up to 695.2 ps at ``u_part3/fe_in_desc[7]``):
+after its own slew sizing, ``eco.tcl`` set the design's limit back to
+320 ps, and a design limit applies to every pin, the partitions' inputs
+too, whose Liberty view sets none. Sign-off does not limit those pins, and
+no repair of this run acted on them. ``eco.tcl`` now sets the design's
+limit to 1e9 after the sizing, which leaves each cell its own; that change
+was made after this run and has not been run.

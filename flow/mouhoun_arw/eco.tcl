@@ -67,7 +67,10 @@ eco_place_new_cells $block $before
 # what keeping footprints leaves, on the extracted parasitics
 set_max_transition [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}] [current_design]
 eco_size_slew $block 4
-set_max_transition $eco_slew_limit [current_design]
+# OpenSTA has no unset_max_transition, and a design limit applies to every pin, the partitions' inputs too, whose
+# Liberty view sets none: restored to the cells' 320 ps, it named 200 partition input pins at up to 695 ps in r22's
+# ECO, which sign-off does not limit. A limit far above any slew leaves each cell's own.
+set_max_transition 1e9 [current_design]
 eco_place_new_cells $block $before
 # setup by threshold voltage alone, which moves no cell and no wire (gate clones and buffers did, run r13)
 # Setup keeps eco_setup_margin, and so does hold repair: r21's ECO kept 0 ps.
