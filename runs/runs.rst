@@ -250,10 +250,10 @@ reason from a report, a review or a failing test.
    * - :doc:`r22_top_clock_rebuild`
      - a589758
      - mouhoun_arw
-     - rebuilt from the clock tree on r21's placement (partition pin buffers, leaves split, groups centred on the register mean, clock buffers held from repair); global routing
-     - -11.3 (global route)
-     - -18.0 (global route)
-     - +4.9 (global route)
+     - rebuilt from the clock tree on r21's placement (partition pin buffers, leaves split, groups centred on the register mean, clock buffers held from repair); routed, final report; ECO repair on its own parasitics
+     - -56.3 (final report), +15.6 (ECO's estimate)
+     - -1,349.9 (final report)
+     - -16.3 (final report), +8.0 (ECO's estimate)
      - 0
-     - not run
+     - 0 after 9 passes (router)
      - 189 leaf-split and 8 partition pin buffers, 276 chain buffers

@@ -62,9 +62,10 @@ the port window and clock-pin slew of the gated trees' leaf nets, flat
 timing and the skew between levels and the top's mutants (23 of 30).
 The causes and the next run's fixes are in `runs/r21_top_rebuild.rst`.
 Run r22 rebuilds the top from the clock tree with those fixes (commit
-a589758, `runs/r22_top_clock_rebuild.rst`); it has reached global routing
-(no overflow, setup -11.3 ps and hold +4.9 ps on global-route parasitics)
-and is not signed off, so the table above still gives r21.
+a589758, `runs/r22_top_clock_rebuild.rst`); it is routed with no
+violations, and its ECO, whose repair read setup +15.6 ps and hold +8.0 ps
+on its own parasitics, had not finished routing at commit 3674f1c. It is
+not signed off, so the table above still gives r21.
 
 ## Use
 
