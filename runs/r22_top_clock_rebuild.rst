@@ -211,3 +211,22 @@ too, whose Liberty view sets none. Sign-off does not limit those pins, and
 no repair of this run acted on them. ``eco.tcl`` now sets the design's
 limit to 1e9 after the sizing, which leaves each cell its own; that change
 was made after this run and has not been run.
+
+The ECO's routing (``eco_route.sh``, 12 threads) stopped once with
+DRT-1231 at one pin (``u_axi/u_events/g_verdict[4].u_count/value[18]``'s
+``SE``), destroyed the wires of its 5 nets and routed on the second try:
+10,410, 1,030, 565, 27, 8, 8 and 0 violations. ``make eco-top`` took
+1 h 27 min in all (02:15 to 03:42). The final report of the ECO's layout
+read, with the flow's own extraction: setup -12.6 ps at SS, TNS -26.4 ps;
+hold +0.1 ps; no pin over the slew limit; 51,177 standard cells with taps
+and without fill (r21 after its ECO, by sign-off: setup -14.1 ps, 11 pins
+over the slew limit at SS).
+
+.. image:: ../doc/images/mouhoun_arw_r22_route.png
+   :width: 320
+
+.. image:: ../doc/images/mouhoun_arw_r22_clocks.png
+   :width: 320
+
+The pictures are the flow's final report's own (``final_all`` and
+``final_clocks`` of the ``eco`` variant), scaled to 640 pixels.
