@@ -230,3 +230,62 @@ over the slew limit at SS).
 
 The pictures are the flow's final report's own (``final_all`` and
 ``final_clocks`` of the ``eco`` variant), scaled to 640 pixels.
+
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/mouhoun_arw.toml -j 14 --only
+corners,parasitics,slack,clocks,electrical`` on the ECO's layout, at
+commit e45c001, 21 minutes (the clocks check 1,153 s). The run is no
+sign-off: the other checks (DRC, LVS, IR, power, the logic and function
+groups, levels) were not run on r22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r22
+     - r21 (whole sign-off)
+   * - setup at SS, func
+     - -5.2 ps, 2 of 13,776 endpoints, 7.3 ps in all
+       (``u_merge/full_sel[5]`` into ``u_assoc_table/gen_bank[2]``'s
+       ``wd_in[14]``)
+     - -14.1 ps, 12 endpoints, 85.7 ps in all
+   * - hold, every mode and corner
+     - +3.0 ps
+     - +1.3 ps
+   * - slew and capacitance
+     - no pin over its limit
+     - 11 pins over at SS, 5 at FF
+   * - port window at SS (56 ps)
+     - 64.8 ps, 1 of 743 port registers
+       (``u_clock_control/enable_q[1]`` at 759.5 ps, mean 694.7 ps);
+       TT and FF within
+     - 62.0 ps, 5 of 744
+   * - clock-pin slew at TT (60 ps)
+     - within on every pin
+     - 130.8 ps, 21 pins over
+   * - corners, parasitics
+     - pass
+     - pass
+
+``electrical`` failed only on its pending row, which named nothing open any
+more; the row is gone. The setup miss is on the bank's write-data input, as
+in r21: the ECO kept 15 ps of setup on its parasitics and sign-off read
+20.8 ps less after the ECO's rerouting. The one port register outside the
+window is the partition gate's enable register in ``u_clock_control``,
+65 ps after the mean; why it sits there was not read.
+
+What the next run needs
+-----------------------
+
+- The whole sign-off and the own checks (flat timing, IR, power table,
+  vt-mix, utilization, shift simulation) on r22.
+- The ECO's setup margin at the banks' write-data inputs, where its
+  rerouting took 20.8 ps (a larger margin on paths into the banks, or hold
+  buffers placed at the bank pins).
+- The port register ``u_clock_control/enable_q[1]`` brought into the
+  window: its leaf, and why the centring left it 65 ps after the mean.
+- The root gates' enables from the partitions' credit returns, still the
+  worst at the clock-tree stage: the RTL change that the review's proof
+  covers.

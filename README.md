@@ -21,16 +21,18 @@ west edge and the ICV pins on the east.
 
 The partition's figures are from r10 (signed off, and signed off again on the
 present RTL); the top's from r21, built and signed off at commit f7695c2, with
-the own checks run on the same layout (`runs/r21_top_rebuild.rst`).
+the own checks run on the same layout (`runs/r21_top_rebuild.rst`), except
+the rows marked r22: sign-off's timing checks run alone on r22's final top,
+built at commit a589758 (`runs/r22_top_clock_rebuild.rst`).
 Figures that rest on the SRAMs' abstract, typical-only models are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51%, the top's drop at the partitions' supply pins plus the partition's own (top cells alone 0.89% and 1.12%), at 1.25 x the virus run's 97.5 mW at the top with each partition at its own 16.1 mW (`make ir-map`); SRAM power is an estimate | r21, r10 |
-| setup and hold in every mode, by sign-off (partitions by their views) | met | partition met (+37.1 ps setup, +3.4 ps hold); top: setup -14.1 ps at SS on 12 endpoints (missed), hold met (+1.3 ps) | r10, r21 |
+| setup and hold in every mode, by sign-off (partitions by their views) | met | partition met (+37.1 ps setup, +3.4 ps hold); top: setup -5.2 ps at SS on 2 endpoints (missed), hold met (+3.0 ps), by sign-off's timing checks run alone (r21, whole sign-off: -14.1 ps on 12) | r10, r22 |
 | setup and hold across both levels, flat (`make flat-timing`) | met | setup -19.1 ps at SS on 12 endpoints, hold -21.7 ps at the west ports (missed) | r21 |
-| slew at 320 ps, clock-pin slew at 60 ps (TT) | met | 11 data pins over at SS, 5 at FF; 21 clock pins over at TT (missed) | r21 |
-| port skew, SS | 56 ps | 62.0 ps, 5 of 744 port registers over (missed) | r21 |
+| slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over either limit, by sign-off's timing checks run alone (r21: 11 data pins and 21 clock pins over) | r22 |
+| port skew, SS | 56 ps | 64.8 ps, 1 of 743 port registers over (missed), by sign-off's timing checks run alone (r21: 62.0 ps, 5 over) | r22 |
 | clock skew between levels, SS | 56 ps | south copies 71.5 ps before the top's registers, north 31.8 ps (missed) | r21 |
 | idle power / sustained line-rate power (standard cells) | 15% | 12.4%: idle 2.81 mW (clock network 1.19 mW), line rate 22.58 mW, power virus 42.11 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks 12.2, 50.7 and 50.7 mW, an estimate | r21 |
 | SLVT share of instances | 25% at most | 0% SLVT, 15.7% LVT of 139,643 instances (`make vt-mix`) | r21 |
@@ -61,11 +63,15 @@ with its figure: setup at SS (-14.1 ps), slew after the ECO's rerouting,
 the port window and clock-pin slew of the gated trees' leaf nets, flat
 timing and the skew between levels and the top's mutants (23 of 30).
 The causes and the next run's fixes are in `runs/r21_top_rebuild.rst`.
-Run r22 rebuilds the top from the clock tree with those fixes (commit
-a589758, `runs/r22_top_clock_rebuild.rst`); it is routed with no
-violations, and its ECO, whose repair read setup +15.6 ps and hold +8.0 ps
-on its own parasitics, had not finished routing at commit 3674f1c. It is
-not signed off, so the table above still gives r21.
+Run r22 rebuilt the top from the clock tree with those fixes (commit
+a589758, `runs/r22_top_clock_rebuild.rst`): routed and ECO-fixed with no
+violations, its timing checks of sign-off, run alone at commit e45c001
+(`signoff run ... --only corners,parasitics,slack,clocks,electrical`), miss
+setup by 5.2 ps on 2 endpoints and the port window by 8.8 ps on one
+register, and pass slew, capacitance and clock-pin slew. The whole sign-off,
+flat timing, IR, power and the other own checks have not run on r22, so the
+other rows of the table still give r21; rows marked r22 come from that
+partial run.
 
 ## Use
 
