@@ -274,7 +274,12 @@ more; the row is gone. The setup miss is on the bank's write-data input, as
 in r21: the ECO kept 15 ps of setup on its parasitics and sign-off read
 20.8 ps less after the ECO's rerouting. The one port register outside the
 window is the partition gate's enable register in ``u_clock_control``,
-65 ps after the mean; why it sits there was not read.
+65 ps after the mean. Its leaf, ``clknet_leaf_17_clk_units_regs``, also
+drives association bank 0's clock pin, which ``cts_finish.tcl`` hangs on
+the nearest register leaf after the tree is built; that leaf's registers
+(``u_assoc_table``'s sweep registers, ``u_axi/u_regs/busy``) read the
+worst register clock slew of the clock-tree stage's estimate (59 ps at SS
+on ``sweep_word``). Their arrivals were not compared.
 
 What the next run needs
 -----------------------
@@ -285,7 +290,8 @@ What the next run needs
   rerouting took 20.8 ps (a larger margin on paths into the banks, or hold
   buffers placed at the bank pins).
 - The port register ``u_clock_control/enable_q[1]`` brought into the
-  window: its leaf, and why the centring left it 65 ps after the mean.
+  window: the banks' clock pins on leaves of their own, or the leaf that
+  takes a bank measured as a group of its own in the balance.
 - The root gates' enables from the partitions' credit returns, still the
   worst at the clock-tree stage: the RTL change that the review's proof
   covers.
