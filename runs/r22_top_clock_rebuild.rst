@@ -295,3 +295,15 @@ What the next run needs
 - The root gates' enables from the partitions' credit returns, still the
   worst at the clock-tree stage: the RTL change that the review's proof
   covers.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/mouhoun_arw.toml -j 14`` on the same layout, at
+commit 9bf6b65, 41 minutes: **SIGNOFF OPEN**, 26 checks passed, open only
+on items under pending rows: slack (setup -5.2 ps, as above), clocks (port
+skew 64.8 ps, as above), mutants (23 of 30, unchanged) and record (no top
+row in ``runs/signoff.csv``). Routing, DRC (179 of 891 windows), LVS,
+grid, IR (0.92% on the sign-off workload), power (82.0 mW, clock network
+5.18 mW against r21's 4.79 mW; SRAM power an estimate), levels, goals and
+the logic and function groups passed. The own checks were not run on r22.

@@ -250,10 +250,10 @@ reason from a report, a review or a failing test.
    * - :doc:`r22_top_clock_rebuild`
      - a589758
      - mouhoun_arw
-     - rebuilt from the clock tree on r21's placement (partition pin buffers, leaves split, groups centred on the register mean, clock buffers held from repair); routed, one ECO, final report, GDS, sign-off's timing checks alone (no sign-off)
-     - -5.2 (sign-off timing checks)
-     - -7.3 (sign-off timing checks)
-     - +3.0 (sign-off timing checks)
+     - rebuilt from the clock tree on r21's placement (partition pin buffers, leaves split, groups centred on the register mean, clock buffers held from repair); routed, one ECO, final report, GDS, sign-off run (SIGNOFF OPEN: slack, clocks, mutants, record, all pending)
+     - -5.2 (sign-off)
+     - -7.3 (sign-off)
+     - +3.0 (sign-off)
      - 0
      - 0 after 9 passes (router), 0 after the ECO
      - 189 leaf-split and 8 partition pin buffers, 276 chain buffers; 662 cells added by the ECO; 51,177 standard cells at the top after it (flow count)

@@ -65,13 +65,12 @@ timing and the skew between levels and the top's mutants (23 of 30).
 The causes and the next run's fixes are in `runs/r21_top_rebuild.rst`.
 Run r22 rebuilt the top from the clock tree with those fixes (commit
 a589758, `runs/r22_top_clock_rebuild.rst`): routed and ECO-fixed with no
-violations, its timing checks of sign-off, run alone at commit e45c001
-(`signoff run ... --only corners,parasitics,slack,clocks,electrical`), miss
-setup by 5.2 ps on 2 endpoints and the port window by 8.8 ps on one
-register, and pass slew, capacitance and clock-pin slew. The whole sign-off,
-flat timing, IR, power and the other own checks have not run on r22, so the
-other rows of the table still give r21; rows marked r22 come from that
-partial run.
+violations, its whole sign-off at commit 9bf6b65 ends SIGNOFF OPEN with 26
+checks passed and open only on pending rows: setup -5.2 ps on 2 endpoints,
+the port window (64.8 ps on one register), the top's mutants (23 of 30) and
+the record row. Slew, capacitance and clock-pin slew pass. Flat timing, the
+IR map, the power table and the other own checks have not run on r22, so
+the rows of the table not marked r22 still give r21.
 
 ## Use
 
