@@ -229,8 +229,8 @@ final-top: route-top eco-partition
 # nets detour (-3,688.9 ps of setup); with it (r17) 10 nets came out over 1.5 times their size.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
-ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl eco_route.sh scan_hold.tcl \
-	grt_layers.tcl)
+ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco.tcl eco_clock.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl eco_route.sh \
+	eco_vt.tcl scan_hold.tcl grt_layers.tcl)
 eco-top: final-top
 	scripts/stage $(call stamp,$(TOP)/eco) $(TOP_FINAL)/6_final.gds \
 		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
@@ -244,6 +244,8 @@ eco-top: final-top
 		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco $(TOP_FINAL) 3 \
 			$(TOP_ECO) NUM_CORES=12 ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route && \
+		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && \
+		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt && \
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(TOP_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_*.log
 

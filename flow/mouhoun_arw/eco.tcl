@@ -22,8 +22,11 @@ set before [eco_snapshot $block]
 set_propagated_clock [all_clocks]
 
 remove_fillers
-# Repair reads the extracted parasitics of every net that it has not changed, and estimates those it changes from
-# placement. Global routing ahead of repair gave its own estimates to every net: setup +140.0 ps and hold -208.0 ps
+# The extracted parasitics stand until the first repair command: repair_design then estimates every net from
+# placement, and the repair and hold steps after it judge by estimates (r22's ECO read its worst setup as 15.1 ps
+# after repair_design, where the extracted parasitics of its own database read -4.9 ps on u_merge/full_sel[5] into
+# bank 2, and a placement estimate of that path +149.6 ps). The clock repeaters come before it, and the last setup
+# and hold are mended after routing, on the extracted parasitics, by eco_vt.tcl. Global routing ahead of repair gave its own estimates to every net: setup +140.0 ps and hold -208.0 ps
 # after the clock edits, against -27.3 and -32.8 ps on the extracted parasitics, and hold repair then put in 2,789
 # buffers; with the source set to detailed routing after it, repair_design stopped (EST-0104), and without global
 # routing, on detailed routing as the source, it crashed in its buffering (run r15).
@@ -37,6 +40,16 @@ est::set_parasitics_src placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 eco_report "on the extracted parasitics"
+
+# clock wires that the router took round a bank pair (eco_clock.tcl), on the extracted parasitics, before any repair
+# estimates a net; the SDC is sourced again, so that the port budgets count from the mended tree
+source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_clock.tcl
+set clock_repeaters [eco_clock::repair $block]
+if {[llength $clock_repeaters]} {
+  eco_place_new_cells $block $before
+  source $::env(FLOW_SDC)
+  eco_report "after [llength $clock_repeaters] clock repeaters"
+}
 
 # The clock network's buffers and inverters are held from repair, as at global routing (grt_repair.tcl), and
 # released before the database is written: a threshold voltage swap of a clock buffer moves every register below it
@@ -54,8 +67,8 @@ foreach inst $clock_cells {
 }
 # the cells' own limit, the Liberty default of every standard cell library of the kit, in the SDC's ps
 set eco_slew_limit 320
-# Setup slack that the threshold voltage swap and hold repair keep (ps), and how far under the limit slew is repaired
-# (percent): r21's rerouted nets took 14.1 ps of setup and up to 5% of slew from what the ECO estimated.
+# Setup slack that the threshold voltage swap and hold repair keep on their estimates (ps), and how far under the
+# limit slew is repaired (percent): r21's rerouted nets took up to 5% of slew from what the ECO estimated.
 set eco_setup_margin 15
 set eco_slew_margin 10
 

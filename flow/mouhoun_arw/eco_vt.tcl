@@ -1,0 +1,146 @@
+# The top's ECO, last run: setup and hold by threshold voltage on the routed top and the parasitics that its final
+# report extracted (6_final.spef), after eco.tcl, eco_replay.tcl and eco_route.tcl.
+#
+# eco.tcl repairs on placement estimates once repair_design has run, and those read the long nets of the top far
+# faster than their routes: r22's ECO kept 15.1 ps of setup on its estimates, and sign-off then read -5.2 ps on
+# u_merge/full_sel[5] into bank 2, whose cells the ECO had not touched. An RVT cell and its LVT twin share footprint
+# and pins, so a swap needs no new wire, and the parasitics read here stay valid. Hold first: each endpoint under
+# the hold margin gets the LVT cell nearest it on its worst path swapped to RVT; then each endpoint under the setup
+# margin gets the RVT cells of its worst path swapped to LVT. A swap is taken back when the worst hold slack through
+# the cell falls under the hold margin (for a setup swap), or the worst setup slack through it under the setup
+# margin (for a hold swap), where it was above before. Registers, macros and the clock network keep their cells.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+# the flow's SDC, with the port budgets counted from the routed tree (as in eco.tcl)
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ps: the final report and sign-off read r22's worst setup path within 0.4 ps of each other
+set setup_margin 5.0
+set hold_margin 3.0
+set db [ord::get_db]
+namespace eval eco_vt {}
+
+# the twin of a cell in another threshold voltage, or "" if the kit has none
+proc eco_vt::twin {master_name to} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt] || $vt eq $to} {
+    return ""
+  }
+  if {$to eq "L" && $vt ne "R"} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_$to
+  return [expr {[[ord::get_db] findMaster $name] eq "NULL" ? "" : $name}]
+}
+
+# the cells of a path's data part, nearest the endpoint first, up to its launching register, macro or port
+proc eco_vt::path_cells {end} {
+  set cells {}
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram|arw_partition)} $master]} {
+      break
+    }
+    set net [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+    if {[$net getNet] ne "NULL" && [[$net getNet] getSigType] eq "CLOCK"} {
+      break
+    }
+    lappend cells [list $cell $pin]
+  }
+  return $cells
+}
+
+proc eco_vt::pin_slack {pin kind} {
+  set slack [get_property $pin [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# One repair: kind setup swaps to LVT, kind hold to RVT. Returns the number of swaps kept.
+proc eco_vt::repair {kind margin guard_margin rounds} {
+  set to [expr {$kind eq "setup" ? "L" : "R"}]
+  set guard [expr {$kind eq "setup" ? "hold" : "setup"}]
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set kept 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin \
+      -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    set worst [expr {[[lindex $ends 0] slack] * 1e12}]
+    # the cells to swap, all chosen before any swap: a swap replaces the cell's pins in the timer, and the paths
+    # found before it then hold pins that no longer exist
+    set chosen {}
+    foreach end $ends {
+      foreach entry [path_cells $end] {
+        lassign $entry cell pin
+        set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $chosen [$inst getName]]} {
+          continue
+        }
+        set twin [twin [[$inst getMaster] getName] $to]
+        if {$twin eq ""} {
+          continue
+        }
+        dict set chosen [$inst getName] [list $inst [[$inst getMaster] getName] $twin [get_full_name $pin] \
+          [pin_slack $pin $guard]]
+        # hold: one cell an endpoint a round, the nearest the endpoint
+        if {$kind eq "hold"} {
+          break
+        }
+      }
+    }
+    dict for {name swap} $chosen {
+      lassign $swap inst old twin pin_name before
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+    set undone 0
+    dict for {name swap} $chosen {
+      lassign $swap inst old twin pin_name before
+      set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      set after [pin_slack $pin $guard]
+      if {$after < $guard_margin && $after < $before} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        incr undone
+      }
+    }
+    set swaps $chosen
+    set made [expr {[dict size $swaps] - $undone}]
+    incr kept $made
+    puts [format "eco_vt: %s round %d, %d endpoints under %.1f ps (worst %.1f ps), %d swaps to %sVT kept, %d taken back" \
+      $kind [expr {$round + 1}] [llength $ends] $margin $worst $made $to $undone]
+    if {$made == 0} {
+      break
+    }
+  }
+  return $kept
+}
+
+proc eco_vt::report {title} {
+  puts "eco_vt: $title: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+}
+
+eco_vt::report "before"
+set hold_swaps [eco_vt::repair hold $hold_margin $setup_margin 20]
+set setup_swaps [eco_vt::repair setup $setup_margin $hold_margin 20]
+# the setup swaps may have shortened a hold path that no guard saw: one more hold pass
+incr hold_swaps [eco_vt::repair hold $hold_margin $setup_margin 5]
+eco_vt::report "after $hold_swaps swaps to RVT and $setup_swaps to LVT"
+foreach kind {setup hold} delay {max min} margin [list $setup_margin $hold_margin] {
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
+    puts [format "eco_vt: %s keeps %.1f ps of %s slack" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}] \
+      $kind]
+  }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
