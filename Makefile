@@ -17,8 +17,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' \
 	SET_RC_TCL=$(CURDIR)/flow/common/set_rc.tcl
 OPENROAD = openroad -no_init -threads 4 -exit
-# The clock tree and routing stages run on 8 threads, and the router's result follows the thread count.
+# The clock tree and routing stages run on 8 threads, and the router's result follows the thread count. The
+# partition's run on 10, beside the top's placement on 4.
 BACKEND = NUM_CORES=8
+PART_BACKEND = NUM_CORES=10
 
 design_files = $(shell flow/common/design_files designs/$(1).json)
 results = $(ORFS_WORK)/results/asap7/$(1)/base
@@ -31,7 +33,7 @@ CI_GROUPS = bench mutants coverage
 CI_RUNS = $(foreach level,$(PART) $(TOP),$(addprefix ci-$(level)-,$(CI_GROUPS)))
 ci_only = $(if $(filter bench,$(1)),lock$(comma)design$(comma)bench,$(1))
 
-.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition eco-partition abstract-partition
+.PHONY: synth-partition floorplan-partition place-partition cts-partition grt-partition route-partition final-partition eco-partition abstract-partition
 .PHONY: interface-partition views-partition partition-insertion synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top abstract-top handoff bump-sources
 .PHONY: bench-case merge-gate-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci
 
@@ -64,19 +66,27 @@ place-partition: floorplan-partition
 cts-partition: place-partition
 	scripts/stage $(call stamp,$(PART)/cts) $(PART_RESULTS)/4_cts.odb \
 		$(PART_RESULTS)/3_place.odb $(PART_SETTINGS) $(CTS_SCRIPTS) -- \
-		$(PART_ORFS) $(BACKEND) do-cts
+		$(PART_ORFS) $(PART_BACKEND) do-cts
 	scripts/check_flow_log $(call logs,$(PART))/4_*.log
 
-route-partition: cts-partition
-	scripts/stage $(call stamp,$(PART)/route) $(PART_RESULTS)/5_route.odb \
+# Global and detailed routing are stages of their own, so that the partition's views at global routing let the top
+# be placed while the partition's detailed routing runs.
+grt-partition: cts-partition
+	scripts/stage $(call stamp,$(PART)/grt) $(PART_RESULTS)/5_1_grt.odb \
 		$(PART_RESULTS)/4_cts.odb $(PART_SETTINGS) -- \
-		$(PART_ORFS) $(BACKEND) do-route
+		$(PART_ORFS) $(PART_BACKEND) do-5_1_grt
+	scripts/check_flow_log $(call logs,$(PART))/5_1_*.log
+
+route-partition: grt-partition
+	scripts/stage $(call stamp,$(PART)/route) $(PART_RESULTS)/5_route.odb \
+		$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS) -- \
+		$(PART_ORFS) $(PART_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	scripts/check_flow_log $(call logs,$(PART))/5_*.log
 
 final-partition: route-partition
 	scripts/stage $(call stamp,$(PART)/final) $(PART_RESULTS)/6_final.gds \
 		$(PART_RESULTS)/5_route.odb $(PART_SETTINGS) -- \
-		bash -c "$(PART_ORFS) $(BACKEND) do-finish && $(PART_ORFS) do-gds"
+		bash -c "$(PART_ORFS) $(PART_BACKEND) do-finish && $(PART_ORFS) do-gds"
 	scripts/check_flow_log $(call logs,$(PART))/6_*.log
 
 # The last violations are fixed on the routed database by a scripted ECO, whose result is the partition's final layout.
@@ -90,10 +100,10 @@ eco-partition: final-partition
 		$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.spef flow/$(PART)/eco.tcl flow/$(PART)/eco_vt.tcl $(PART_SETTINGS) -- \
 		bash -c "mkdir -p $(PART_FINAL) && cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc $(PART_FINAL)/ && \
 		cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/5_route.spef && \
-		$(PART_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-		$(PART_ECO) $(BACKEND) do-6_final.sdc do-6_report && \
+		$(PART_ECO) $(PART_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(PART_ECO) $(PART_BACKEND) do-6_final.sdc do-6_report && \
 		$(PART_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt && \
-		$(PART_ECO) $(BACKEND) do-6_final.sdc do-6_report && $(PART_ECO) do-gds"
+		$(PART_ECO) $(PART_BACKEND) do-6_final.sdc do-6_report && $(PART_ECO) do-gds"
 	scripts/check_flow_log $(ORFS_WORK)/logs/asap7/$(PART)/eco/6_*.log
 
 # Each timing view is written in a session of its own, since with several corners loaded every view gets the slow clock-to-output.
@@ -140,13 +150,14 @@ synth-top: interface-partition
 		$(PLACED_VIEWS)/$(PART)_slow.lib -- \
 		$(TOP_ORFS) PARTITION_VIEWS=$(PLACED_VIEWS) do-yosys-canonicalize do-yosys
 
-# The views of the globally routed partition let the top start while the partition's detailed routing runs. The top
-# is built on the views of the final partition, as sign-off times it: a top balanced to earlier views is balanced to
-# another clock latency than the partition's own.
+# The top's floorplan and placement read the views of the globally routed partition, so that they run while the
+# partition's detailed routing and ECO run. Its clock tree and every later stage read the views of the final
+# partition, as sign-off times it: a top balanced to earlier views is balanced to another clock latency than the
+# partition's own. The two LEFs must be equal, since the placed top keeps the first.
 GRT_VIEWS = $(ORFS_WORK)/results/asap7/$(PART)/grt
 TOP_VIEWS = $(PART_FINAL)
 
-views-partition: route-partition
+views-partition: grt-partition
 	scripts/stage $(call stamp,$(PART)/views) $(GRT_VIEWS)/$(PART)_typ.lib \
 		$(PART_RESULTS)/5_1_grt.odb $(PART_SETTINGS) -- \
 		bash -c "mkdir -p $(GRT_VIEWS) && cp $(PART_RESULTS)/5_1_grt.odb $(PART_RESULTS)/5_1_grt.sdc $(GRT_VIEWS)/ && \
@@ -154,19 +165,20 @@ views-partition: route-partition
 		$(PART_ORFS) FLOW_VARIANT=grt ABSTRACT_SOURCE=5_1_grt CORNERS=fast do-generate_abstract && \
 		$(PART_ORFS) FLOW_VARIANT=grt ABSTRACT_SOURCE=5_1_grt CORNERS=typ do-generate_abstract"
 
-floorplan-top: synth-top abstract-partition
+floorplan-top: synth-top views-partition
 	scripts/stage $(call stamp,$(TOP)/floorplan) $(TOP_RESULTS)/2_floorplan.odb \
-		$(TOP_RESULTS)/1_2_yosys.v $(TOP_SETTINGS) $(TOP_VIEWS)/$(PART).lef $(TOP_VIEWS)/$(PART)_slow.lib \
+		$(TOP_RESULTS)/1_2_yosys.v $(TOP_SETTINGS) $(GRT_VIEWS)/$(PART).lef $(GRT_VIEWS)/$(PART)_slow.lib \
 		flow/$(TOP)/macros.tcl flow/$(TOP)/bank_edges.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pin_clearance.tcl flow/common/check_macros.tcl \
 		flow/common/check_supply.tcl flow/common/check_constraints.tcl -- \
-		$(TOP_BUILD) do-1_synth do-floorplan
+		$(TOP_ORFS) PARTITION_VIEWS=$(GRT_VIEWS) do-1_synth do-floorplan
 	scripts/check_flow_log $(call logs,$(TOP))/2_*.log
 
+TOP_PLACE_BUILD = $(TOP_ORFS) PARTITION_VIEWS=$(GRT_VIEWS)
 place-top: floorplan-top
 	scripts/stage $(call stamp,$(TOP)/place) $(TOP_RESULTS)/3_place.odb \
-		$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(TOP_VIEWS)/$(PART)_fast.lib $(SCAN_SCRIPTS) \
+		$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETTINGS) $(GRT_VIEWS)/$(PART)_fast.lib $(SCAN_SCRIPTS) \
 		flow/$(TOP)/global_place.tcl -- \
-		bash -c "$(TOP_BUILD) do-place && $(TOP_BUILD) do-3_6_place_repair_timing && \
+		bash -c "$(TOP_PLACE_BUILD) do-place && $(TOP_PLACE_BUILD) do-3_6_place_repair_timing && \
 		cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb"
 	scripts/check_flow_log $(call logs,$(TOP))/3_*.log
 
@@ -189,10 +201,11 @@ partition-insertion: eco-partition
 	fi
 	grep '^partition_insertion: FAIL' $(BUILD)/partition_insertion_case.log
 
-cts-top: place-top partition-insertion
+cts-top: place-top partition-insertion abstract-partition
+	diff $(GRT_VIEWS)/$(PART).lef $(TOP_VIEWS)/$(PART).lef
 	scripts/stage $(call stamp,$(TOP)/cts) $(TOP_RESULTS)/4_cts.odb \
 		$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(CTS_SCRIPTS) flow/$(TOP)/cts_trunk.tcl flow/$(TOP)/cts_balance.tcl \
-		flow/$(TOP)/cts_restitch.tcl $(PART_INSERTION) -- \
+		flow/$(TOP)/cts_restitch.tcl $(PART_INSERTION) $(TOP_VIEWS)/$(PART)_slow.lib $(TOP_VIEWS)/$(PART)_fast.lib -- \
 		$(TOP_BUILD) $(BACKEND) do-cts
 	scripts/check_flow_log $(call logs,$(TOP))/4_*.log
 
