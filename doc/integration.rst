@@ -186,14 +186,15 @@ are timed as synchronous paths, and the first also drives the clock-gate
 enables, so they are no synchronizer. Each root clock gate is held open
 during the core reset and the sweep, so the partitions see the reset.
 
-The sweep writes every association entry to invalid and every window word
-to empty. The association banks are swept at edges 3 to 258 and the window
-banks at edges 4 to 259. The partitions report ready at edge 260, the
-reset control registers the core's ready at 261 and the skid stages raise
-``desc<g>_ready`` at 262. The AXI slave answers SLVERR to a request
-accepted before or during a core reset and accepts no new request until
-STATUS.ready is 1. The decryptor must drop its outstanding checks at the
-core reset, because a slot can be given again with the same epoch.
+The sweep writes zero to every association entry and every window word. The
+association banks are swept at edges 3 to 258 and the window banks at edges
+4 to 259. The partitions report ready at edge 260, the reset control
+registers the core's ready at 261 and the skid stages raise
+``desc<g>_ready`` at 262. The AXI slave answers SLVERR to a request that is
+still unanswered two ``clk`` edges after ``rst_n`` is first sampled low, and
+accepts no new request until STATUS.ready is 1. The decryptor must drop its
+outstanding checks at the core reset, because a slot can be given again with
+the same epoch.
 
 ``s_axi_bvalid`` and ``s_axi_rvalid`` take ``axi_rst_n`` straight from the
 pin, so they fall at the first edge of an AXI reset. The core goes on
@@ -341,10 +342,16 @@ following therefore rest on those models:
   banks' cells by 10% early and late where every other cell takes 5%. The
   timing arcs of the banks at SS and FF, and every path through a bank at
   those corners, are estimates.
-* Bank power comes from the Liberty clock energy, 1.2 mW at an access a
-  cycle. Sign-off adds 0.8 mW to each ``fakeram_256x128`` to reach the
-  specification's 2.0 mW. The partition's 10.16 mW in its banks (r10),
-  every power figure that includes them and every IR figure are estimates.
+* Bank power comes from the Liberty views, which carry 1.345 pJ on each
+  edge of ``clk`` and 0.13 mW of leakage. That is about 2.5 mW per bank at
+  893 MHz whenever the bank is clocked, accessed or not, and the partition's
+  10.16 mW in its four banks (r10) agrees. Sign-off adds 0.8 mW to each
+  ``fakeram_256x128``, so its power and IR figures take about 2.5 mW per
+  window bank and 3.3 mW per association bank. Both lie above the
+  specification's 1.2 and 2.0 mW at an access a cycle, so the IR figures
+  are pessimistic. The power table gives the banks by their Liberty views
+  alone. Every power figure that includes the banks and every IR figure are
+  estimates.
 * The GDS of each level holds an empty cell for each bank, since the
   platform has no layout for them (``GDS_ALLOW_EMPTY``). The chip must
   merge layout for these cells.

@@ -98,8 +98,9 @@ code   name              meaning
 1      CONDITIONAL       another copy is waiting for its ICV result; a slot is
                          allocated, and ``ref`` names the youngest waiting copy
 2      DUPLICATE         the number is in the window and already received, or a
-                         copy has passed its ICV; ``ref`` names that copy's slot
-                         when a passed copy was found, else it is 0
+                         copy has passed its ICV; ``ref`` names the
+                         lowest-numbered passed copy when one was found, also
+                         when the number is already received, else it is 0
 3      TOO_OLD           the number is left of the window
 4      SA_INVALID        the SA is not installed
 5      MALFORMED         the descriptor failed the format check
@@ -135,9 +136,16 @@ bits         field         meaning
 
 The decryptor must report exactly one result for every verdict NEW or
 CONDITIONAL, on any lane, within 1,024 cycles of the verdict, and none for a
-verdict given before the last core reset. Each SA command takes at least 8
-core cycles, so the 8-bit generation cannot wrap while a packet of the SA is
-waiting. A result is sampled at an edge where
+verdict given before the last core reset. A passed commit waits for the
+merge behind at most the 19 older passed commits of its stripe. The merge
+takes the four commit FIFOs in turn, a waiting drop after at most three
+commits and an SA command between any two of its other operations, so the
+wait is at most about 100 merge operations. Each takes up to 60 cycles when
+it misses the merge buffer, and longer while window write-backs hold the
+merge's lane credits. Fewer than 110 SA commands reach the merge during the
+wait and fewer than 70 in the cycles from the check to its ICV result. Each
+SA command takes at least 16 core cycles (8 ``axi_clk`` cycles), so the
+8-bit generation cannot come back to a waiting commit's value. A result is sampled at an edge where
 ``icv<g>_valid`` is 1. Results for the same stripe may arrive on all four
 lanes in one cycle. A result whose slot is not waiting, or whose epoch
 differs from the slot's, is an orphan: it changes nothing and is counted. Of
@@ -191,9 +199,10 @@ late or stale ICV result                       Orphan, counted, no change.
 AXI read of an SA with commits in flight       Returns the entry with every commit applied
                                                before the read reached the association table.
 AXI install or remove under traffic            Ordered with commits. Commits and checks of the
-                                               old generation never touch the new SA: their
-                                               commits are dropped, and the window of the new
-                                               SA starts with no number received.
+                                               old generation never touch the new SA. Their
+                                               commits are dropped, their DUPLICATE and
+                                               TOO_OLD verdicts are not counted in its entry,
+                                               and its window starts with no number received.
 AXI access in the first cycle after reset      Accepted only when the engine is ready.
 =============================================  =============================================
 
@@ -209,7 +218,8 @@ offset   name             type  function
 0x000    ID               RO    0x4D415257
 0x004    STATUS           RO    bit 0: ready; bit 1: SA command busy
 0x008    CONFIG           RO    bits 4:0 PENDING_ENTRIES, bits 12:8 COMMIT_ENTRIES
-0x010    SA_INDEX         RW    bits 9:0, the SA that SA_COMMAND acts on
+0x010    SA_INDEX         RW    bits 9:0, the SA that SA_COMMAND acts on; bits 31:10
+                                are ignored and read as 0
 0x014    SA_COMMAND       WO    1: read entry to SA_DATA, 2: install from SA_DATA,
                                 3: remove
 0x020    SA_DATA0..3      RW    entry bits 31:0, 63:32, 95:64, 127:96 (0x020 to 0x02C)
@@ -217,18 +227,18 @@ offset   name             type  function
 0x060    COMMITS          RO    commits recorded
 0x064    RELEASES         RO    commits dropped by the association table
 0x080    GROUP<g>         RO    per group g at 0x080 + 0x20 g: descriptors (+0x0),
-                                malformed (+0x4); per stripe g: ICV passes (+0x8),
-                                ICV fails (+0xC), orphans (+0x10)
+                                malformed (+0x4); per stripe g: ICV results applied
+                                as passes (+0x8) and as fails (+0xC), orphans (+0x10)
 =======  ===============  ====  ==================================================
 
-Counters are 32 bits and wrap. An address with bits 1:0 not zero is
-unmapped. Reads of SA_COMMAND return 0 with OKAY. A write to SA_COMMAND with a
-value other than 1, 2 or 3, or while STATUS bit 1 is set, returns SLVERR and
-has no effect. SA_INDEX ignores bits 31:10. A command uses SA_INDEX and
-SA_DATA as they were when SA_COMMAND was written, and its result overwrites
-SA_DATA when it completes, except a word that an AXI write changes at that
-same edge. A response that is already presented when a core reset comes
-keeps its code.
+Counters are 32 bits and wrap. An orphan is counted only as an orphan. An
+address with bits 1:0 not zero is unmapped. Reads of SA_COMMAND return 0 with
+OKAY. A write to SA_COMMAND with a value other than 1, 2 or 3, or while STATUS
+bit 1 is set, returns SLVERR and has no effect. A command uses SA_INDEX and
+SA_DATA as they were when SA_COMMAND was written. Its result is the entry as
+the command leaves it, for an install or remove with its new generation, and
+it overwrites SA_DATA when the command completes, except a word that an AXI
+write changes at that same edge.
 
 Association entry (SA_DATA):
 
@@ -240,13 +250,19 @@ bits       field             meaning
 72         valid             the SA is installed
 73         esn               extended sequence numbers on
 81:74      window            W - 1
-104:82     duplicates        DUPLICATE verdicts for this SA
-127:105    too_old           TOO_OLD verdicts for this SA
+104:82     duplicates        DUPLICATE verdicts for this SA, wrapping at 23 bits
+127:105    too_old           TOO_OLD verdicts for this SA, wrapping at 23 bits
 =========  ================  ===================================================
 
 An install writes every field but the generation as SA_DATA holds it, and
 starts the SA's window with no number received. A remove clears valid and
 keeps the other fields.
+
+With ESN off, the engine takes T modulo 2^32 wherever it compares it. An
+install writes T as SA_DATA holds it, high half included, and the first
+commit that advances the window writes the new right edge, a 32-bit number
+with a high half of 0. An ESN-off entry therefore reads back its installed T
+until its first advance, and a T below 2^32 after it.
 
 Reset
 -----
@@ -256,17 +272,29 @@ for at least 2 ``axi_clk`` cycles. The two resets may be applied alone or
 together, in any cycle.
 
 A core reset clears every pipeline, slot, queue and counter of the core,
-drops every descriptor and ICV result in flight, and holds ``desc<g>_ready``
-low. The decryptor must discard its outstanding checks at the same time,
-because a slot may be given again with the same epoch after the reset. After the reset ends, the engine clears every association entry to
-invalid and every window word to empty, which takes 256 cycles, and then
-sets STATUS.ready and raises ``desc<g>_ready``. An AXI request that had been
-accepted before or during a core reset gets SLVERR, and the AXI slave
-accepts no new request until STATUS.ready is 1.
+clears SA_INDEX and SA_DATA to 0, drops every descriptor and ICV result in
+flight, and holds ``desc<g>_ready`` low. With r0 the first edge of ``clk``
+that samples ``rst_n`` low, the reset reaches the pipeline at edge r0+2.
+``desc<g>_ready`` is 0 from edge r0+2 and can still be 1 at r0 and r0+1.
+Descriptors transferred at r0 and r0+1 get no verdict, because they are
+dropped with the rest in flight. Verdicts can still be sampled up to edge
+r0+2, and the decryptor must return no result for them. It must discard its
+outstanding checks at the same time, because a slot may be given again with
+the same epoch after the reset. After the reset ends, the engine writes zero
+to every association entry and every window word, which takes 256 cycles,
+and then sets STATUS.ready and raises ``desc<g>_ready``.
+
+The AXI slave sees a core reset from edge r0+2. A request answered before then
+keeps its normal response. A request that had been accepted before or
+during the core reset and is not yet answered gets SLVERR, and a write counts
+as accepted at the first of its AW and W handshakes. The AXI slave accepts no
+new request until STATUS.ready is 1.
 
 An AXI reset clears the AXI slave. Its ready signals are low during the
 reset, and a response of the core to a request from before the reset is
-discarded. The core goes on checking.
+discarded. An SA command accepted before the AXI reset is carried out whole
+or not at all. SA_INDEX and SA_DATA keep their values, and the core goes on
+checking.
 
 Throughput
 ----------
@@ -277,6 +305,7 @@ rate of the port. Full rate holds when the descriptors spread evenly over
 the four stripes, the ICV delay is within the bound above, and the SAs that
 commit within any 64 cycles fit in the 8-entry merge buffer.
 
-More than eight SAs that share one association bank and commit in turn each
-miss the merge buffer, so each commit needs a read and a write-back of that
-bank. The rate of such a workload is measured by the bench run ``bank_thrash``.
+More than eight SAs that share one association bank and commit in turn miss
+the merge buffer, and each miss holds the merge for about nine cycles. Nine
+such SAs hold 346 checks per 1,000 cycles (bench run ``bank_thrash``) and
+twelve hold 268.

@@ -76,34 +76,33 @@ stripe ``s = ESN[1:0]``.
 Stripe check (edges 6 to 8)
 ---------------------------
 
-Each partition holds ``SLOT_ENTRIES = PENDING_ENTRIES + COMMIT_ENTRIES`` slots.
-A slot is FREE, WAITING (checked, ICV result outstanding) or PASSED (good ICV,
-commit not yet visible in the window). Each slot stores SA, generation, ESN,
-an epoch bit that toggles on every allocation, and an issued flag. An age
-matrix orders the slots by allocation.
+Each partition holds ``SLOT_ENTRIES = PENDING_ENTRIES + COMMIT_ENTRIES``
+slots. A slot is FREE, WAITING (checked, ICV result outstanding) or PASSED
+(good ICV, commit not yet visible in the window). Each slot stores SA,
+generation, ESN, an epoch bit that toggles on every allocation, and an issued
+flag. Every epoch bit is 0 after a core reset, so a slot's first allocation
+carries epoch 1. An age matrix orders the slots by allocation.
 
 At edge 7 the partition registers, for the incoming check, the compare of
 (SA, generation, ESN) with every WAITING and every PASSED slot, as the slots
 stand before edge 7, and the compare with the check one stage ahead. At edge
-8 the code is:
+8 the code is given by the first row that applies:
 
-============================================  ==================  ==========
-condition                                     code                allocates
-============================================  ==================  ==========
-class MALFORMED, SA_INVALID or TOO_OLD        that class's code   no
-window bit set (class WINDOW)                 ``CODE_DUPLICATE``  no
-a PASSED slot matches                         ``CODE_DUPLICATE``  no
-a WAITING slot or the check ahead matches     ``CODE_CONDITIONAL``  yes
-otherwise                                     ``CODE_NEW``        yes
-============================================  ==================  ==========
+=============================================  ======================  ============================  =========
+condition                                      code                    reference                     allocates
+=============================================  ======================  ============================  =========
+class MALFORMED, SA_INVALID or TOO_OLD         that class's code       0                             no
+a PASSED slot matches (window bit set or not)  ``CODE_DUPLICATE``      lowest-numbered PASSED match  no
+window bit set (class WINDOW)                  ``CODE_DUPLICATE``      0                             no
+a WAITING slot or the check ahead matches      ``CODE_CONDITIONAL``    youngest WAITING match        yes
+otherwise                                      ``CODE_NEW``            own slot                      yes
+=============================================  ======================  ============================  =========
 
 A WAITING match counts only if the slot is still WAITING in the cycle before
 edge 8. A match whose slot passed its ICV at edge 7 counts as a PASSED match,
-and one whose slot was freed counts as nothing. The check ahead counts only if it allocated a slot. A CONDITIONAL
-verdict carries the youngest WAITING match in its reference field, where the
-check ahead, when it matches, is the youngest. A DUPLICATE caused by a PASSED
-slot carries that slot in the reference field. Every other verdict carries
-its own slot number there (zero when it allocates nothing).
+and one whose slot was freed counts as nothing. The check ahead counts only
+if it allocated a slot, and when it matches it is the youngest WAITING
+match.
 
 The window bit is read only for class WINDOW. For class AHEAD the bit
 position has not been used within the window, so the check needs no bit.
@@ -131,8 +130,8 @@ Commit issue
 ------------
 
 A PASSED slot that has not been issued offers a commit (SA, generation, ESN,
-slot) to the top, lowest slot first, one per cycle, while the partition holds
-a commit credit. The top's commit FIFO for the stripe holds
+slot) to the top, the oldest first by the slots' age matrix, one per cycle,
+while the partition holds a commit credit. The top's commit FIFO for the stripe holds
 ``COMMIT_FIFO_DEPTH`` commits and returns a credit pulse when it pops one.
 
 Merge
@@ -140,14 +139,19 @@ Merge
 
 The merge is the only writer of association entries. It takes one operation
 per cycle: an AXI command, a commit (round-robin over the four commit FIFOs)
-or a drop event, with the AXI command first and drops taken at least every
-fourth cycle while any wait. An operation on an SA that is not in the merge
+or a drop event, with the AXI command first and a waiting drop taken after
+at most three commits. An operation on an SA that is not in the merge
 buffer first reads the bank and allocates a clean entry, writing a dirty
 victim back if no clean entry exists. A check that misses the merge buffer at
 edge 4 for a valid SA allocates its entry from the bank word it read, when a
-clean entry is free, so that its later commit hits.
+clean entry is free, so that its later commit hits. The merge also writes a
+dirty entry back when it has no other work. Such a write-back is a user of
+the bank like any other, so it can wait 16 cycles and take one admission
+cycle.
 
-A commit (SA, generation, ESN, stripe c, slot) against the buffered entry:
+A commit (SA, generation, ESN, stripe c, slot) is judged against the
+buffered entry, whose T the merge takes modulo 2^32 when ESN is off, as the
+check does:
 
 * SA invalid, generation differs, or ESN <= T - W: no change, and stripe c
   gets a release (free the slot, change no bits).
@@ -159,8 +163,10 @@ A commit (SA, generation, ESN, stripe c, slot) against the buffered entry:
 
 An AXI install or remove writes the entry with a generation one above the
 old one, and sends all four stripes a whole-word clear of the SA's word. An
-AXI read returns the buffered copy, else the bank word. Drop events add one
-to the SA's duplicate or too-old count when the entry is valid.
+AXI read returns the buffered copy, else the bank word. A drop event carries
+the SA, the generation that its check read and whether it was TOO_OLD. It
+adds one to the SA's duplicate or too-old count when the entry is valid and
+of the check's generation, the same test that a commit passes.
 
 An update that sends stripe operations is made only when the merge holds an
 operation credit for every stripe that it sends to. An update made at edge m
@@ -254,5 +260,4 @@ Reset
 ``rst_n`` is registered at the port and sent to the partitions and top units
 through one more register stage, so a partition sees it two edges after the
 pin. The sweep starts when the reset ends. It writes zero to every window
-word and clears every association entry in 256 cycles, and then ``ready``
-rises. The minimum reset lengths are in the interface specification.
+word and every association entry in 256 cycles, and then ``ready`` rises. The minimum reset lengths are in the interface specification.

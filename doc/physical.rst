@@ -390,9 +390,7 @@ covers two straps of its own net, 3 um and 9 um from its centre, and each
 rail is fed at 126 points.
 
 The plan's estimate of 60 to 90 mW over the die gives 0.9 to 1.4 W/mm2, so
-the top's M7 to M9 mesh is dense from the first floorplan. Sign-off ``ir``
-adds 0.8 mW to each ``fakeram_256x128``, the difference between the 2.0 mW
-of an access a cycle and the 1.2 mW that its Liberty clock energy gives.
+the top's M7 to M9 mesh is dense from the first floorplan.
 
 IR drop
 ~~~~~~~
@@ -437,8 +435,13 @@ top's run counts each partition at 14.25 mW, the power of the partition's
 sign-off run at the workload, which is sign-off's default for a hardened
 block, and not at its virus power, so the top's drop at the partition pins
 in those rows is somewhat low. From r21 on, ``make ir-map`` sets each copy
-to the power of the partition's own virus run. SRAM power comes from the banks' Liberty views and
-the added 0.8 mW, so every IR figure here is an estimate.
+to the power of the partition's own virus run. Each bank's Liberty views
+carry 1.345 pJ on each edge of ``clk`` and 0.13 mW of leakage, about 2.5 mW
+at 893 MHz whether the bank is accessed or not, and sign-off adds 0.8 mW to
+each ``fakeram_256x128``. The IR runs therefore take about 2.5 mW per window
+bank and 3.3 mW per association bank, above the specification's 1.2 and
+2.0 mW at an access a cycle, so every IR figure here is an estimate and a
+pessimistic one.
 
 .. list-table:: Power-virus drop at 1.25 times the virus run's power
    :header-rows: 1

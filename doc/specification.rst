@@ -173,7 +173,7 @@ of a credit loop.
 storage                   depth  width  bits   flops  cells
 ========================  =====  =====  =====  =====  ======
 commit FIFOs, four        4      87     1,392  1,420  3,904
-drop queue                16     11     176    189    621
+drop queue                16     19     304    189    621
 merge buffer              8      138    1,104  1,180  8,277
 lane registers, four      1      38     152    152    577
 pipeline and allocation                        770    5,044
@@ -181,7 +181,9 @@ total                                          3,711  18,423
 ========================  =====  =====  =====  =====  ======
 
 The flip-flops include the pointers, counts, tags and state of each
-structure. A merge buffer entry is the 128-bit association word and its
+structure. They and the cells are counted in the netlist named above, whose
+drop events carry no generation, so the drop queue holds 128 flip-flops more
+than its row shows. A merge buffer entry is the 128-bit association word and its
 10-bit SA tag.
 
 A commit credit is taken when a partition issues a commit at edge i. The
@@ -267,10 +269,15 @@ of consecutive numbers commits without a miss.
 Each association bank gives one check read per cycle over the four banks and,
 for each commit, at most one miss read and one write-back. With SAs spread
 over the banks that is 0.75 of the slots. More than eight SAs that share one
-association bank and commit in turn miss the merge buffer every time, and
-each packet then costs three accesses on that bank. This is a limit of four
-single-port banks of the fixed size. Its rate is measured by the bench run
-``bank_thrash``.
+association bank and commit in turn miss the merge buffer. The bench run
+``bank_thrash`` sends every packet to the next of nine SAs of association
+bank 0, over the four groups, and holds 346 checks per 1,000 cycles there.
+The merge sets that rate, not the bank. It handles one miss at a time and
+holds its lookup stage for about nine cycles on each, and about one commit in
+five misses, while bank 0 is busy in half of the cycles. Admission then
+closes for lack of slot credits, since the slots stay held by passed commits
+that wait for the merge. Twelve SAs of one bank in turn, with the ICV result
+one cycle after the verdict, hold 268.
 
 Clocks, gating and test
 -----------------------
@@ -316,11 +323,18 @@ level 45%, and the top's wire 10%.
 
 The IR target is 3% per rail at 1.25 times power-virus power. Static drop
 scales with current, so at the power-virus power itself the limit is 2.4%,
-split 2.0% for the top (bump to partition pin and top cells) and 0.4% for the
-partition (pin to cell). SRAM power for IR is 1.2 mW per ``fakeram_256x64``
-and 2.0 mW per ``fakeram_256x128`` at one access per cycle. Their Liberty
-clock energy gives 1.2 mW each, so 0.8 mW is added to each 256x128 macro.
-These SRAM figures are estimates on abstract models.
+split 2.0% for the top (bump to partition pin and top cells) and 0.4% for
+the partition (pin to cell). SRAM power for IR is 1.2 mW per
+``fakeram_256x64`` and 2.0 mW per ``fakeram_256x128`` at one access per
+cycle. The banks' Liberty views carry 1.345 pJ on each edge of ``clk``,
+which is 2.40 mW at 893 MHz whenever a bank is clocked, accessed or not, and
+0.13 mW of leakage. Sign-off's power and IR checks and the IR maps therefore
+take about 2.5 mW per window bank and, with the 0.8 mW that sign-off adds to
+each ``fakeram_256x128``, 3.3 mW per association bank. Both lie above the
+1.2 and 2.0 mW, so the IR figures are pessimistic. The power table gives the
+banks by their Liberty views alone, 2.5 mW for each clocked bank and 0.13 mW
+for each bank whose clock is gated, without the 0.8 mW. Every SRAM figure is
+an estimate, because the models are abstract and typical only.
 
 Standard-cell power with no traffic and AXI quiet must be at most 15% of
 their power at sustained line rate (595 Mpps, two checks in three cycles).

@@ -6,10 +6,13 @@ package arw_ref_pkg;
 
   // a passed slot frees no earlier than four edges after a merge update at
   // ICV edge + 4, and a stripe's commit list drains one entry every four
-  // cycles at full rate, so a commit is taken as applied this long after
-  // its ICV result was sampled
+  // cycles at full rate, so traffic at full rate settles this long after
+  // its last result
   localparam longint COMMIT_MIN_EDGES = 4;
   localparam longint SETTLE_EDGES = 4 * COMMIT_ENTRIES + 8;
+
+  // longest wait of a passed commit for the merge, from its ICV result
+  localparam longint COMMIT_WAIT_EDGES = 1024;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam longint LONG_AGO = -64'sh3fff_ffff_ffff_ffff;
 
@@ -106,7 +109,6 @@ package arw_ref_pkg;
     longint dup_seen;
     longint old_seen;
     bit counts_exact;
-    longint last_drop;
     longint m_min;
     longint m_max;
     arw_ref_state prev;
@@ -130,7 +132,6 @@ package arw_ref_pkg;
       dup_seen = 0;
       old_seen = 0;
       counts_exact = 1;
-      last_drop = LONG_AGO;
       m_min = LONG_AGO;
       m_max = LONG_AGO;
       prev = null;
@@ -176,6 +177,8 @@ package arw_ref_pkg;
     bit resolved;
     bit kept;
     bit dropped;
+    longint wait_shown;
+    longint wait_seen;
 
     function bit allocates();
       return code == CODE_NEW || code == CODE_CONDITIONAL;
@@ -226,16 +229,19 @@ package arw_ref_pkg;
     longint icv_fails[4];
     longint orphans[4];
     longint passes_applied;
+    longint pass_edges[$];
     longint commits_sure;
     longint releases_sure;
     longint kept_count;
     longint exact_checks;
     longint raced_checks;
+    longint commit_wait_max;
 
     function new();
       kept_count = 0;
       exact_checks = 0;
       raced_checks = 0;
+      commit_wait_max = 0;
       slot_entries = SLOT_ENTRIES;
       core_reset();
     endfunction
@@ -266,6 +272,7 @@ package arw_ref_pkg;
         orphans[g] = 0;
       end
       passes_applied = 0;
+      pass_edges.delete();
       commits_sure = 0;
       releases_sure = 0;
     endfunction
@@ -303,10 +310,6 @@ package arw_ref_pkg;
         state.old_count = old_state.old_count;
       end
       state.t_installed = state.t;
-      if (old_state.last_drop + 256 > m_min) begin
-        state.counts_exact = 0;
-        old_state.counts_exact = 0;
-      end
       head[sa] = state;
       return state;
     endfunction
@@ -541,6 +544,8 @@ package arw_ref_pkg;
       copy.resolved = 0;
       copy.kept = 0;
       copy.dropped = 0;
+      copy.wait_shown = 0;
+      copy.wait_seen = 0;
 
       // fields
       if (code > 5) begin
@@ -641,11 +646,10 @@ package arw_ref_pkg;
 
       // drop counts
       if (code == CODE_DUPLICATE || code == CODE_TOO_OLD) begin
-        foreach (matched[i]) begin
-          matched[i].state.last_drop = v;
-          if (!same_state)
+        // a drop counts only on the generation that its check read
+        if (!same_state)
+          foreach (matched[i])
             matched[i].state.counts_exact = 0;
-        end
         if (same_state) begin
           if (code == CODE_DUPLICATE)
             copy.state.dup_seen++;
@@ -654,24 +658,39 @@ package arw_ref_pkg;
         end
       end
 
+      // a duplicate that names a passed slot finds it still held
+      if (code == CODE_DUPLICATE && ref_slot != 0) begin
+        previous = holder[stripe][ref_slot];
+        if (previous != null)
+          if (previous.sa == sa && previous.esn == esn)
+            commit_waiting(previous, v);
+      end
+
       if (!copy.allocates())
         return copy;
 
+      // slots below the one given are held
+      for (int q = 0; q < slot && q < 32; q++)
+        commit_waiting(holder[stripe][q], v);
+
       // slot reuse and epoch
       previous = holder[stripe][slot];
-      if (previous != null && !previous.dropped) begin
-        if (!previous.icv_known) begin
-          arw_ref_log::fail($sformatf("slot reallocated while its copy waits for its ICV result: %s, holder %s",
-                                      copy.describe(), previous.describe()));
-        end else if (previous.icv_pass) begin
-          if (v < previous.y + 3 + COMMIT_MIN_EDGES + 5)
-            arw_ref_log::fail($sformatf("passed slot reallocated before its commit can be visible: %s, holder %s ICV edge %0d",
+      // nested, since the build may evaluate both operands of && on a null handle
+      if (previous != null) begin
+        if (!previous.dropped) begin
+          if (!previous.icv_known) begin
+            arw_ref_log::fail($sformatf("slot reallocated while its copy waits for its ICV result: %s, holder %s",
+                                        copy.describe(), previous.describe()));
+          end else if (previous.icv_pass) begin
+            if (v < previous.y + 3 + COMMIT_MIN_EDGES + 5)
+              arw_ref_log::fail($sformatf("passed slot reallocated before its commit can be visible: %s, holder %s ICV edge %0d",
+                                          copy.describe(), previous.describe(), previous.y));
+            if (previous.commit != null && previous.commit.m_max > e3)
+              previous.commit.m_max = e3;
+          end else if (v < previous.y + 7) begin
+            arw_ref_log::fail($sformatf("failed slot reallocated before the result was applied: %s, holder %s ICV edge %0d",
                                         copy.describe(), previous.describe(), previous.y));
-          if (previous.commit != null && previous.commit.m_max > e3)
-            previous.commit.m_max = e3;
-        end else if (v < previous.y + 7) begin
-          arw_ref_log::fail($sformatf("failed slot reallocated before the result was applied: %s, holder %s ICV edge %0d",
-                                      copy.describe(), previous.describe(), previous.y));
+          end
         end
       end
       if (epoch_known[stripe][slot] && epoch_last[stripe][slot] == epoch)
@@ -691,6 +710,56 @@ package arw_ref_pkg;
       end
       unresolved.push_back(copy);
       return copy;
+    endfunction
+
+    // a verdict at edge v that passes over the slot, or names it in a
+    // duplicate, shows the commit not applied by edge v - 8
+    function void commit_waiting(arw_ref_copy copy, longint v);
+      longint held;
+
+      if (copy == null)
+        return;
+      if (copy.dropped || !copy.icv_known || !copy.icv_pass)
+        return;
+      held = v - 7 - copy.y;
+      if (held <= copy.wait_shown)
+        return;
+      if (held > COMMIT_WAIT_EDGES && copy.wait_shown <= COMMIT_WAIT_EDGES)
+        arw_ref_log::fail($sformatf("passed commit still waits for the merge %0d cycles after its ICV result at edge %0d: %s",
+                                    held, copy.y, copy.describe()));
+      copy.wait_shown = held;
+      copy.wait_seen = v;
+      if (held > commit_wait_max)
+        commit_wait_max = held;
+    endfunction
+
+    // COMMITS sampled after edge first, RELEASES before edge last
+    function void commits_counted(longint first, longint last, longint applied);
+      arw_ref_state state;
+      longint held;
+
+      if (applied >= passes_applied) begin
+        foreach (head[sa]) begin
+          state = head[sa];
+          while (state != null) begin
+            foreach (state.pending[i])
+              if (state.pending[i].m_max > last)
+                state.pending[i].m_max = last;
+            state = state.prev;
+          end
+        end
+        return;
+      end
+
+      // one of the first applied + 1 passes still waited at edge first
+      if (applied < 0 || pass_edges[applied] > first)
+        return;
+      held = first - pass_edges[applied];
+      if (held > COMMIT_WAIT_EDGES && commit_wait_max <= COMMIT_WAIT_EDGES)
+        arw_ref_log::fail($sformatf("COMMITS and RELEASES show a passed commit still waiting for the merge %0d cycles after its ICV result",
+                                    held));
+      if (held > commit_wait_max)
+        commit_wait_max = held;
     endfunction
 
     // results are applied at edge y + 3. The model takes them once every
@@ -736,6 +805,7 @@ package arw_ref_pkg;
       end
       icv_passes[stripe]++;
       passes_applied++;
+      pass_edges.push_back(y);
       if (copy.force_fail)
         arw_ref_log::fail($sformatf("bench passed a copy that raced an install: %s", copy.describe()));
       if (copy.state == null)
@@ -745,7 +815,7 @@ package arw_ref_pkg;
       commit.state = copy.state;
       commit.esn = copy.esn;
       commit.m_min = y + COMMIT_MIN_EDGES;
-      commit.m_max = y + SETTLE_EDGES;
+      commit.m_max = y + COMMIT_WAIT_EDGES;
       copy.commit = commit;
       copy.state.pending.push_back(commit);
       copy.state.history.push_back(commit);
@@ -862,14 +932,15 @@ package arw_ref_pkg;
           found = 1;
           continue;
         end
+        // with ESN off, T is compared modulo 2^32 and a commit writes its number
         t_sure = candidate.t_installed;
         foreach (candidate.history[i])
           if (candidate.history[i].m_max <= m_lo && candidate.valid &&
-              candidate.right_edge(candidate.history[i].esn) > t_sure)
+              candidate.right_edge(candidate.history[i].esn) > candidate.right_edge(t_sure))
             t_sure = candidate.history[i].esn;
         if (entry[63:0] != t_sure) begin
           value = entry[63:0];
-          if (value < t_sure)
+          if (candidate.right_edge(value) < candidate.right_edge(t_sure))
             continue;
           begin
             bit possible;

@@ -5,7 +5,9 @@ module arw_age_matrix #(
   input  logic               rst_n,
   input  logic [ENTRIES-1:0] alloc,
   input  logic [ENTRIES-1:0] candidates,
-  output logic [ENTRIES-1:0] youngest
+  output logic [ENTRIES-1:0] youngest,
+  input  logic [ENTRIES-1:0] old_candidates,
+  output logic [ENTRIES-1:0] oldest
 );
 
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
@@ -46,6 +48,18 @@ module arw_age_matrix #(
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       youngest[i] = candidates[i] && !(|(candidates & older_than[i]));
+    end
+  end
+
+  // a candidate of the second set with no older candidate of that set
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest[i] = old_candidates[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (old_candidates[j] && older_than[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
     end
   end
 

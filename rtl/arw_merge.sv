@@ -46,6 +46,7 @@ module arw_merge
   // drop events
   input  logic                     drop_valid,
   input  logic [SA_BITS-1:0]       drop_sa,
+  input  logic [GEN_BITS-1:0]      drop_gen,
   input  logic                     drop_too_old,
   output logic                     drop_hold,
 
@@ -114,7 +115,7 @@ module arw_merge
   logic [ENTRIES-1:0]                 look_mask;
   logic [ENTRIES-1:0]                 look_match;
   logic [ENTRIES-1:0]                 look_hit;
-  logic [ENTRY_VALID:0]               look_data;
+  logic [ENTRY_ESN:0]                 look_data;
   logic                               probe_hit;
   logic [ENTRY_BITS-1:ENTRY_GEN_LSB]  upper_data;
   logic [ENTRIES-1:0]                 full_sel;
@@ -136,7 +137,7 @@ module arw_merge
   logic [3:0][FIFO_COUNT_BITS-1:0]    fifo_count;
   logic [3:0]                         fifo_ready;
   logic                               drop_pop;
-  logic [SA_BITS:0]                   drop_head;
+  logic [GEN_BITS+SA_BITS:0]          drop_head;
   logic [DROP_COUNT_WIDTH-1:0]        drop_count;
   logic [DROP_COUNT_WIDTH-1:0]        drop_level;
   logic                               cmd_taken;
@@ -307,13 +308,13 @@ module arw_merge
 
   // drop queue
   arw_merge_fifo #(
-    .WIDTH(SA_BITS + 1),
+    .WIDTH(GEN_BITS + SA_BITS + 1),
     .DEPTH(DROP_QUEUE_DEPTH)
   ) u_drop_queue (
     .clk,
     .rst_n,
     .push(drop_valid),
-    .push_data({drop_too_old, drop_sa}),
+    .push_data({drop_gen, drop_too_old, drop_sa}),
     .pop(drop_pop),
     .head(drop_head),
     .count(drop_count)
@@ -370,9 +371,11 @@ module arw_merge
       if (take_commit) begin
         round_robin <= commit_stripe + 2'd1;
       end
+      // a waiting drop goes first after three commits, counted in commits taken rather than in cycles, so
+      // that drops which miss the buffer cannot hold the commits back for as long as they keep coming
       if (!drop_ready || take_drop) begin
         drop_wait <= 2'd0;
-      end else if (!drop_due) begin
+      end else if (!drop_due && take_commit) begin
         drop_wait <= drop_wait + 2'd1;
       end
     end
@@ -393,8 +396,13 @@ module arw_merge
       m1_too_old <= drop_head[SA_BITS];
       m1_command <= sa_cmd_op;
     end
-    if (take_commit) begin
+    // a drop carries the generation that its check read, and counts only on an entry of that generation
+    if (take_drop) begin
+      m1_gen <= drop_head[SA_BITS + 1 +: GEN_BITS];
+    end else if (take_commit) begin
       m1_gen <= fifo_head[commit_stripe][SA_BITS +: GEN_BITS];
+    end
+    if (take_commit) begin
       m1_esn <= fifo_head[commit_stripe][SA_BITS + GEN_BITS +: 64];
       m1_slot <= fifo_head[commit_stripe][SA_BITS + GEN_BITS + 64 +: SLOT_BITS];
       m1_stripe <= commit_stripe;
@@ -452,7 +460,8 @@ module arw_merge
 
   // the update stage writes its new right edge at this edge, so pass it on
   assign m1_forward = m3_advance && |(look_hit & m3_index);
-  assign m1_edge = m1_forward ? m3_esn : look_data[ENTRY_T_LSB +: 64];
+  // with ESN off, T is taken modulo 2^32, as the check takes it
+  assign m1_edge = m1_forward ? m3_esn : {look_data[ENTRY_T_LSB + 32 +: 32] & {32{look_data[ENTRY_ESN]}}, look_data[ENTRY_T_LSB +: 32]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -528,8 +537,8 @@ module arw_merge
   assign outside = |m3_behind[63:8] || m3_behind[7:0] > m3_upper[ENTRY_WINDOW_LSB +: 8] || m3_esn_zero;
   assign record = is_commit && m3_match && (m3_ahead || !outside);
   assign release_slot = is_commit && !record;
-  assign count_duplicate = is_drop && m3_upper[ENTRY_VALID] && !m3_too_old;
-  assign count_too_old = is_drop && m3_upper[ENTRY_VALID] && m3_too_old;
+  assign count_duplicate = is_drop && m3_match && !m3_too_old;
+  assign count_too_old = is_drop && m3_match && m3_too_old;
 
   // credits, counted as if the lane stage sends on every lane
   assign out_sends = out_valid && (out_release || out_record || out_wipe);

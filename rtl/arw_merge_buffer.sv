@@ -14,7 +14,7 @@ module arw_merge_buffer
   input  logic [MERGE_ENTRIES-1:0]                 look_mask,
   output logic [MERGE_ENTRIES-1:0]                 look_match,
   output logic [MERGE_ENTRIES-1:0]                 look_hit,
-  output logic [ENTRY_VALID:0]                     look_data,
+  output logic [ENTRY_ESN:0]                       look_data,
 
   // allocation probe, also matches an entry that is being filled, against the lookup SA or the fill SA
   input  logic                                     probe_pick,
@@ -182,7 +182,7 @@ module arw_merge_buffer
     full_data = '0;
     for (int e = 0; e < MERGE_ENTRIES; e++) begin
       ovr_entry = ovr_entry | (entries[e] & {ENTRY_BITS{ovr_match[e]}});
-      look_data = look_data | (entries[e][ENTRY_VALID:0] & {(ENTRY_VALID+1){look_hit[e]}});
+      look_data = look_data | (entries[e][ENTRY_ESN:0] & {(ENTRY_ESN+1){look_hit[e]}});
       upper_data = upper_data | (entries[e][ENTRY_BITS-1:ENTRY_GEN_LSB] & {(ENTRY_BITS-ENTRY_GEN_LSB){upper_sel[e]}});
       full_sa = full_sa | (tags[e] & {SA_BITS{full_sel[e]}});
       full_data = full_data | (entries[e] & {ENTRY_BITS{full_sel[e]}});

@@ -107,6 +107,8 @@ module arw_pending_table
   logic [N-1:0]                youngest_hit;
   logic [N-1:0]                alloc_candidate;
   logic                        ahead_hit;
+  logic [N-1:0]                issue_candidate;
+  logic [N-1:0]                issue_pick;
 
   // hits use the state after edge 7, so a copy whose ICV passed at edge 7 makes a duplicate
   assign waiting_hit = cmp_match & slot_waiting;
@@ -119,8 +121,10 @@ module arw_pending_table
     .clk        (clk),
     .rst_n      (rst_n),
     .alloc      (alloc_candidate),
-    .candidates (waiting_hit),
-    .youngest   (youngest_hit)
+    .candidates     (waiting_hit),
+    .youngest       (youngest_hit),
+    .old_candidates (issue_candidate),
+    .oldest         (issue_pick)
   );
 
   // lowest free and lowest passed match
@@ -254,17 +258,15 @@ module arw_pending_table
 
   // commit select
   logic [CREDIT_BITS-1:0]      commit_credits;
-  logic [N-1:0]                issue_candidate;
-  logic [N-1:0]                issue_pick;
   logic [SLOT_BITS-1:0]        issue_index;
   logic                        issue_go;
   logic                        issue_valid;
   logic [N-1:0]                issue_onehot;
   logic [SLOT_BITS-1:0]        issue_slot;
 
+  // the oldest passed slot not yet issued goes first (the age matrix above gives issue_pick), so that a passed
+  // commit waits only for the passed slots allocated before it
   assign issue_candidate = slot_passed & ~slot_issued;
-
-  assign issue_pick = issue_candidate & ~(issue_candidate - 1'b1);
 
   always_comb begin
     issue_index = '0;

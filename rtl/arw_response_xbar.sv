@@ -8,6 +8,7 @@ module arw_response_xbar
   input  logic                        check_valid,
   input  logic [1:0]                  check_group,
   input  logic [SA_BITS-1:0]          check_sa,
+  input  logic [GEN_BITS-1:0]         check_gen,
   input  logic [63:0]                 check_esn,
 
   // partition responses, registered at edge 8
@@ -20,6 +21,7 @@ module arw_response_xbar
   // drop events to the merge, edge 9
   output logic                        drop_valid,
   output logic [SA_BITS-1:0]          drop_sa,
+  output logic [GEN_BITS-1:0]         drop_gen,
   output logic                        drop_too_old,
 
   // verdict port registers, edge 10
@@ -31,6 +33,7 @@ module arw_response_xbar
   logic               stage_valid [6:8];
   logic [1:0]         stage_group [6:8];
   logic [SA_BITS-1:0] stage_sa [6:8];
+  logic [GEN_BITS-1:0] stage_gen [6:8];
   logic [63:0]        stage_esn [6:8];
   logic [1:0]         stripe;
   logic [2:0]         code;
@@ -59,16 +62,19 @@ module arw_response_xbar
     if (check_valid) begin
       stage_group[6] <= check_group;
       stage_sa[6] <= check_sa;
+      stage_gen[6] <= check_gen;
       stage_esn[6] <= check_esn;
     end
     if (stage_valid[6]) begin
       stage_group[7] <= stage_group[6];
       stage_sa[7] <= stage_sa[6];
+      stage_gen[7] <= stage_gen[6];
       stage_esn[7] <= stage_esn[6];
     end
     if (stage_valid[7]) begin
       stage_group[8] <= stage_group[7];
       stage_sa[8] <= stage_sa[7];
+      stage_gen[8] <= stage_gen[7];
       stage_esn[8] <= stage_esn[7];
     end
   end
@@ -98,6 +104,7 @@ module arw_response_xbar
       response_ref <= rsp_ref[SLOT_BITS*stripe +: SLOT_BITS];
       response_epoch <= rsp_epoch[stripe];
       drop_sa <= stage_sa[8];
+      drop_gen <= stage_gen[8];
       drop_too_old <= code == CODE_TOO_OLD;
     end
   end

@@ -143,6 +143,7 @@ module mouhoun_arw
   logic                        response_due;
   logic                        drop_valid;
   logic [SA_BITS-1:0]          drop_sa;
+  logic [GEN_BITS-1:0]         drop_gen;
   logic                        drop_too_old;
   logic                        drop_hold;
   logic [3:0]                  verdict_valid;
@@ -233,7 +234,7 @@ module mouhoun_arw
     ) u_skid (
       .clk       (clk),
       .rst_n     (core_rst_n),
-      .accept    (core_ready),
+      .accept    (core_ready & port_rst_n),
       .in_valid  (desc_valid[g]),
       .in_data   ({desc_data[g][DESC_ESP_OK], desc_data[g][DESC_LEN_OK], desc_data[g][DESC_SA_LSB +: SA_BITS], desc_data[g][DESC_SEQ_LSB +: 32]}),
       .in_ready  (desc_ready[g]),
@@ -563,6 +564,7 @@ module mouhoun_arw
     .check_valid   (check_valid),
     .check_group   (check_group),
     .check_sa      (check_sa),
+    .check_gen     (check_gen),
     .check_esn     (check_esn),
     .rsp_code      (rsp_code),
     .rsp_slot      (rsp_slot),
@@ -571,6 +573,7 @@ module mouhoun_arw
     .response_due  (response_due),
     .drop_valid    (drop_valid),
     .drop_sa       (drop_sa),
+    .drop_gen      (drop_gen),
     .drop_too_old  (drop_too_old),
     .verdict_valid (verdict_valid),
     .verdict_data  (verdict_data),
@@ -621,6 +624,7 @@ module mouhoun_arw
     .op_credit       (op_credit),
     .drop_valid      (drop_valid),
     .drop_sa         (drop_sa),
+    .drop_gen        (drop_gen),
     .drop_too_old    (drop_too_old),
     .drop_hold       (drop_hold),
     .sa_cmd_valid    (sa_cmd_valid),

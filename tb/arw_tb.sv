@@ -108,6 +108,7 @@ module arw_tb;
   bit judge;
   bit axi_judge;
   bit ready_seen [4];
+  bit present_in_reset;
 
   // descriptor and decryptor side
   arw_tb_desc send_queue [4][$];
@@ -117,6 +118,8 @@ module arw_tb;
   arw_tb_icv_list icv_plan [longint];
   int icv_rotate;
   int next_id;
+  bit feed_run;
+  int feed_skip;
   int icv_delay_default;
   bit exact_icv_delay;
 
@@ -272,12 +275,14 @@ module arw_tb;
   endfunction
 
   function automatic void reset_seen();
+    icv_plan.delete();
+    if (present_in_reset)
+      return;
     for (int g = 0; g < 4; g++) begin
       send_queue[g].delete();
       current[g] = null;
       transfer[g] = 0;
     end
-    icv_plan.delete();
   endfunction
 
   function automatic void reset_flush();
@@ -341,7 +346,7 @@ module arw_tb;
       if (!holder.icv_known || holder.y + 5 >= edge_index)
         waiting++;
       if (!holder.icv_known || holder.y + 5 >= edge_index ||
-          (holder.icv_pass && holder.y + SETTLE_EDGES + 6 >= edge_index))
+          (holder.icv_pass && holder.y + COMMIT_WAIT_EDGES + 6 >= edge_index))
         busy++;
     end
     return waiting < PENDING_ENTRIES - 1 && busy < SLOT_ENTRIES - 1;
@@ -519,6 +524,8 @@ module arw_tb;
       if (current[g] != null && desc_ready[g] === 1'b1) begin
         transfer[g] = 1;
         expect_queue[g].push_back(current[g]);
+        if (in_reset && k >= reset_edge + 1)
+          fail($sformatf("desc%0d taken at edge r0+%0d of a core reset, where its skid stage is in reset", g, k + 1 - reset_edge));
       end
     end
   endfunction
@@ -532,7 +539,8 @@ module arw_tb;
       if (desc_ready[g] === 1'b1)
         ready_seen[g] = 1;
     end
-    if (in_reset && k >= reset_edge + 2 && desc_ready != 4'b0000)
+    // ready sampled at edge k + 1
+    if (in_reset && k >= reset_edge + 1 && desc_ready != 4'b0000)
       fail($sformatf("desc_ready 0x%0h during core reset", desc_ready));
     if (!in_reset && release_edge > reset_edge && k < release_edge + SWEEP_WORDS - 1 && desc_ready != 4'b0000)
       fail($sformatf("desc_ready 0x%0h during the sweep, %0d cycles after reset", desc_ready, k - release_edge));
@@ -1008,12 +1016,15 @@ module arw_tb;
   task automatic wait_commits();
     bit [31:0] commits;
     bit [31:0] releases;
+    longint first;
     int polls;
 
     polls = 0;
     do begin
+      first = edge_count;
       reg_read(REG_COMMITS, commits);
       reg_read(REG_RELEASES, releases);
+      model.commits_counted(first, last_read_edge, longint'(commits + releases));
       polls++;
     end while (commits + releases != 32'(model.passes_applied) && polls < 200);
   endtask
@@ -1026,6 +1037,7 @@ module arw_tb;
     if (model.unresolved.size() != 0)
       fail($sformatf("%0d copies left without a receiver decision", model.unresolved.size()));
     $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    $display("FIGURE commit_wait_max_cycles %0d", model.commit_wait_max);
     $display("NOTE largest latency including contention %0d cycles, %0d descriptors, %0d kept by the receiver",
              latency_all_max, next_id, model.kept_count);
     $display("NOTE %0d verdicts had one allowed outcome, %0d raced a commit or install, %0d AXI responses were SLVERR",
@@ -1623,7 +1635,7 @@ module arw_tb;
     arw_tb_desc sent [$];
     int sa;
 
-    watchdog_edges = 90000;
+    watchdog_edges = 120000;
     power_on(8);
 
     // nine sas of association bank 0 committing in turn
@@ -1642,6 +1654,7 @@ module arw_tb;
     record_verdicts = 0;
     $display("FIGURE bank_thrash_checks_per_kcycle %0d", rate_per_kcycle(200, 1600));
     verdict_edges.delete();
+    wait_commits();
     for (int i = 0; i < 9; i++)
       sa_check(4 * (i + 1), 1'b1);
     case_end("review11_nine_sa_bank_rate");
@@ -1701,6 +1714,157 @@ module arw_tb;
       stripe_backlog(stripe);
     for (int stripe = 0; stripe < 4; stripe++)
       queue_set_then_clear(stripe);
+    generation_wrap_under_backlog();
+  endtask
+
+  // every group presents in every cycle, to sixteen esn-off sas of all four
+  // banks in turn, each number a small step past the sa's last. results pass
+  // 1 to 120 cycles after their verdicts, beyond the full-rate delay. one
+  // descriptor in 32 repeats the number of the oldest passed copy, so that
+  // its verdict shows whether the slot is still held.
+  task automatic backlog_feeder();
+    bit [31:0] next_seq [16];
+    longint replayed [int];
+    arw_ref_copy oldest;
+    int sent;
+    int turn;
+    int sa;
+    arw_tb_desc item;
+
+    for (int i = 0; i < 16; i++)
+      next_seq[i] = 32'd16;
+    sent = 0;
+    turn = 0;
+    while (feed_run) begin
+      for (int g = 0; g < 4; g++) begin
+        while (send_queue[g].size() < 2) begin
+          sent++;
+          if (sent % 32 == 0) begin
+            oldest = oldest_passed(replayed);
+            if (oldest != null) begin
+              replayed[oldest.id] = edge_count;
+              item = send(g, oldest.sa, oldest.seq, edge_count);
+              item.icv_pass = 0;
+              continue;
+            end
+          end
+          sa = 64 + turn % 16;
+          turn++;
+          if (sa == feed_skip)
+            continue;
+          next_seq[sa - 64] += 32'(1 + turn % 3);
+          item = send(g, sa, next_seq[sa - 64], edge_count);
+          item.icv_delay = 1 + (item.id * 37) % 120;
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // oldest passed copy, not repeated in the last 64 cycles nor found free
+  function automatic arw_ref_copy oldest_passed(ref longint replayed [int]);
+    arw_ref_copy copy;
+    arw_ref_copy best;
+
+    best = null;
+    for (int s = 0; s < 4; s++) begin
+      for (int q = 0; q < 32; q++) begin
+        copy = model.holder[s][q];
+        if (copy == null)
+          continue;
+        if (copy.dropped || !copy.icv_known || !copy.icv_pass || copy.state == null || copy.sa == feed_skip)
+          continue;
+        if (replayed.exists(copy.id))
+          if (replayed[copy.id] + 64 > edge_count || copy.wait_seen < replayed[copy.id])
+            continue;
+        if (best == null || copy.y < best.y)
+          best = copy;
+      end
+    end
+    return best;
+  endfunction
+
+  // oldest passed copy shown waiting in the last 200 cycles, else any
+  function automatic arw_ref_copy longest_waiting();
+    arw_ref_copy copy;
+    arw_ref_copy best;
+
+    best = null;
+    for (int pass = 0; pass < 2 && best == null; pass++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int q = 0; q < 32; q++) begin
+          copy = model.holder[s][q];
+          if (copy == null)
+            continue;
+          if (copy.dropped || !copy.icv_known || !copy.icv_pass || copy.state == null)
+            continue;
+          if (pass == 0 && copy.wait_seen + 200 < edge_count)
+            continue;
+          if (best == null || copy.y < best.y)
+            best = copy;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // a passed commit waits for the merge while the backlog lasts, and 256
+  // installs of its sa bring the generation back to the commit's own
+  task automatic generation_wrap_under_backlog();
+    arw_ref_copy victim;
+    longint run_wait;
+    longint accepted;
+    bit [1:0] resp;
+    bit done;
+
+    case_begin();
+    run_wait = model.commit_wait_max;
+    model.commit_wait_max = 0;
+    for (int i = 0; i < 16; i++)
+      sa_install(64 + i, 64'd16, 256, 1'b0);
+    feed_skip = -1;
+    feed_run = 1;
+    fork
+      backlog_feeder();
+    join_none
+    wait_cycles(3000);
+    victim = longest_waiting();
+    feed_skip = victim.sa;
+    $display("NOTE backlog: sa %0d esn 0x%0h in stripe %0d slot %0d, passed at edge %0d, shown waiting %0d cycles",
+             victim.sa, victim.esn, victim.stripe, victim.slot, victim.y, victim.wait_shown);
+    wait_cycles(150);
+
+    // each install as soon as the one before is answered
+    sa_load(make_entry(victim.esn - 64'd10, 256, 1'b0, 0, 0));
+    sa_select(victim.sa);
+    model_commands = 0;
+    accepted = edge_count;
+    $display("NOTE backlog: installs from edge %0d", accepted);
+    for (int i = 0; i < 256; i++) begin
+      do begin
+        accepted = edge_count;
+        axi_write(REG_SA_COMMAND, SA_INSTALL, resp, done);
+      end while (done && resp == RESP_SLVERR);
+      if (!done || resp != RESP_OKAY)
+        fail($sformatf("install %0d of sa %0d answered 0x%0h", i, victim.sa, resp));
+      void'(model.command(victim.sa, SA_INSTALL, sa_data_shadow, accepted));
+    end
+    model_commands = 1;
+    sa_wait_idle(victim.sa);
+    sa_data_known = 0;
+    $display("NOTE backlog: installs done at edge %0d, the copy shown waiting %0d cycles", edge_count, victim.wait_shown);
+    feed_run = 0;
+    drain(SETTLE_EDGES + 40);
+    wait_commits();
+
+    void'(probe(0, victim.sa, victim.esn[31:0], edge_count + 2, CODE_NEW));
+    drain(10);
+    for (int i = 0; i < 16; i++)
+      sa_check(64 + i, 1'b1);
+    $display("FIGURE backlog_commit_wait_max_cycles %0d", model.commit_wait_max);
+    if (run_wait > model.commit_wait_max)
+      model.commit_wait_max = run_wait;
+    case_end("generation_wrap_under_backlog");
   endtask
 
   function automatic bit [31:0] z_number(input int stripe, input int i);
@@ -2398,6 +2562,37 @@ module arw_tb;
         void'(probe(k % 4, b + (4 << (k - 1)), 32'(896 + 4 * k + b), base, CODE_DUPLICATE));
     drain(10);
     case_end("window_word_per_sa");
+    install_under_drops();
+  endtask
+
+  // twelve checks of a recorded number read the old entry while an install
+  // of the sa reaches the merge, one axi cycle later in each round. their
+  // drops must not count on the new generation.
+  task automatic install_under_drops();
+    longint base;
+    arw_tb_desc item;
+
+    case_begin();
+    for (int round = 0; round < 14; round++) begin
+      sa_install(240, 64'd5000, 64, 1'b0);
+      item = send(0, 240, 32'd4990, edge_count + 2);
+      item.icv_delay = 4;
+      item.expect_code = CODE_NEW;
+      drain(SETTLE_EDGES + 10);
+      sa_check(240, 1'b1);
+      sa_load(make_entry(64'd5000, 64, 1'b0, 0, 0));
+      base = edge_count + 20;
+      for (int i = 0; i < 12; i++)
+        void'(probe(i % 4, 240, 32'd4990, base + i / 4, -1));
+      while (edge_count < base - 8 + 2 * round)
+        @(negedge clk);
+      reg_write(REG_SA_COMMAND, SA_INSTALL, RESP_OKAY);
+      sa_wait_idle(240);
+      sa_data_known = 0;
+      drain(10);
+      sa_check(240, 1'b1);
+    end
+    case_end("install_under_drops");
   endtask
 
   task automatic inference_case(input int sa, input bit [63:0] t, input int window, input bit esn_on,
@@ -2509,6 +2704,24 @@ module arw_tb;
       sa_check(sa, 1'b1);
     case_end("rfc4303_inference");
     sa_index_bits();
+    esn_off_high_t();
+  endtask
+
+  // esn off with T above 2^32
+  task automatic esn_off_high_t();
+    longint base;
+    arw_tb_desc item;
+
+    case_begin();
+    sa_install(701, 64'h1_0000_03e8, 64, 1'b0);
+    base = edge_count + 4;
+    item = send(0, 701, 32'd1001, base);
+    item.icv_delay = 2;
+    item.expect_code = CODE_NEW;
+    void'(probe(1, 701, 32'd1001, base + 213, CODE_DUPLICATE));
+    drain(10);
+    sa_check(701, 1'b1);
+    case_end("esn_off_t_above_32_bits");
   endtask
 
   // Each group alternates an absent sa with the installed sas one index bit
@@ -2552,6 +2765,7 @@ module arw_tb;
   endtask
 
   task automatic t_resets();
+    longint base;
     bit [31:0] next_seq;
     bit [31:0] data;
     bit [1:0] resp;
@@ -2694,6 +2908,23 @@ module arw_tb;
     void'(probe(0, 2, 32'd1001, edge_count + 2, CODE_SA_INVALID));
     drain(10);
     case_end("review05_sa_command_cut");
+
+    // group 0 presents back to back through a core reset of four cycles
+    case_begin();
+    sa_install(1, 64'd1000, 256, 1'b1);
+    base = edge_count + 2;
+    for (int j = 0; j < 40; j++)
+      void'(send(0, 1, 32'(1001 + j), base));
+    wait_cycles(16);
+    present_in_reset = 1;
+    rst_n = 0;
+    wait_cycles(4);
+    rst_n = 1;
+    present_in_reset = 0;
+    after_reset();
+    wait_ready();
+    drain(10);
+    case_end("core_reset_with_descriptors_held");
   endtask
 
   task automatic t_idle_restart();
@@ -2779,6 +3010,9 @@ module arw_tb;
     window_end_ns = 0.0;
     reader_run = 0;
     reader_done = 1;
+    present_in_reset = 0;
+    feed_run = 0;
+    feed_skip = -1;
     write_busy = 0;
     read_busy = 0;
     axi_abort = 0;
