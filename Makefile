@@ -97,10 +97,12 @@ PART_ECO = $(PART_ORFS) FLOW_VARIANT=eco
 # layout are mended by swapping LVT cells to RVT (eco_vt.tcl), and the final report and GDS are made again.
 eco-partition: final-partition
 	scripts/stage $(call stamp,$(PART)/eco) $(PART_FINAL)/6_final.gds \
-		$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.spef flow/$(PART)/eco.tcl flow/$(PART)/eco_vt.tcl $(PART_SETTINGS) -- \
+		$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.spef flow/$(PART)/eco.tcl flow/$(PART)/eco_vt.tcl \
+		flow/$(TOP)/eco_nets.tcl flow/$(TOP)/eco_route.sh $(PART_SETTINGS) -- \
 		bash -c "mkdir -p $(PART_FINAL) && cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc $(PART_FINAL)/ && \
 		cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/5_route.spef && \
-		$(PART_ECO) $(PART_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(PART)/eco/6_eco.log $(PART_FINAL) 3 \
+			$(PART_ECO) $(PART_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(PART_ECO) $(PART_BACKEND) do-6_final.sdc do-6_report && \
 		$(PART_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt && \
 		$(PART_ECO) $(PART_BACKEND) do-6_final.sdc do-6_report && $(PART_ECO) do-gds"
@@ -254,7 +256,7 @@ eco-top: final-top
 		cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(TOP_FINAL)/5_route_drc.rpt && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(TOP_ECO) $(BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_replay.tcl RUN_LOG_NAME_STEM=6_eco_replay && \
-		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco $(TOP_FINAL) 3 \
+		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(TOP)/eco/6_eco_route.log $(TOP_FINAL) 3 \
 			$(TOP_ECO) NUM_CORES=12 ECO_ROUTE_END_ITERATION=24 run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route && \
 		$(TOP_ECO) $(BACKEND) do-6_final.sdc do-6_report && \

@@ -257,3 +257,13 @@ reason from a report, a review or a failing test.
      - 0
      - 0 after 9 passes (router), 0 after the ECO
      - 189 leaf-split and 8 partition pin buffers, 276 chain buffers; 662 cells added by the ECO; 51,177 standard cells at the top after it (flow count)
+   * - :doc:`r23_rebuild`
+     - db3fea2
+     - both
+     - rebuilt from synthesis on the repaired RTL: partition routed, in its ECO; top placed on the partition's views at global routing, placed again on db3fea2
+     - -6.5 (partition, final report before the ECO)
+     - -93.7 (partition, final report before the ECO)
+     - not read
+     - 0 (partition)
+     - 0 after 9 passes (partition router)
+     - partition: 417 hold buffers after the tree; top: 32,116 cells placed

@@ -114,6 +114,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $changed cells moved or resized"
+
+# pins that an earlier try left without an access point (flow/mouhoun_arw/eco_route.sh): the nets of each one's
+# cell and of the cells that abut it in its row are routed again too
+source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_nets.tcl
+set access_file $::env(RESULTS_DIR)/6_eco_access.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_insts {}
+  foreach name [split [string trim [read $handle]] \n] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $name"
+    }
+    lappend access_insts [$iterm getInst]
+  }
+  close $handle
+  foreach inst [concat $access_insts [eco_neighbours $block $access_insts]] {
+    lappend touched {*}[signal_nets $inst]
+  }
+  puts "eco: [llength $access_insts] pins without an access point before"
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {

@@ -1,28 +1,27 @@
 #!/usr/bin/env bash
-# usage: flow/mouhoun_arw/eco_route.sh LOG_DIR RESULTS_DIR TRIES COMMAND...
-# Runs the ECO's detailed routing (COMMAND, which runs eco_route.tcl and logs to LOG_DIR/6_eco_route.log) up to TRIES
-# times. A try that stops with DRT-1231 adds the pins it names to RESULTS_DIR/6_eco_access.txt, and its log is kept as
-# 6_eco_route.tryN.failed; any other failure ends the stage. Pin names stay as the router prints them, escaped as the
+# usage: flow/mouhoun_arw/eco_route.sh LOG RESULTS_DIR TRIES COMMAND...
+# Runs an ECO's detailed routing (COMMAND, which logs to LOG) up to TRIES times. A try that stops with DRT-1231 adds
+# the pins it names to RESULTS_DIR/6_eco_access.txt, and its log is kept as LOG.tryN.failed; any other failure ends
+# the stage. Pin names stay as the router prints them, escaped as the
 # database holds them.
 set -euo pipefail
 
-log_dir=$1
+log=$1
 results_dir=$2
 tries=$3
 shift 3
 access=$results_dir/6_eco_access.txt
-rm -f "$access" "$log_dir"/6_eco_route.try*.failed
+rm -f "$access" "$log".try*.failed
 for try in $(seq 1 "$tries"); do
   if "$@"; then
     exit 0
   fi
-  log=$log_dir/6_eco_route.log
   pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
   if [ -z "$pins" ]; then
     echo "eco_route: try $try failed without DRT-1231, see $log" >&2
     exit 1
   fi
-  mv "$log" "$log_dir/6_eco_route.try$try.failed"
+  mv "$log" "$log.try$try.failed"
   printf '%s\n' "$pins" >> "$access"
   echo "eco_route: try $try stopped on DRT-1231 at $(echo "$pins" | wc -l) pins: $(echo $pins)"
 done

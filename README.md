@@ -28,16 +28,16 @@ Figures that rest on the SRAMs' abstract, typical-only models are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51%, the top's drop at the partitions' supply pins plus the partition's own (top cells alone 0.89% and 1.12%), at 1.25 x the virus run's 97.5 mW at the top with each partition at its own 16.1 mW (`make ir-map`); SRAM power is an estimate | r21, r10 |
+| static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51%, the top's drop at the partitions' supply pins plus the partition's own (top cells alone 0.89% and 1.12%), at 1.25 x the virus run's 97.5 mW at the top with each partition at its own 16.1 mW (`make ir-map`); SRAM power is an estimate, about 2.5 mW a window bank and 3.3 mW an association bank, above the specification's 1.2 and 2.0 mW, so the drop is pessimistic | r21, r10 |
 | setup and hold in every mode, by sign-off (partitions by their views) | met | partition met (+37.1 ps setup, +3.4 ps hold); top: setup -5.2 ps at SS on 2 endpoints (missed), hold met (+3.0 ps), by sign-off's timing checks run alone (r21, whole sign-off: -14.1 ps on 12) | r10, r22 |
 | setup and hold across both levels, flat (`make flat-timing`) | met | setup -19.1 ps at SS on 12 endpoints, hold -21.7 ps at the west ports (missed) | r21 |
 | slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over either limit, by sign-off's timing checks run alone (r21: 11 data pins and 21 clock pins over) | r22 |
 | port skew, SS | 56 ps | 64.8 ps, 1 of 743 port registers over (missed), by sign-off's timing checks run alone (r21: 62.0 ps, 5 over) | r22 |
 | clock skew between levels, SS | 56 ps | south copies 71.5 ps before the top's registers, north 31.8 ps (missed) | r21 |
-| idle power / sustained line-rate power (standard cells) | 15% | 12.4%: idle 2.81 mW (clock network 1.19 mW), line rate 22.58 mW, power virus 42.11 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks 12.2, 50.7 and 50.7 mW, an estimate | r21 |
+| idle power / sustained line-rate power (standard cells) | 15% | 12.4%: idle 2.81 mW (clock network 1.19 mW), line rate 22.58 mW, power virus 42.11 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks 12.2, 50.7 and 50.7 mW by their Liberty views alone (2.5 mW for each clocked bank, 0.13 mW of leakage for each gated one), an estimate | r21 |
 | SLVT share of instances | 25% at most | 0% SLVT, 15.7% LVT of 139,643 instances (`make vt-mix`) | r21 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r21 |
-| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 | r21 |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 (bank_thrash, nine SAs of one association bank: 346 checks) | r21; bench at this commit |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
 | mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20 | r21 |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4%; top 99.9%, 99.5% | r10, r21 |
@@ -52,25 +52,32 @@ Closed: specification, interface, protocol models, RTL at full size, the
 self-checking bench (thirteen runs, all passing, the power virus measuring
 what it toggles), constraints by mode, scan insertion, the reset simulation,
 and the partition from synthesis to a routed, ECO-fixed layout with
-`SIGNOFF PASS` (r10).
+`SIGNOFF PASS` (r10, on the RTL before the repairs below).
 
-Open: the top is routed clean and meets hold, but it is not signed off.
-Its sign-off on r21 ended SIGNOFF FAIL on two items that are now answered
-(the routing check failed on a pending row that named nothing open any
-more, and the levels check on a partition sign-off report older than the
-RTL change 0892183); the routing and levels checks run alone afterwards pass. What stays open is listed in `signoff/pending`
-with its figure: setup at SS (-14.1 ps), slew after the ECO's rerouting,
-the port window and clock-pin slew of the gated trees' leaf nets, flat
-timing and the skew between levels and the top's mutants (23 of 30).
-The causes and the next run's fixes are in `runs/r21_top_rebuild.rst`.
-Run r22 rebuilt the top from the clock tree with those fixes (commit
-a589758, `runs/r22_top_clock_rebuild.rst`): routed and ECO-fixed with no
-violations, its whole sign-off at commit 9bf6b65 ends SIGNOFF OPEN with 26
-checks passed and open only on pending rows: setup -5.2 ps on 2 endpoints,
-the port window (64.8 ps on one register), the top's mutants (23 of 30) and
-the record row. Slew, capacitance and clock-pin slew pass. Flat timing, the
-IR map, the power table and the other own checks have not run on r22, so
-the rows of the table not marked r22 still give r21.
+The RTL carries four repairs that no layout holds yet: `desc<g>_ready` falls
+from the first reset stage, so no descriptor is taken at the edge at which
+its skid stage is reset; drop events carry their check's generation and
+count only on an entry of it; the merge takes an ESN-off entry's T modulo
+2^32; and the pending table issues the oldest passed commit first, while the
+merge takes a waiting drop after at most three commits, so that a passed
+commit waits a bounded number of merge operations and 256 SA commands cannot
+bring the generation back under it. Each has a bench case that fails on the
+earlier RTL.
+
+Open: neither level is built and signed off on this RTL. Run r23
+(`runs/r23_rebuild.rst`) rebuilds both from synthesis: the partition is
+routed and in its ECO, and the top is to be synthesized and placed again;
+its clock tree, routing, ECO, sign-off and the own checks follow. The figures
+of the table are therefore those of r22 and r21, laid out on the earlier
+RTL. On r22 (commit a589758) the top's whole sign-off, at commit 9bf6b65,
+ends SIGNOFF OPEN with 26 checks passed and open only on pending rows:
+setup -5.2 ps on 2 endpoints, the port window (64.8 ps on one register),
+the top's mutants (23 of 30) and the record row. `signoff/pending` lists
+each open item with its figure. The top's ECO gains two steps for r23
+(repeaters on clock nets routed round a bank pair, and a threshold voltage
+swap on the extracted parasitics after routing) that no run has finished.
+`doc/integration.rst` still gives r21's hand-off figures (insertion table,
+mean register arrival 642.7 ps at SS, where r22's sign-off read 694.7 ps).
 
 ## Use
 
