@@ -307,5 +307,4 @@ commit within any 64 cycles fit in the 8-entry merge buffer.
 
 More than eight SAs that share one association bank and commit in turn miss
 the merge buffer, and each miss holds the merge for about nine cycles. Nine
-such SAs hold 346 checks per 1,000 cycles (bench run ``bank_thrash``) and
-twelve hold 268.
+such SAs hold 346 checks per 1,000 cycles (bench run ``bank_thrash``).

@@ -276,8 +276,7 @@ The merge sets that rate, not the bank. It handles one miss at a time and
 holds its lookup stage for about nine cycles on each, and about one commit in
 five misses, while bank 0 is busy in half of the cycles. Admission then
 closes for lack of slot credits, since the slots stay held by passed commits
-that wait for the merge. Twelve SAs of one bank in turn, with the ICV result
-one cycle after the verdict, hold 268.
+that wait for the merge.
 
 Clocks, gating and test
 -----------------------
