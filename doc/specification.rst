@@ -271,7 +271,8 @@ for each commit, at most one miss read and one write-back. With SAs spread
 over the banks that is 0.75 of the slots. More than eight SAs that share one
 association bank and commit in turn miss the merge buffer. The bench run
 ``bank_thrash`` sends every packet to the next of nine SAs of association
-bank 0, over the four groups, and holds 346 checks per 1,000 cycles there.
+bank 0, over the four groups, with each ICV result 20 cycles after its
+verdict, and holds 346 checks per 1,000 cycles there.
 The merge sets that rate, not the bank. It handles one miss at a time and
 holds its lookup stage for about nine cycles on each, and about one commit in
 five misses, while bank 0 is busy in half of the cycles. Admission then
