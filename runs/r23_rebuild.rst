@@ -49,7 +49,22 @@ buffers; the placed top held 32,116 cells at 68% utilization. That top was
 synthesized before two of the merge's changes (the ESN flag on the buffer's
 lookup port and the drop count in commits), which the bench found after it,
 so the top is synthesized and placed again on commit db3fea2. The
-partition's RTL did not change.
+partition's RTL did not change. On db3fea2 repair after placement took
+setup from -77.9 to +3.1 ps and added 386 hold buffers (68% utilization).
+
+The ECO's second try stopped on DRT-1231 too, 40 minutes in, at
+``u_pending/slot_sa[25]$_DFF_P_/D``, and the third routes the nets round
+both pins again.
+
+Bench, coverage and mutants on the present RTL
+----------------------------------------------
+
+``signoff run ... --only lock,design,bench`` at the top passed 16 of 16
+items (bank_thrash 346 checks per kcycle, the longest commit wait that the
+ports show 622 cycles). ``--only mutants`` caught 26 of 30 and 17 of 20 in
+the partition (r10: 27 of 30), with survivors 0, 7, 23 and 24 (all) and 92,
+96 and 106 (control), and 23 of 30 and 19 of 20 at the top, the same seven
+survivors as before. Top coverage: lines 99.9%, branches 99.5%.
 
 Not run yet
 -----------

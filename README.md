@@ -38,9 +38,9 @@ Figures that rest on the SRAMs' abstract, typical-only models are estimates.
 | SLVT share of instances | 25% at most | 0% SLVT, 15.7% LVT of 139,643 instances (`make vt-mix`) | r21 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r21 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 (bank_thrash, nine SAs of one association bank: 346 checks) | r21; bench at this commit |
-| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 27 of 30, 17 of 20 | r10 |
-| mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20 | r21 |
-| coverage, lines and branches | 90% | partition 99.8%, 99.4%; top 99.9%, 99.5% | r10, r21 |
+| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 26 of 30, 17 of 20 (`signoff run ... --only mutants` at commit 8145a1e; r10: 27 of 30) | RTL |
+| mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20 (`--only mutants` at commit 8145a1e, the same seven survivors as r21) | RTL |
+| coverage, lines and branches | 90% | partition 99.8%, 99.4% (r10); top 99.9%, 99.5% (`--only coverage` at commit 8145a1e) | r10, RTL |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r10, r21 |
 | utilization | estimate | partition 55.2% (plan 53%), top 69.3% with partitions and banks | r10, r21 |
 | cells (specification: partition 22,616, top about 31,000) | estimate | 22,616 and 30,513 synthesized | r10, r21 |
