@@ -53,8 +53,22 @@ partition's RTL did not change. On db3fea2 repair after placement took
 setup from -77.9 to +3.1 ps and added 386 hold buffers (68% utilization).
 
 The ECO's second try stopped on DRT-1231 too, 40 minutes in, at
-``u_pending/slot_sa[25]$_DFF_P_/D``, and the third routes the nets round
-both pins again.
+``u_pending/slot_sa[25]$_DFF_P_/D``. The third added the same 41 cells,
+routed 95 nets again (both pins' cells and their neighbours among them) and
+routed clean in 1 h 40 min::
+
+    iteration   0    1    2    3   4  5  6  7  8
+    violations  590  340  351  63  8  2  1  1  0
+
+Its hold repair ran with EST-0027 (no estimated parasitics, wire load
+models) on the nets that it changed. The final report of the ECO's layout
+reads setup -5.5 ps at SS on the flow's SDC (the ``scan_en`` clock-gating
+check of ``u_pending``, as before the ECO) and hold -4.3 ps at FF from
+``scan_in[5]`` into ``u_stripe/u_buffer/entry_touch[1][53]``'s scan input.
+``eco_vt.tcl`` then swapped 11 cells to RVT on bank write-data, address and
+enable paths and stopped, as it must, on that scan-input path, which has no
+LVT cell to swap. That miss needs a delay cell at the port, so the ECO
+stage is not finished and the partition has no views yet.
 
 Bench, coverage and mutants on the present RTL
 ----------------------------------------------
@@ -69,5 +83,6 @@ survivors as before. Top coverage: lines 99.9%, branches 99.5%.
 Not run yet
 -----------
 
-The partition's ECO, views and sign-off, and the top from its clock tree
-on, its ECO and sign-off, and the project's own checks on the result.
+The end of the partition's ECO (the scan-input hold miss), its views and
+sign-off, and the top from its clock tree on, its ECO and sign-off, and the
+project's own checks on the result.

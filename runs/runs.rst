@@ -260,7 +260,7 @@ reason from a report, a review or a failing test.
    * - :doc:`r23_rebuild`
      - db3fea2
      - both
-     - rebuilt from synthesis on the repaired RTL: partition routed, in its ECO; top placed on the partition's views at global routing, placed again on db3fea2
+     - rebuilt from synthesis on the repaired RTL: partition routed, ECO routed clean, stopped at its Vt swap on a scan-input hold miss (-4.3 ps at FF); top placed on the partition's views at global routing, placed again on db3fea2
      - -6.5 (partition, final report before the ECO)
      - -93.7 (partition, final report before the ECO)
      - not read

@@ -65,9 +65,13 @@ bring the generation back under it. Each has a bench case that fails on the
 earlier RTL.
 
 Open: neither level is built and signed off on this RTL. Run r23
-(`runs/r23_rebuild.rst`) rebuilds both from synthesis: the partition is
-routed and in its ECO, and the top is to be synthesized and placed again;
-its clock tree, routing, ECO, sign-off and the own checks follow. The figures
+(`runs/r23_rebuild.rst`) rebuilds both from synthesis: the partition's
+ECO is routed clean, but its final report shows a hold miss of -4.3 ps at FF
+from `scan_in[5]` that the threshold voltage swap cannot mend, so the ECO
+stage stops there and the partition has no views yet; the top is placed.
+The partition's ECO needs a delay cell at that port, then its views and
+sign-off, and the top its clock tree, routing, ECO, sign-off and the own
+checks. The figures
 of the table are therefore those of r22 and r21, laid out on the earlier
 RTL. On r22 (commit a589758) the top's whole sign-off, at commit 9bf6b65,
 ends SIGNOFF OPEN with 26 checks passed and open only on pending rows:
