@@ -70,6 +70,13 @@ enable paths and stopped, as it must, on that scan-input path, which has no
 LVT cell to swap. That miss needs a delay cell at the port, so the ECO
 stage is not finished and the partition has no views yet.
 
+.. image:: ../doc/images/arw_partition_r23_route.png
+
+The partition after the ECO's routing (the final report's ``final_routing``
+of the ``eco`` variant, before the threshold voltage swap), scaled to 640
+pixels: the four window banks at the west and east edges, the pins on the
+south edge.
+
 Bench, coverage and mutants on the present RTL
 ----------------------------------------------
 
