@@ -98,9 +98,10 @@ PART_ECO = $(PART_ORFS) FLOW_VARIANT=eco
 eco-partition: final-partition
 	scripts/stage $(call stamp,$(PART)/eco) $(PART_FINAL)/6_final.gds \
 		$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.spef flow/$(PART)/eco.tcl flow/$(PART)/eco_vt.tcl \
-		flow/$(TOP)/eco_nets.tcl flow/$(TOP)/eco_route.sh $(PART_SETTINGS) -- \
+		flow/$(TOP)/eco_nets.tcl flow/$(TOP)/eco_route.sh flow/$(PART)/eco_access.txt $(PART_SETTINGS) -- \
 		bash -c "mkdir -p $(PART_FINAL) && cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc $(PART_FINAL)/ && \
 		cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/5_route.spef && \
+		ECO_ACCESS_SEED=flow/$(PART)/eco_access.txt \
 		flow/$(TOP)/eco_route.sh $(ORFS_WORK)/logs/asap7/$(PART)/eco/6_eco.log $(PART_FINAL) 3 \
 			$(PART_ECO) $(PART_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/$(PART)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(PART_ECO) $(PART_BACKEND) do-6_final.sdc do-6_report && \

@@ -52,11 +52,15 @@ module arw_age_matrix #(
   end
 
   // a candidate of the second set with no older candidate of that set
+  logic [ENTRIES-1:0] row;
+
   always_comb begin
+    row = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       oldest[i] = old_candidates[i];
       for (int j = 0; j < ENTRIES; j++) begin
-        if (old_candidates[j] && older_than[j][i]) begin
+        row = older_than[j];
+        if (old_candidates[j] && row[i]) begin
           oldest[i] = 1'b0;
         end
       end

@@ -68,12 +68,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan_in[7] reaches its first flop without a port buffer
-set port_net [$block findNet {scan_in[7]}]
-set loads [$port_net getITerms]
-lassign [[lindex $loads 0] getAvgXY] found x y
-add_buffer $block $small_buffer scan_in_7_buffer $port_net $loads $x $y
-lappend touched $port_net
+# A scan input that reaches its first flop's SI without a port buffer can miss hold on the routed parasitics, and
+# the hold repair below left one such port (scan_in[5], -4.3 ps in run r23); each gets a buffer by its flop.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "SI"} {
+    continue
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  add_buffer $block $small_buffer scan_in_${chain}_buffer $port_net $loads $x $y
+  puts "eco: port buffer on scan_in\[$chain\]"
+  lappend touched $port_net
+}
 
 global_connect
 

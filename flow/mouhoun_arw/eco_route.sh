@@ -12,6 +12,10 @@ tries=$3
 shift 3
 access=$results_dir/6_eco_access.txt
 rm -f "$access" "$log".try*.failed
+# ECO_ACCESS_SEED names a file of such pins, known from an earlier run, that the first try treats as listed
+if [ -n "${ECO_ACCESS_SEED:-}" ]; then
+  grep -v -e '^#' -e '^$' "$ECO_ACCESS_SEED" > "$access" || { echo "eco_route: no pin in $ECO_ACCESS_SEED" >&2; exit 1; }
+fi
 for try in $(seq 1 "$tries"); do
   if "$@"; then
     exit 0
