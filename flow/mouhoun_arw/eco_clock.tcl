@@ -155,11 +155,12 @@ proc eco_clock::repair {block} {
       insert_buffer -buffer_cell $buffer -load_pins $pins -location $point -buffer_name $name \
         -net_name eco_clock_net_$serial
       incr serial
-      # insert_buffer may add a number to the names that it is given: the new cell is the loads' new driver
+      # insert_buffer puts the loads' module path ahead of the name that it is given and a number after it, so the
+      # new cell is found as the loads' new driver
       set load [sta::sta_to_db_pin [lindex $pins 0]]
       set new_driver [[$load getNet] getFirstOutput]
       if {$new_driver eq "NULL" || $new_driver eq "" ||
-          ![string match $name* [set name [[$new_driver getInst] getName]]]} {
+          ![string match *$name* [set name [[$new_driver getInst] getName]]]} {
         error "eco_clock: insert_buffer left [get_full_name [lindex $pins 0]] without a new repeater"
       }
       set inst [$new_driver getInst]

@@ -125,9 +125,18 @@ proc eco_vt::repair {kind margin guard_margin rounds} {
   return $kept
 }
 
+# Worst slacks are taken from the paths: after swapMaster, sta::worst_slack_cmd and report_worst_slack can keep a
+# slack that no path has (-904.5 ps on a partition, where the worst path and a new session both read -4.7 ps).
+proc eco_vt::worst_slack {delay} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
 proc eco_vt::report {title} {
-  puts "eco_vt: $title: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-    hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  puts [format "eco_vt: %s: setup %.1f ps, hold %.1f ps" $title [worst_slack max] [worst_slack min]]
 }
 
 eco_vt::report "before"
