@@ -2236,6 +2236,49 @@ module arw_tb;
     void'(probe(0, 9, n, edge_count + 2, CODE_DUPLICATE));
     drain(10);
     case_end("second4_forged_then_genuine");
+    waiting_copy_each_slot();
+  endtask
+
+  // copies of other numbers wait in slots 0 to d - 1 of stripe 0, so the
+  // first copy of n takes slot d. a check of sa 614, installed twice and so
+  // of another generation, follows it, and then a second copy of n, which
+  // must name slot d. the high half of every esn is all ones.
+  task automatic waiting_copy_each_slot();
+    longint base;
+    bit [31:0] n;
+    arw_tb_desc item;
+    arw_tb_desc first;
+    arw_ref_copy copy;
+
+    case_begin();
+    sa_install(613, 64'hffff_ffff_0000_1000, 256, 1'b1);
+    sa_install(614, 64'hffff_ffff_0000_1000, 256, 1'b1);
+    sa_install(614, 64'hffff_ffff_0000_1000, 256, 1'b1);
+    for (int d = 0; d < 10; d++) begin
+      base = edge_count + 4;
+      for (int i = 0; i < d; i++) begin
+        item = send(i % 4, 613, 32'h1000 - 32'(4 * i), base + 2 * i);
+        item.icv_pass = 0;
+        item.icv_delay = 40;
+      end
+      n = 32'h0f80 - 32'(4 * d);
+      first = send(d % 4, 613, n, base + 2 * d);
+      first.icv_pass = 0;
+      first.icv_delay = 40;
+      first.expect_code = CODE_NEW;
+      item = send((d + 1) % 4, 614, 32'h0f40 - 32'(4 * d), base + 2 * d + 2);
+      item.icv_pass = 0;
+      item.icv_delay = 40;
+      item = send((d + 2) % 4, 613, n, base + 2 * d + 6);
+      item.icv_pass = 0;
+      item.icv_delay = 40;
+      item.expect_code = CODE_CONDITIONAL;
+      drain(10);
+      copy = copy_of(first);
+      if (copy == null || copy.slot != d)
+        fail($sformatf("first copy of 0x%08h is not in its planned slot %0d of stripe 0", n, d));
+    end
+    case_end("waiting_copy_each_slot");
   endtask
 
   task automatic t_reorder();
@@ -2331,6 +2374,133 @@ module arw_tb;
       t = n;
     end
     case_end("same_word_race");
+    write_buffer_refill();
+    queue_release_behind_sets();
+  endtask
+
+  // window checks of x in every other cycle, so that bank x[1:0] of stripe 0
+  // never has the two free cycles in a row that a write-back needs
+  function automatic void hold_bank(input int x, input longint base, input int checks);
+    arw_tb_desc item;
+
+    for (int i = 0; i < checks; i++) begin
+      item = send(0, x, 32'(4800 + 4 * (i % 50)), base + 2 * i);
+      item.icv_pass = 0;
+      item.icv_delay = 1;
+    end
+  endfunction
+
+  // checks on x hold bank 1 of stripe 0 while eight commits of the sas f
+  // fill its write buffer and eight of the sas g wait in the operation
+  // queue. the second round writes other words, so it needs every entry that
+  // the first round used to have been written back and freed. all sixteen
+  // updates of a round must leave the merge before the hold ends.
+  task automatic write_buffer_refill();
+    int x;
+    int f [2][8];
+    int g [2][8];
+    longint base;
+    arw_tb_desc item;
+    bit [31:0] commits;
+    bit [31:0] releases;
+
+    case_begin();
+    x = 1 + 4 * 240;
+    sa_install(x, 64'd5000, 256, 1'b1);
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        f[r][i] = 1 + 4 * (200 + 8 * r + i);
+        g[r][i] = 2 + 4 * (200 + 8 * r + i);
+        sa_install(f[r][i], 64'd4099, 256, 1'b1);
+        sa_install(g[r][i], 64'd4099, 256, 1'b1);
+      end
+    end
+
+    for (int r = 0; r < 2; r++) begin
+      base = edge_count + 4;
+      hold_bank(x, base, 200);
+      for (int i = 0; i < 8; i++) begin
+        item = send(1, f[r][i], 32'd4100, base + 9 + 8 * i);
+        item.icv_delay = 1;
+        item = send(2, g[r][i], 32'd4100, base + 97 + 8 * i);
+        item.icv_delay = 1;
+      end
+
+      // while the bank is still held
+      while (edge_count < base + 300)
+        @(negedge clk);
+      reg_read(REG_COMMITS, commits);
+      reg_read(REG_RELEASES, releases);
+      if (commits + releases != 32'(model.passes_applied))
+        fail($sformatf("round %0d: COMMITS %0d + RELEASES %0d with bank 1 of stripe 0 held, %0d passed ICV results",
+                       r, commits, releases, model.passes_applied));
+      drain(SETTLE_EDGES + 10);
+    end
+
+    base = edge_count + 4;
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        void'(probe(i % 4, f[r][i], 32'd4100, base, CODE_DUPLICATE));
+        void'(probe(i % 4, g[r][i], 32'd4100, base, CODE_DUPLICATE));
+      end
+    end
+    drain(10);
+    case_end("write_buffer_refill");
+  endtask
+
+  // checks on x hold bank 1 of stripe 0 while eight commits fill its write
+  // buffer and the sets of three commits wait in the operation queue. a
+  // jump of sa r leaves an earlier copy below the window, and the release
+  // of its commit joins the queue last. the sets must still be written once
+  // the queue moves.
+  task automatic queue_release_behind_sets();
+    int x;
+    int r;
+    int f [8];
+    int g [3];
+    longint base;
+    arw_tb_desc item;
+
+    case_begin();
+    x = 1 + 4 * 240;
+    sa_install(x, 64'd5000, 256, 1'b1);
+    r = 3 + 4 * 216;
+    sa_install(r, 64'd5000, 256, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      f[i] = 1 + 4 * (216 + i);
+      sa_install(f[i], 64'd4099, 256, 1'b1);
+    end
+    for (int j = 0; j < 3; j++) begin
+      g[j] = 2 + 4 * (216 + j);
+      sa_install(g[j], 64'd4099, 256, 1'b1);
+    end
+
+    base = edge_count + 4;
+    item = send(3, r, 32'd4900, base);
+    item.icv_at = base + 250;
+    item.expect_code = CODE_NEW;
+    item = send(3, r, 32'd5400, base + 2);
+    item.icv_delay = 1;
+    item.expect_code = CODE_NEW;
+    hold_bank(x, base + 40, 200);
+    for (int i = 0; i < 8; i++) begin
+      item = send(1, f[i], 32'd4100, base + 49 + 8 * i);
+      item.icv_delay = 1;
+    end
+    for (int j = 0; j < 3; j++) begin
+      item = send(2, g[j], 32'd4100, base + 137 + 8 * j);
+      item.icv_delay = 1;
+    end
+    drain(SETTLE_EDGES + 10);
+    wait_commits();
+
+    base = edge_count + 4;
+    for (int i = 0; i < 8; i++)
+      void'(probe(i % 4, f[i], 32'd4100, base, CODE_DUPLICATE));
+    for (int j = 0; j < 3; j++)
+      void'(probe(j % 4, g[j], 32'd4100, base + 8, CODE_DUPLICATE));
+    drain(10);
+    case_end("queue_release_behind_sets");
   endtask
 
   task automatic t_icv();
