@@ -19,17 +19,19 @@ west edge and the ICV pins on the east.
 
 ## Targets
 
-The partition's figures are from r10 (signed off, and signed off again on the
-present RTL); the top's from r21, built and signed off at commit f7695c2, with
-the own checks run on the same layout (`runs/r21_top_rebuild.rst`), except
-the rows marked r22: sign-off's timing checks run alone on r22's final top,
-built at commit a589758 (`runs/r22_top_clock_rebuild.rst`).
+The partition's figures are from r10 (signed off on the RTL before the
+repairs below), except the rows marked r23 (the partition's sign-off on the
+present RTL, which fails only its record); the top's from r21, built and
+signed off at commit f7695c2, with the own checks run on the same layout
+(`runs/r21_top_rebuild.rst`), except the rows marked r22: sign-off's timing
+checks run alone on r22's final top, built at commit a589758
+(`runs/r22_top_clock_rebuild.rst`).
 Figures that rest on the SRAMs' abstract, typical-only models are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51%, the top's drop at the partitions' supply pins plus the partition's own (top cells alone 0.89% and 1.12%), at 1.25 x the virus run's 97.5 mW at the top with each partition at its own 16.1 mW (`make ir-map`); SRAM power is an estimate, about 2.5 mW a window bank and 3.3 mW an association bank, above the specification's 1.2 and 2.0 mW, so the drop is pessimistic | r21, r10 |
-| setup and hold in every mode, by sign-off (partitions by their views) | met | partition met (+37.1 ps setup, +3.4 ps hold); top: setup -5.2 ps at SS on 2 endpoints (missed), hold met (+3.0 ps), by sign-off's timing checks run alone (r21, whole sign-off: -14.1 ps on 12) | r10, r22 |
+| setup and hold in every mode, by sign-off (partitions by their views) | met | partition met (+11.1 ps setup, +3.0 ps hold, r23); top: setup -5.2 ps at SS on 2 endpoints (missed), hold met (+3.0 ps), by sign-off's timing checks run alone (r21, whole sign-off: -14.1 ps on 12) | r23, r22 |
 | setup and hold across both levels, flat (`make flat-timing`) | met | setup -19.1 ps at SS on 12 endpoints, hold -21.7 ps at the west ports (missed) | r21 |
 | slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over either limit, by sign-off's timing checks run alone (r21: 11 data pins and 21 clock pins over) | r22 |
 | port skew, SS | 56 ps | 64.8 ps, 1 of 743 port registers over (missed), by sign-off's timing checks run alone (r21: 62.0 ps, 5 over) | r22 |
@@ -38,7 +40,7 @@ Figures that rest on the SRAMs' abstract, typical-only models are estimates.
 | SLVT share of instances | 25% at most | 0% SLVT, 15.7% LVT of 139,643 instances (`make vt-mix`) | r21 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r21 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 (bank_thrash, nine SAs of one association bank: 346 checks) | r21; bench at this commit |
-| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 26 of 30, 17 of 20 (`signoff run ... --only mutants` at commit 8145a1e; r10: 27 of 30) | RTL |
+| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 28 of 30, 19 of 20 (the partition's sign-off of r23, bench of commit 278e9bc) | RTL |
 | mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20 (`--only mutants` at commit 8145a1e, the same seven survivors as r21) | RTL |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4% (r10); top 99.9%, 99.5% (`--only coverage` at commit 8145a1e) | r10, RTL |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r10, r21 |
@@ -54,34 +56,33 @@ what it toggles), constraints by mode, scan insertion, the reset simulation,
 and the partition from synthesis to a routed, ECO-fixed layout with
 `SIGNOFF PASS` (r10, on the RTL before the repairs below).
 
-The RTL carries four repairs that no layout holds yet: `desc<g>_ready` falls
-from the first reset stage, so no descriptor is taken at the edge at which
-its skid stage is reset; drop events carry their check's generation and
-count only on an entry of it; the merge takes an ESN-off entry's T modulo
-2^32; and the pending table issues the oldest passed commit first, while the
-merge takes a waiting drop after at most three commits, so that a passed
-commit waits a bounded number of merge operations and 256 SA commands cannot
-bring the generation back under it. Each has a bench case that fails on the
-earlier RTL.
+The RTL carries four repairs: `desc<g>_ready` falls from the first reset
+stage, so no descriptor is taken at the edge at which its skid stage is
+reset; drop events carry their check's generation and count only on an
+entry of it; the merge takes an ESN-off entry's T modulo 2^32; and the
+pending table issues the oldest passed commit first, while the merge takes
+a waiting drop after at most three commits, so that a passed commit waits a
+bounded number of merge operations and 256 SA commands cannot bring the
+generation back under it. Each has a bench case that fails on the earlier
+RTL.
 
-Open: neither level is built and signed off on this RTL. Run r23
-(`runs/r23_rebuild.rst`) rebuilds both from synthesis: the partition's
-ECO is routed clean, but its final report shows a hold miss of -4.3 ps at FF
-from `scan_in[5]` that the threshold voltage swap cannot mend, so the ECO
-stage stops there and the partition has no views yet; the top is placed.
-The partition's ECO needs a delay cell at that port, then its views and
-sign-off, and the top its clock tree, routing, ECO, sign-off and the own
-checks. The figures
-of the table are therefore those of r22 and r21, laid out on the earlier
-RTL. On r22 (commit a589758) the top's whole sign-off, at commit 9bf6b65,
-ends SIGNOFF OPEN with 26 checks passed and open only on pending rows:
-setup -5.2 ps on 2 endpoints, the port window (64.8 ps on one register),
-the top's mutants (23 of 30) and the record row. `signoff/pending` lists
-each open item with its figure. The top's ECO gains two steps for r23
-(repeaters on clock nets routed round a bank pair, and a threshold voltage
-swap on the extracted parasitics after routing) that no run has finished.
-`doc/integration.rst` still gives r21's hand-off figures (insertion table,
-mean register arrival 642.7 ps at SS, where r22's sign-off read 694.7 ps).
+Open: run r23 (`runs/r23_rebuild.rst`) rebuilds both levels on this RTL.
+The partition is routed and ECO-fixed; its sign-off (at commit 556e612,
+with the bench cases of 278e9bc in the tree) passed every check but
+`record`, whose figures (setup +11.1 ps against +37.1 recorded, bank_thrash
+346 against 371, and the bench's two new commit-wait figures) are not yet
+written to `runs/signoff.csv`, so the partition is not signed off on this
+RTL. The top has its clock tree and global routing (no overflow, setup
+-24.4 ps on partition 3's root clock gate enable); its detailed routing,
+ECO, sign-off and the own checks are still to run. The top's figures of
+the table are therefore those of r22 and r21, laid out on the earlier RTL.
+On r22 (commit a589758) the top's whole sign-off, at commit 9bf6b65, ended
+SIGNOFF OPEN with 26 checks passed and open only on pending rows: setup
+-5.2 ps on 2 endpoints, the port window (64.8 ps on one register), the
+top's mutants (23 of 30) and the record row. `signoff/pending` lists each
+open item with its figure. `doc/integration.rst` still gives r21's hand-off
+figures (insertion table, mean register arrival 642.7 ps at SS, where r22's
+sign-off read 694.7 ps).
 
 ## Use
 
