@@ -145,6 +145,13 @@ after its clock pin, which the gate's own clock reaches 203 ps after the
 gate's clock pin, and four gates and a 35 ps wire to the gate's enable
 (108.6 ps of slew, 72.3 ps of setup time at the ICG) leave -24.6 ps.
 
+Detailed routing (``make route-top``, 14 threads) took 59.5 minutes and
+23.7 GB at its peak, with the partition's sign-off on 2 jobs beside it for
+its last half hour, and ended clean after nine passes::
+
+    iteration   0       1      2      3    4   5  6  7  8
+    violations  20,640  4,767  3,534  293  28  9  4  4  0
+
 Not run yet
 -----------
 

@@ -8,7 +8,8 @@
 # the hold margin gets the LVT cell nearest it on its worst path swapped to RVT; then each endpoint under the setup
 # margin gets the RVT cells of its worst path swapped to LVT. A swap is taken back when the worst hold slack through
 # the cell falls under the hold margin (for a setup swap), or the worst setup slack through it under the setup
-# margin (for a hold swap), where it was above before. Registers, macros and the clock network keep their cells.
+# margin (for a hold swap), where it was above before. Registers, macros and the clock network keep their cells,
+# but for the root clock gates (eco_vt::gates below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -139,12 +140,72 @@ proc eco_vt::report {title} {
   puts [format "eco_vt: %s: setup %.1f ps, hold %.1f ps" $title [worst_slack max] [worst_slack min]]
 }
 
+# A root clock gate's enable comes from its partition's credit returns, launched on the clock that the gate itself
+# drives, and its clock pin sits at the root, so no cell of the enable path is left to swap once setup repair has
+# run (r23's routed top: -18.6 ps on gen_part_gate[3]'s enable, every cell of the path LVT). The gate's LVT twin has
+# the same footprint and pins; it takes about 17 ps off the gate's setup time and brings the partition's clock
+# 7.5 ps earlier, so it moves every path into and out of that partition. A gate whose enable stays under the setup
+# margin after repair is swapped, and the swap is taken back unless the enable gains and the worst setup of every
+# other endpoint and the worst hold stay at or above their margins, or no worse than before.
+proc eco_vt::others_setup {skip} {
+  foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_full_name [[$end path] pin]] ne $skip} {
+      return [expr {[$end slack] * 1e12}]
+    }
+  }
+  return 1e9
+}
+
+proc eco_vt::gates {setup_margin hold_margin} {
+  set kept 0
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin]
+  set gates {}
+  foreach end $ends {
+    set pin [[$end path] pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell] || ![string match ICG* [get_property $cell ref_name]] ||
+        [get_property $pin lib_pin_name] ne "ENA"} {
+      continue
+    }
+    lappend gates [list [sta::sta_to_db_inst $cell] [get_full_name $pin] [expr {[$end slack] * 1e12}]]
+  }
+  foreach gate $gates {
+    lassign $gate inst pin_name enable_before
+    set old [[$inst getMaster] getName]
+    set twin [twin $old L]
+    if {$twin eq ""} {
+      puts "eco_vt: gate [$inst getName] ($old) has no LVT twin; its enable keeps [format %.1f $enable_before] ps"
+      continue
+    }
+    set setup_before [others_setup $pin_name]
+    set hold_before [worst_slack min]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set enable_after [pin_slack $pin setup]
+    set setup_after [others_setup $pin_name]
+    set hold_after [worst_slack min]
+    set keep [expr {$enable_after > $enable_before &&
+      ($setup_after >= $setup_margin || $setup_after >= $setup_before) &&
+      ($hold_after >= $hold_margin || $hold_after >= $hold_before)}]
+    if {!$keep} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+    } else {
+      incr kept
+    }
+    puts [format "eco_vt: gate %s to %s %s: enable %.1f -> %.1f ps, other setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+      [$inst getName] $twin [expr {$keep ? "kept" : "taken back"}] $enable_before $enable_after $setup_before \
+      $setup_after $hold_before $hold_after]
+  }
+  return $kept
+}
+
 eco_vt::report "before"
 set hold_swaps [eco_vt::repair hold $hold_margin $setup_margin 20]
 set setup_swaps [eco_vt::repair setup $setup_margin $hold_margin 20]
+set gate_swaps [eco_vt::gates $setup_margin $hold_margin]
 # the setup swaps may have shortened a hold path that no guard saw: one more hold pass
 incr hold_swaps [eco_vt::repair hold $hold_margin $setup_margin 5]
-eco_vt::report "after $hold_swaps swaps to RVT and $setup_swaps to LVT"
+eco_vt::report "after $hold_swaps swaps to RVT, $setup_swaps to LVT and $gate_swaps root gates to LVT"
 foreach kind {setup hold} delay {max min} margin [list $setup_margin $hold_margin] {
   foreach end [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
     puts [format "eco_vt: %s keeps %.1f ps of %s slack" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}] \
