@@ -245,7 +245,7 @@ final-top: route-top eco-partition
 # nets detour (-3,688.9 ps of setup); with it (r17) 10 nets came out over 1.5 times their size.
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
-ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco.tcl eco_clock.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl eco_route.sh \
+ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl eco_route.sh \
 	eco_vt.tcl scan_hold.tcl grt_layers.tcl)
 eco-top: final-top
 	scripts/stage $(call stamp,$(TOP)/eco) $(TOP_FINAL)/6_final.gds \

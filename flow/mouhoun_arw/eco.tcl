@@ -41,15 +41,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 eco_report "on the extracted parasitics"
 
-# clock wires that the router took round a bank pair (eco_clock.tcl), on the extracted parasitics, before any repair
-# estimates a net; the SDC is sourced again, so that the port budgets count from the mended tree
-source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_clock.tcl
-set clock_repeaters [eco_clock::repair $block]
-if {[llength $clock_repeaters]} {
-  eco_place_new_cells $block $before
-  source $::env(FLOW_SDC)
-  eco_report "after [llength $clock_repeaters] clock repeaters"
-}
+# The clock network is not edited here. Run r23 put 14 repeaters (eco_clock.tcl, at commit bae68a0) on clock nets
+# that the router had taken round a bank pair; routed, a repeater of u_merge's tree drove 73.7 ps at FF into a
+# cts_split buffer 42.9 ps further, the merge's m1_esn registers got their clock that much later, and 96 endpoints
+# missed hold by up to 25.5 ps, with no cell left for the threshold voltage swap to slow.
 
 # The clock network's buffers and inverters are held from repair, as at global routing (grt_repair.tcl), and
 # released before the database is written: a threshold voltage swap of a clock buffer moves every register below it

@@ -1,3 +1,6 @@
+# Not part of the flow: eco.tcl sourced this file up to commit bae68a0, and run r23's routed top showed its repeaters
+# delaying the clock of u_merge's registers into hold misses (eco.tcl says how). It stays as that run's record.
+#
 # Clock nets that the router took round an association bank pair, mended in the top's ECO (eco.tcl) on the extracted
 # parasitics.
 #

@@ -79,10 +79,16 @@ proc eco_vt::repair {kind margin guard_margin rounds} {
     }
     set worst [expr {[[lindex $ends 0] slack] * 1e12}]
     # the cells to swap, all chosen before any swap: a swap replaces the cell's pins in the timer, and the paths
-    # found before it then hold pins that no longer exist
-    set chosen {}
+    # found before it then hold pins that no longer exist. The paths are read whole before any slack is asked for:
+    # a slack query made the timer search again and free the paths found here, and the next path read then crashed
+    # it (r23's top, first hold round).
+    set candidates {}
     foreach end $ends {
-      foreach entry [path_cells $end] {
+      lappend candidates [path_cells $end]
+    }
+    set chosen {}
+    foreach entries $candidates {
+      foreach entry $entries {
         lassign $entry cell pin
         set inst [sta::sta_to_db_inst $cell]
         if {[dict exists $chosen [$inst getName]]} {
