@@ -43,7 +43,7 @@ sign-off reads for each mode.
 =================  ====================================================  ==============================
 level              layout                                                files
 =================  ====================================================  ==============================
-``arw_partition``  run r10, routed, ECO-fixed and signed off               in the ``eco`` variant
+``arw_partition``  run r23, routed, ECO-fixed and signed off               in the ``eco`` variant
                    (SIGNOFF PASS)
 ``mouhoun_arw``    run r21, rebuilt from synthesis, routed, ECO-fixed;     in the ``eco`` variant
                    not signed off (SIGNOFF FAIL, see below)
@@ -107,18 +107,18 @@ whatever the slew at the pin.
 =================  =============  ================  ================
 partition view     ``clk`` pin    min, rising edge  max, rising edge
 =================  =============  ================  ================
-SS                 10.29 fF       254.0 ps          361.6 ps
-TT                 10.46 fF       183.0 ps          262.2 ps
-FF                 10.72 fF       141.4 ps          204.4 ps
+SS                 10.97 fF       250.6 ps          347.2 ps
+TT                 11.13 fF       179.9 ps          252.2 ps
+FF                 11.40 fF       138.6 ps          196.8 ps
 =================  =============  ================  ================
 
-These are the views of r10's layout. The sign-off of r10, with a
+These are the views of r23's layout. The sign-off of r23, with a
 ``BUFx2_ASAP7_75t_R`` driving the clock pin, read the mean clock arrival at
-the partition's registers as 332.4 ps at SS, 230.6 ps at TT and 173.3 ps at
-FF, with 30.3 ps of skew.
+the partition's registers as 331.7 ps at SS, 229.9 ps at TT and 172.3 ps at
+FF, with 32.4 ps of skew.
 
 ``make partition-insertion`` (``scripts/partition_insertion.tcl``) measures
-the insertion on r10's final netlist and SPEF against the slew at the clock
+the insertion on r23's final netlist and SPEF against the slew at the clock
 pin, because the views cannot show that dependence. It reads the 4,407
 register clock pins and the four bank clock pins. The mean takes each pin
 midway between its early and late arrival and so carries no derate. The
@@ -129,17 +129,17 @@ pin.
 ======  ===========  ===============  ===============  ===============  ===============  ===============
 corner  figure       10 ps            20 ps            40 ps            80 ps            200 ps
 ======  ===========  ===============  ===============  ===============  ===============  ===============
-SS      mean         279.5 ps         283.4 ps         290.3 ps         302.3 ps         327.0 ps
-SS      late mean    301.1 ps         305.2 ps         312.5 ps         325.0 ps         350.9 ps
-SS      banks        346.1 ps         350.0 ps         357.3 ps         369.9 ps         395.1 ps
-TT      mean         201.7 ps         205.1 ps         210.4 ps         219.2 ps         236.8 ps
-TT      late mean    217.0 ps         220.5 ps         226.1 ps         235.3 ps         253.8 ps
-FF      mean         156.2 ps         158.8 ps         162.6 ps         168.7 ps         180.1 ps
-FF      late mean    167.8 ps         170.5 ps         174.4 ps         180.8 ps         192.8 ps
+SS      mean         275.8 ps         279.7 ps         286.7 ps         298.5 ps         323.2 ps
+SS      late mean    297.0 ps         301.1 ps         308.4 ps         320.8 ps         346.6 ps
+SS      banks        338.8 ps         342.7 ps         349.9 ps         362.4 ps         387.5 ps
+TT      mean         199.2 ps         202.6 ps         207.8 ps         216.6 ps         234.1 ps
+TT      late mean    214.2 ps         217.7 ps         223.2 ps         232.3 ps         250.7 ps
+FF      mean         154.3 ps         156.8 ps         160.6 ps         166.6 ps         178.0 ps
+FF      late mean    165.6 ps         168.3 ps         172.2 ps         178.5 ps         190.4 ps
 ======  ===========  ===============  ===============  ===============  ===============  ===============
 
 The row "banks" is the mean over the four bank clock pins. At 20 ps and SS
-the registers' arrivals span 248.7 to 320.4 ps. The table also holds 30,
+the registers' arrivals span 245.5 to 318.8 ps. The table also holds 30,
 60, 120 and 160 ps.
 
 The top's views of r21 give these arcs at its clock pins (rising edge):

@@ -1,6 +1,8 @@
 name,figure,value
-arw_partition,bench_bank_thrash_checks_per_kcycle,371
+arw_partition,bench_backlog_commit_wait_max_cycles,622
+arw_partition,bench_bank_thrash_checks_per_kcycle,346
 arw_partition,bench_checks_per_kcycle,1000
+arw_partition,bench_commit_wait_max_cycles,10
 arw_partition,bench_commits_per_kcycle,1000
 arw_partition,bench_hot_sa_checks_per_kcycle,961
 arw_partition,bench_idle_end_ns,5202.4
@@ -11,15 +13,15 @@ arw_partition,bench_line_rate_start_ns,9753
 arw_partition,bench_verdict_latency_cycles,11
 arw_partition,bench_workload_end_ns,80715
 arw_partition,bench_workload_start_ns,62772.6
-arw_partition,cell_area_um2,3679.61
+arw_partition,cell_area_um2,3700.71
 arw_partition,core_area_um2,11830.4
 arw_partition,die_area_um2,12067.3
 arw_partition,excepted_endpoints,0
 arw_partition,exceptions,2
-arw_partition,hold_slack_ns,0.003373
+arw_partition,hold_slack_ns,0.003022
 arw_partition,period_ns,1.1198
-arw_partition,power_mw,14.2498
-arw_partition,setup_slack_ns,0.037123
-arw_partition,synth_cells,22616
+arw_partition,power_mw,14.2336
+arw_partition,setup_slack_ns,0.011059
+arw_partition,synth_cells,22976
 arw_partition,timed_endpoints,18694
-arw_partition,wire_length_um,192437
+arw_partition,wire_length_um,196073
