@@ -45,14 +45,15 @@ level              layout                                                files
 =================  ====================================================  ==============================
 ``arw_partition``  run r23, routed, ECO-fixed and signed off               in the ``eco`` variant
                    (SIGNOFF PASS)
-``mouhoun_arw``    run r21, rebuilt from synthesis, routed, ECO-fixed;     in the ``eco`` variant
-                   not signed off (SIGNOFF FAIL, see below)
+``mouhoun_arw``    run r23, routed and ECO-fixed; sign-off open on the    in the ``eco`` variant
+                   port window (see below)
 =================  ====================================================  ==============================
 
-The top's files are those of r21's final layout, which is routed clean and
-meets hold but misses setup at SS by 14.1 ps, the slew limit on 11 pins,
-the port window on 5 registers and the clock-pin slew limit on 21 pins (its
-record in ``runs/``). They are views of a layout that is not signed off.
+The top's files are those of r23's final layout, which is routed clean and
+meets setup and hold in both modes at SS, TT and FF by sign-off, but misses
+the port window at SS (77.8 ps against 56 ps) and TT (62.1 ps) on one
+register, ``u_axi/u_regs/sa_cmd_data[15]`` (its record in ``runs/``). They
+are views of a layout that is not signed off.
 
 ASAP7 has one set of extraction rules, so the flow extracts one RC corner
 and the one SPEF serves SS, TT and FF alike. Sign-off also times all three
@@ -93,8 +94,8 @@ block has no divider, clock multiplexer or synchronizer of its own.
 
 Inside the top each partition and the merge take their clock from a root
 clock gate next to the clock root, and ``axi_clk`` has a tree of its own.
-The ``axi_clk`` registers lay 123.4 ps ahead of the mean of the ``clk``
-registers at SS after r21's clock-tree stage (placement parasitics).
+The ``axi_clk`` registers lay 135.7 ps ahead of the mean of the ``clk``
+registers at SS after r23's clock-tree stage (placement parasitics).
 
 Latency at the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,24 +143,23 @@ The row "banks" is the mean over the four bank clock pins. At 20 ps and SS
 the registers' arrivals span 245.5 to 318.8 ps. The table also holds 30,
 60, 120 and 160 ps.
 
-The top's views of r21 give these arcs at its clock pins (rising edge):
+The top's views of r23 give these arcs at its clock pins (rising edge):
 
 =================  =============  ================  ================
 top view           pin            min               max
 =================  =============  ================  ================
-SS                 ``clk``        255.7 ps          743.7 ps
-SS                 ``axi_clk``    512.5 ps          585.3 ps
-TT                 ``clk``        194.4 ps          554.4 ps
-TT                 ``axi_clk``    378.3 ps          426.9 ps
-FF                 ``clk``        159.8 ps          454.0 ps
-FF                 ``axi_clk``    297.3 ps          331.2 ps
+SS                 ``clk``        330.7 ps          730.0 ps
+SS                 ``axi_clk``    526.1 ps          597.6 ps
+TT                 ``clk``        243.4 ps          542.1 ps
+TT                 ``axi_clk``    389.7 ps          439.5 ps
+FF                 ``clk``        192.9 ps          433.1 ps
+FF                 ``axi_clk``    306.7 ps          349.8 ps
 =================  =============  ================  ================
 
-The minimum of ``clk`` is at the root gates and the banks, which hang near
-the clock root. The mean arrival at the top's own ``clk`` registers, from
-which the port budgets count, is 642.7 ps at SS, 472.8 ps at TT and
-374.6 ps at FF, and at its ``axi_clk`` registers 542.6, 399.2 and 312.7 ps
-(r21's sign-off run).
+The mean arrival at the top's own ``clk`` registers, from which the port
+budgets count, is 641.5 ps at SS, 464.5 ps at TT and 362.9 ps at FF, and
+at its ``axi_clk`` registers 566.4, 419.5 and 330.5 ps (r23's sign-off
+run).
 
 Resets
 ------
@@ -280,7 +280,7 @@ The top's supply connections are its M9 straps, which the bumps feed. The
 partition's supply pins are its M6 straps, which the top's M7 straps join.
 
 =======================  =====================================================
-bump plan (r21's grid)   value
+bump plan                value
 =======================  =====================================================
 pitch                    48 um in x and y, centred on the die
 array                    6 columns x 7 rows on the 268.974 x 322.65 um die,
@@ -309,7 +309,7 @@ share                                            at virus power  measured
 top, bump to partition pins and to top cells     2.0% (14.0 mV)  r21, VDD 1.08% and VSS 1.32% at
                                                                  the partitions' pins at 1.25
                                                                  times its virus power
-partition, supply pin to cell                    0.4% (2.8 mV)   r10, VDD 0.17% and VSS 0.19% at
+partition, supply pin to cell                    0.4% (2.8 mV)   r23, VDD 0.17% and VSS 0.19% at
                                                                  1.25 times its virus power
                                                                  (``make ir-map``)
 ===============================================  ==============  ================================
@@ -317,11 +317,12 @@ partition, supply pin to cell                    0.4% (2.8 mV)   r10, VDD 0.17% 
 Millivolts are at TT's 0.7 V. Every drop ahead of the bumps, in the package,
 the board and the regulator, is the chip's own and comes on top of these.
 
-The partition draws 14.25 mW at the sign-off workload (r10), of which
-10.16 mW is in its four window banks. The whole design draws 81.5 mW at the
-sign-off workload and 97.5 mW in the power virus (r21, SRAM part an
-estimate). With the partition's own drop added, the design's figure at
-1.25 times virus power is VDD 1.25% and VSS 1.51% (``make ir-map``).
+The partition draws 14.23 mW at the sign-off workload (r23), of which
+10.16 mW is in its four window banks. The whole design draws 82.0 mW at the
+sign-off workload (r23) and drew 97.5 mW in the power virus on r21 (SRAM
+part an estimate). With the partition's own drop added, the design's figure
+at 1.25 times virus power was VDD 1.25% and VSS 1.51% on r21 (``make
+ir-map``); the top's IR map has not been run on r23.
 
 Figures on the SRAM models
 --------------------------
@@ -345,7 +346,7 @@ following therefore rest on those models:
 * Bank power comes from the Liberty views, which carry 1.345 pJ on each
   edge of ``clk`` and 0.13 mW of leakage. That is about 2.5 mW per bank at
   893 MHz whenever the bank is clocked, accessed or not, and the partition's
-  10.16 mW in its four banks (r10) agrees. Sign-off adds 0.8 mW to each
+  10.16 mW in its four banks (r23) agrees. Sign-off adds 0.8 mW to each
   ``fakeram_256x128``, so its power and IR figures take about 2.5 mW per
   window bank and 3.3 mW per association bank. Both lie above the
   specification's 1.2 and 2.0 mW at an access a cycle, so the IR figures
@@ -388,18 +389,18 @@ clock runs in shift.
 =========  ===========  ===============================================  ==============
 chain      clock        path                                             flops
 =========  ===========  ===============================================  ==============
-0 to 7     ``clk``      ``scan_in[i]``, the top's segment i, then        2,944 to 2,949
+0 to 7     ``clk``      ``scan_in[i]``, the top's segment i, then        2,964 to 2,969
                         chain i of ``u_part0``, ``u_part1``,
                         ``u_part2`` and ``u_part3``, ``scan_out[i]``
 8          ``axi_clk``  ``scan_in[8]``, the top's ``axi_clk`` flops,     176
                         ``scan_out[8]``
 =========  ===========  ===============================================  ==============
 
-Each top segment holds 744 or 745 flops (r21's stitching) and each
-partition chain 551, or 550 for chain 7 (r10). A partition on its own has
+Each top segment holds 764 or 765 flops (r23's stitching) and each
+partition chain 551, or 550 for chain 7 (r23). A partition on its own has
 eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The shift
-simulation passes through all eight chains of r10's layout and all nine of
-r21's top, with the partitions' netlists inside (``make shift-sim``).
+simulation passes through all eight chains of r23's partition and all nine
+of r23's top, with the partitions' netlists inside (``make shift-sim``).
 
 Note that from an arbitrary scan-loaded state the first capture cycle can
 find the merge's clock gate closed while a partition shows a commit. This

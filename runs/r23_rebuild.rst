@@ -82,6 +82,12 @@ the functional mode, hold +3.0 ps at FF, IR drop 0.15%, power 14.2 mW,
 wire length 196,070 um, router violations 0, DRC clean on the 36 windows
 drawn, mutants 28 of 30 and 19 of 20.
 
+Run again with ``--record`` at commit e10fc7c (``-j 2``, beside the top's
+routing and ECO), the sign-off ended SIGNOFF PASS with 28 checks passed and
+the same figures, and wrote them to ``runs/signoff.csv``; ``record`` is not
+judged in a run that writes it. ``make ir-map-arw_partition`` on this
+layout at 1.25 times its virus power: VDD 0.17%, VSS 0.19%.
+
 .. image:: ../doc/images/arw_partition_r23_route.png
 
 The partition after its ECO (the final report's ``final_routing`` of the
@@ -152,9 +158,86 @@ its last half hour, and ended clean after nine passes::
     iteration   0       1      2      3    4   5  6  7  8
     violations  20,640  4,767  3,534  293  28  9  4  4  0
 
+The final report of the routed top, before the ECO, read setup -48.7 ps at
+SS on the flow's SDC (199 endpoints, -2.4 ns in all; the worst through a
+hold buffer of the clock-tree stage, ``u_lookup/ovr_sa[1]`` into
+``u_lookup/entry_t[49]``), hold -21.3 ps and 13 output buffers over the
+slew limit. Read on the same database and parasitics, the enables of the
+root gates of partitions 3 and 1 missed by 18.6 and 18.0 ps.
+
+First ECO
+~~~~~~~~~
+
+The first run of the ECO (commit bae68a0) put 14 repeaters on clock nets
+of ``u_axi/u_regs`` and ``u_merge`` that the router had taken round a bank
+pair (``eco_clock.tcl``), sized 22 slew drivers up, swapped 45 cells to LVT
+(setup -18.3 ps on its estimates, on gate 3's enable alone) and added 440
+cells. Its routing stopped once on DRT-1231 at
+``u_merge/full_sel[2]$_DFF_P_/SE`` and routed clean on the retry
+(violations 530, 37, 8, 8, 0 in its last passes). The threshold voltage
+swap after it crashed the timer, with an assertion in its edge table at 8
+threads and a segmentation fault at 1: a slack query made after
+``find_timing_paths`` freed the paths found, and the next one read crashed
+it. On that layout hold read -30.6 ps at FF; with the swap mended it went
+to -25.5 ps on 96 endpoints, all ``u_merge/m1_esn`` registers, whose clock
+now passed a repeater (73.7 ps at FF, driving 17.7 fF) and a split buffer
+42.9 ps after it, while their data paths held RVT cells only. The clock
+repeaters were therefore taken out of the ECO, and the ECO ran again from
+the routed database.
+
+Second ECO
+~~~~~~~~~~
+
+Without clock repeaters the ECO sized the same 22 slew drivers, swapped
+45 cells to LVT (setup -18.3 ps on its estimates, gate 3's enable), added
+123 hold buffers (hold +8.1 ps on its estimates) and 504 cells in all, and
+routed 2,174 nets again, clean on its first try in 36 minutes on 12
+threads::
+
+    iteration   0      1    2    3   4
+    violations  8,498  824  474  32  0
+
+On the extracted parasitics of that layout the threshold voltage swap
+found hold at +5.9 ps and setup at -32.6 ps on 131 endpoints, swapped 345
+cells to LVT, and then swapped gate 3 (``gen_part_gate[3].u_gate/u_icg``)
+to ``ICGx1_ASAP7_75t_L``: its enable from -16.2 to +7.7 ps, every other
+setup and the hold unchanged. Its final report reads setup +7.7 ps, no
+setup, slew, capacitance or fanout violator, and 65 hold violators on the
+flow's SDC, the worst -11.3 ps from input ports (``scan_en`` into
+``u_axi/u_port``, ``icv0_data[6]`` into ``u_icv_port``) whose budgets that
+SDC counts from the clock-tree stage's reference pins.
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/mouhoun_arw.toml -j 6 --record`` at commit f28794f,
+on the views of the signed-off partition, with the own checks beside it.
+Timing passed in both modes at SS, TT and FF: setup +7.7 ps at SS, through
+partition 3's root gate enable, hold +12.1 ps at SS and +5.9 ps at FF
+(``u_merge/m1_gen[6]`` into ``m2_gen[6]``). Clock-pin slew 42.7 ps at TT
+(limit 60). The port window missed at SS (77.8 ps against 56.0) and TT
+(62.1 ps) on one of 745 port registers, ``u_axi/u_regs/sa_cmd_data[15]``,
+719.2 ps against a mean of 641.5 ps at SS; FF is within (52.1 ps). The
+mean ``clk`` arrival at the top's registers is 641.5, 464.5 and 362.9 ps at
+SS, TT and FF, at the ``axi_clk`` ones 566.4, 419.5 and 330.5 ps. Power at
+the sign-off workload 82.0 mW (TT). Routing, LVS, IR, bench (16 of 16),
+coverage (lines 99.9%, branches 99.5%), gate-level simulation and
+equivalence passed.
+
+The own checks on this layout: ``make vt-mix`` 0% SLVT and 16.6% LVT of
+139,884 instances; ``make utilization`` 69.4% at the top, 55.4% in the
+partition; ``make shift-sim`` passed through the partition's eight chains
+and the top's nine (top segments 764 and 765 flops); ``make flat-timing``
+met hold in both modes (+12.1 ps at SS, +1.3 ps at FF) and missed setup at
+SS by 53.7 ps on 40 endpoints, from ``u_merge/drop_hold`` into
+``u_part1/fe_in_desc_q[4]``, across the partitions' edge; its clock-level
+check passed (``u_part3``'s registers 27.2 ps before the top's at SS, the
+other copies within 7.9 ps). ``make flat-timing`` first failed for want of
+the sign-off's exports at its default folder, since the sign-off ran with
+``--out``; it was run again with that folder linked to the run's.
+
 Not run yet
 -----------
 
-The top's detailed routing, final report, ECO and sign-off, the partition's
-sign-off with its figures recorded, and the project's own checks on the
-result.
+The end of the top's sign-off (DRC, mutants), ``make ir-map`` and
+``make power-table`` on r23.

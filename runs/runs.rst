@@ -258,12 +258,12 @@ reason from a report, a review or a failing test.
      - 0 after 9 passes (router), 0 after the ECO
      - 189 leaf-split and 8 partition pin buffers, 276 chain buffers; 662 cells added by the ECO; 51,177 standard cells at the top after it (flow count)
    * - :doc:`r23_rebuild`
-     - db3fea2
+     - e10fc7c (partition), f28794f (top)
      - both
-     - rebuilt from synthesis on the repaired RTL: partition routed, ECO routed clean, stopped at its Vt swap on a scan-input hold miss (-4.3 ps at FF); top placed on the partition's views at global routing, placed again on db3fea2
-     - -6.5 (partition, final report before the ECO)
-     - -93.7 (partition, final report before the ECO)
-     - not read
-     - 0 (partition)
-     - 0 after 9 passes (partition router)
-     - partition: 417 hold buffers after the tree; top: 32,116 cells placed
+     - rebuilt from synthesis on the repaired RTL: partition routed, ECO-fixed, signed off (SIGNOFF PASS); top routed, ECO run twice (the first one's clock repeaters made hold misses), whole sign-off
+     - +11.1 (partition), +7.7 (top), sign-off at SS
+     - 0
+     - +3.0 (partition), +5.9 (top), sign-off
+     - 0 (both)
+     - 0 after 9 passes and after each ECO (both routers)
+     - partition 22,976 synthesized, 55.4%; top 28,825 placed (buffers and ties aside), 69.4%
