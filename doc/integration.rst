@@ -306,7 +306,7 @@ levels, whose drops add.
 ===============================================  ==============  ================================
 share                                            at virus power  measured
 ===============================================  ==============  ================================
-top, bump to partition pins and to top cells     2.0% (14.0 mV)  r21, VDD 1.08% and VSS 1.32% at
+top, bump to partition pins and to top cells     2.0% (14.0 mV)  r23, VDD 1.08% and VSS 1.32% at
                                                                  the partitions' pins at 1.25
                                                                  times its virus power
 partition, supply pin to cell                    0.4% (2.8 mV)   r23, VDD 0.17% and VSS 0.19% at
@@ -319,10 +319,9 @@ the board and the regulator, is the chip's own and comes on top of these.
 
 The partition draws 14.23 mW at the sign-off workload (r23), of which
 10.16 mW is in its four window banks. The whole design draws 82.0 mW at the
-sign-off workload (r23) and drew 97.5 mW in the power virus on r21 (SRAM
-part an estimate). With the partition's own drop added, the design's figure
-at 1.25 times virus power was VDD 1.25% and VSS 1.51% on r21 (``make
-ir-map``); the top's IR map has not been run on r23.
+sign-off workload and 97.4 mW in the power virus (r23, SRAM part an
+estimate). With the partition's own drop added, the design's figure at
+1.25 times virus power is VDD 1.25% and VSS 1.51% (``make ir-map``).
 
 Figures on the SRAM models
 --------------------------

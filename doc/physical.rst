@@ -508,11 +508,11 @@ reports the voltage at its supply pins.
 
 .. figure:: images/arw_partition_ir_VDD.png
 
-   Partition, VDD, r10 (worst 0.17%).
+   Partition, VDD, r23 (worst 0.17%).
 
 .. figure:: images/arw_partition_ir_VSS.png
 
-   Partition, VSS, r10 (worst 0.19%).
+   Partition, VSS, r23 (worst 0.19%).
 
 North channel VSS, r13 to r14
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -556,7 +556,10 @@ fix is drawn by ``scripts/ir_map.py`` from that estimate's voltage files.
 The rebuilt top, r21, read VSS 1.51% and VDD 1.25% for the design (``make
 ir-map``): its virus run drew 97.5 mW at the top, with each partition copy at
 its own virus power of 16.1 mW, and the worst drops are at the south copies'
-supply pins. Its top cells read VSS 1.12% against 1.82% in r18.
+supply pins. Its top cells read VSS 1.12% against 1.82% in r18. r23, on the
+same grid, reads the same design figures, VSS 1.51% and VDD 1.25% (virus
+run 97.4 mW at the top, each partition copy at 16.0 mW; top cells VSS 1.21%
+and VDD 0.99%).
 
 .. figure:: images/mouhoun_arw_ir_VSS_r18.png
 
@@ -569,13 +572,13 @@ supply pins. Its top cells read VSS 1.12% against 1.82% in r18.
 
 .. figure:: images/mouhoun_arw_ir_VSS.png
 
-   Top, VSS, r21 (worst 1.32%, at ``u_part2``'s supply pins; top cells
-   1.12%).
+   Top, VSS, r23 (worst 1.32%, at ``u_part2``'s supply pins; top cells
+   1.21%).
 
 .. figure:: images/mouhoun_arw_ir_VDD.png
 
-   Top, VDD, r21 (worst 1.08%, at ``u_part3``'s supply pins; top cells
-   0.89%).
+   Top, VDD, r23 (worst 1.08%, at ``u_part3``'s supply pins; top cells
+   0.99%).
 
 Port budgets
 ------------

@@ -236,8 +236,14 @@ other copies within 7.9 ps). ``make flat-timing`` first failed for want of
 the sign-off's exports at its default folder, since the sign-off ran with
 ``--out``; it was run again with that folder linked to the run's.
 
+``make ir-map`` on r23 at 1.25 times virus power (the top's virus run
+97.4 mW, each partition copy at its own 16.0 mW): the design reads VDD
+1.25% (``u_part3``'s pins 1.08% plus the partition's 0.17%) and VSS 1.51%
+(``u_part2``'s pins 1.32% plus 0.19%); the top's cells alone 0.99% and
+1.21%.
+
 Not run yet
 -----------
 
-The end of the top's sign-off (DRC, mutants), ``make ir-map`` and
-``make power-table`` on r23.
+The end of the top's sign-off (DRC, mutants) and ``make power-table`` on
+r23.

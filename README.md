@@ -28,7 +28,7 @@ abstract, typical-only models are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51% on r21, the top's drop at the partitions' supply pins plus the partition's own (`make ir-map`); r23's partition alone: VDD 0.17%, VSS 0.19%; SRAM power is an estimate, about 2.5 mW a window bank and 3.3 mW an association bank, above the specification's 1.2 and 2.0 mW, so the drop is pessimistic | r21, r23 |
+| static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51%: the top's drop at the partitions' supply pins plus the partition's own (top cells alone 0.99% and 1.21%), at 1.25 x the virus run's 97.4 mW at the top with each partition at its own 16.0 mW (`make ir-map`); SRAM power is an estimate, about 2.5 mW a window bank and 3.3 mW an association bank, above the specification's 1.2 and 2.0 mW, so the drop is pessimistic | r23 |
 | setup and hold in every mode, by sign-off (partitions by their views) | met | met: partition setup +11.1 ps, hold +3.0 ps; top setup +7.7 ps at SS (partition 3's root gate enable), hold +5.9 ps at FF | r23 |
 | setup and hold across both levels, flat (`make flat-timing`) | met | setup -53.7 ps at SS on 40 endpoints, from the top's merge into `u_part1`'s descriptor inputs (missed); hold met, +12.1 ps at SS and +1.3 ps at FF | r23 |
 | slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over the slew or capacitance limit, clock-pin slew 42.7 ps at TT | r23 |
@@ -85,8 +85,8 @@ Open, each in `signoff/pending` with its figure:
   meets setup;
 - the top's mutants (23 of 30, bar 26).
 
-The IR drop and the power table were last run on r21; `make ir-map` and
-`make power-table` on r23 are not recorded here yet.
+The power table was last run on r21; `make power-table` on r23 is not
+recorded here yet.
 
 ## Use
 
