@@ -242,8 +242,15 @@ the sign-off's exports at its default folder, since the sign-off ran with
 (``u_part2``'s pins 1.32% plus 0.19%); the top's cells alone 0.99% and
 1.21%.
 
-Not run yet
------------
+The sign-off's DRC passed (258 rules), its mutants caught 23 of 30 over
+all modules (bar 26, survivors 9, 15, 24, 25, 26, 27 and 29) and 19 of 20
+in control logic, and it wrote the top's 26 figures to
+``runs/signoff.csv``. It ended SIGNOFF FAIL on two pending rows under which
+nothing failed, the setup row and the record row (removed in commit
+a57b6df, after the run had read the list), and open on the port window and
+the mutants. No run was made with the present list.
 
-The end of the top's sign-off (DRC, mutants) and ``make power-table`` on
-r23.
+``make power-table`` on r23: idle 2.87 mW of standard cells (clock network
+1.26 mW), line rate 23.19 mW, virus 41.96 mW, 12.4% idle to line rate
+(limit 15%); SRAM banks 12.2, 50.7 and 50.7 mW by their Liberty views.
+

@@ -22,8 +22,7 @@ west edge and the ICV pins on the east.
 Figures are from run r23 (`runs/r23_rebuild.rst`), both levels built on the
 present RTL: the partition signed off at commit e10fc7c (SIGNOFF PASS), the
 top built at commit f28794f and run through its whole sign-off there, and
-the own checks run on that layout, except the rows marked r21, whose own
-checks have not been run on r23 yet. Figures that rest on the SRAMs'
+the project's own checks run on that layout. Figures that rest on the SRAMs'
 abstract, typical-only models are estimates.
 
 | target | limit | measured | run |
@@ -34,17 +33,17 @@ abstract, typical-only models are estimates.
 | slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over the slew or capacitance limit, clock-pin slew 42.7 ps at TT | r23 |
 | port skew, SS | 56 ps | 77.8 ps at SS and 62.1 ps at TT, 1 of 745 port registers over (`u_axi/u_regs/sa_cmd_data[15]`, missed); 52.1 ps at FF | r23 |
 | clock skew between levels, SS | 56 ps | met: `u_part3`'s registers 27.2 ps before the top's, the other copies within 7.9 ps; 14.4 ps at FF | r23 |
-| idle power / sustained line-rate power (standard cells) | 15% | 12.4% on r21: idle 2.81 mW (clock network 1.19 mW), line rate 22.58 mW, power virus 42.11 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks by their Liberty views alone, an estimate | r21 |
+| idle power / sustained line-rate power (standard cells) | 15% | 12.4%: idle 2.87 mW (clock network 1.26 mW), line rate 23.19 mW, power virus 41.96 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks 12.2, 50.7 and 50.7 mW by their Liberty views alone, an estimate | r23 |
 | SLVT share of instances | 25% at most | 0% SLVT, 16.6% LVT of 139,884 instances (`make vt-mix`) | r23 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r23 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 (bank_thrash, nine SAs of one association bank: 346 checks) | r23 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 28 of 30, 19 of 20 | r23 |
-| mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20, by `signoff run ... --only mutants` on the present RTL; the whole sign-off's mutant run on r23 had not ended at this commit | RTL |
+| mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20 | r23 |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4%; top 99.9%, 99.5% | r23 |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r23 |
 | utilization | estimate | partition 55.4% (plan 53%), top 69.4% with partitions and banks (`make utilization`) | r23 |
 | cells (specification: partition 22,616, top about 31,000) | estimate | 22,976 synthesized in the partition; 28,825 placed in the top, buffers and ties aside | r23 |
-| routing, DRC, LVS | clean | partition clean; top routing and LVS clean by sign-off, its DRC check had not ended at this commit | r23 |
+| routing, DRC, LVS | clean | clean at both levels | r23 |
 
 ## Status
 
@@ -70,23 +69,22 @@ signoff/arw_partition.toml --record` at commit e10fc7c ends SIGNOFF PASS (28
 checks passed; its figures written to `runs/signoff.csv`, so `record` was
 not judged in that run). The top is routed clean and ECO-fixed, and its
 whole sign-off (`signoff run signoff/mouhoun_arw.toml --record` at commit
-f28794f, on that layout) has passed every check that has ended (timing in
-both modes at every corner, slew, routing, LVS, IR, power, bench, coverage,
-gate-level simulation, equivalence) but the port window; its DRC and mutant
-runs had not ended at this commit.
+f28794f, on that layout) passed 26 checks, timing in both modes at every
+corner, slew, routing, DRC, LVS, IR, power, bench, coverage, gate-level
+simulation and equivalence among them. It ended SIGNOFF FAIL on two
+pending rows that it found nothing under (the setup row and the record
+row, which its own run wrote), both removed since in commit a57b6df, and
+open on the port window and the top's mutants; no run was made with the
+present pending list.
 
 Open, each in `signoff/pending` with its figure:
 
-- the port window at SS and TT: one register of `u_axi/u_regs` gets its
-  clock 78 ps after the mean at SS, on a clock net that the router took
-  round a bank pair;
+- the port window at SS and TT: one register of `u_axi/u_regs`
+  (`sa_cmd_data[15]`) gets its clock 78 ps after the mean at SS;
 - flat timing across the levels: setup -53.7 ps at SS from the merge into
   `u_part1`'s descriptor inputs, where sign-off by the partition's views
   meets setup;
 - the top's mutants (23 of 30, bar 26).
-
-The power table was last run on r21; `make power-table` on r23 is not
-recorded here yet.
 
 ## Use
 
