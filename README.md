@@ -74,8 +74,9 @@ corner, slew, routing, DRC, LVS, IR, power, bench, coverage, gate-level
 simulation and equivalence among them. It ended SIGNOFF FAIL on two
 pending rows that it found nothing under (the setup row and the record
 row, which its own run wrote), both removed since in commit a57b6df, and
-open on the port window and the top's mutants; no run was made with the
-present pending list.
+open on the port window and the top's mutants. With the present list,
+`signoff run ... --only slack,clocks` on the same layout passes all 36
+slack items.
 
 Open, each in `signoff/pending` with its figure:
 
