@@ -249,8 +249,8 @@ in control logic, and it wrote the top's 26 figures to
 nothing failed, the setup row and the record row (removed in commit
 a57b6df, after the run had read the list), and open on the port window and
 the mutants. ``signoff run ... --only slack,clocks`` with the present list
-passed all 36 slack items; its clocks check had not ended when this record
-was written.
+passed all 36 slack items and left clocks open on the two port-window rows
+alone (SIGNOFF PARTIAL).
 
 ``make power-table`` on r23: idle 2.87 mW of standard cells (clock network
 1.26 mW), line rate 23.19 mW, virus 41.96 mW, 12.4% idle to line rate

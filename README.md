@@ -76,7 +76,8 @@ pending rows that it found nothing under (the setup row and the record
 row, which its own run wrote), both removed since in commit a57b6df, and
 open on the port window and the top's mutants. With the present list,
 `signoff run ... --only slack,clocks` on the same layout passes all 36
-slack items.
+slack items and leaves clocks open on the two port-window rows alone
+(SIGNOFF PARTIAL).
 
 Open, each in `signoff/pending` with its figure:
 
