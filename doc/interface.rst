@@ -137,15 +137,19 @@ bits         field         meaning
 The decryptor must report exactly one result for every verdict NEW or
 CONDITIONAL, on any lane, within 1,024 cycles of the verdict, and none for a
 verdict given before the last core reset. A passed commit waits for the
-merge behind at most the 19 older passed commits of its stripe. The merge
-takes the four commit FIFOs in turn, a waiting drop after at most three
-commits and an SA command between any two of its other operations, so the
-wait is at most about 100 merge operations. Each takes up to 60 cycles when
-it misses the merge buffer, and longer while window write-backs hold the
-merge's lane credits. Fewer than 110 SA commands reach the merge during the
-wait and fewer than 70 in the cycles from the check to its ICV result. Each
-SA command takes at least 16 core cycles (8 ``axi_clk`` cycles), so the
-8-bit generation cannot come back to a waiting commit's value. A result is sampled at an edge where
+merge behind at most ``SLOT_ENTRIES - 1`` older passed commits of its stripe,
+where ``SLOT_ENTRIES = PENDING_ENTRIES + COMMIT_ENTRIES``. That is 19 at the
+delivered ``PENDING_ENTRIES`` of 12 and 27 at the largest allowed value, 20.
+The merge takes the four commit FIFOs in turn, a waiting drop after at most
+three commits and an SA command between any two of its other operations, so
+the wait is at most about 100 merge operations at 12 and about 150 at 20.
+Each takes up to 60 cycles when it misses the merge buffer, and longer while
+window write-backs hold the merge's lane credits. At most about 150 SA
+commands reach the merge during the wait, and fewer than 70 in the cycles
+from the check to its ICV result. Each SA command takes at least 16 core
+cycles (8 ``axi_clk`` cycles), so fewer than 230 generation steps can fall
+between a check and its commit, and the 8-bit generation cannot come back to
+a waiting commit's value. A result is sampled at an edge where
 ``icv<g>_valid`` is 1. Results for the same stripe may arrive on all four
 lanes in one cycle. A result whose slot is not waiting, or whose epoch
 differs from the slot's, is an orphan: it changes nothing and is counted. Of
@@ -307,4 +311,8 @@ commit within any 64 cycles fit in the 8-entry merge buffer.
 
 More than eight SAs that share one association bank and commit in turn miss
 the merge buffer, and each miss holds the merge for about nine cycles. Nine
-such SAs hold 346 checks per 1,000 cycles (bench run ``bank_thrash``).
+such SAs, sent in turn over the four groups, hold from 296 to 409 checks per
+1,000 cycles at the delivered ``PENDING_ENTRIES`` of 12 and from 187 to 421 at
+20, depending on their sequence numbers and on the traffic before (rates
+testbench, ``make rates``). With all nine at the same numbers from a fresh
+start the rate is 346 (bench run ``bank_thrash``).

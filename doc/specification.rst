@@ -269,15 +269,40 @@ of consecutive numbers commits without a miss.
 Each association bank gives one check read per cycle over the four banks and,
 for each commit, at most one miss read and one write-back. With SAs spread
 over the banks that is 0.75 of the slots. More than eight SAs that share one
-association bank and commit in turn miss the merge buffer. The bench run
-``bank_thrash`` sends every packet to the next of nine SAs of association
-bank 0, over the four groups, with each ICV result 20 cycles after its
-verdict, and holds 346 checks per 1,000 cycles there.
-The merge sets that rate, not the bank. It handles one miss at a time and
-holds its lookup stage for about nine cycles on each, and about one commit in
-five misses, while bank 0 is busy in half of the cycles. Admission then
-closes for lack of slot credits, since the slots stay held by passed commits
-that wait for the merge.
+association bank and commit in turn miss the merge buffer, and the rate then
+depends on their sequence numbers and on what earlier traffic left in the
+buffer. The workload sends every packet to the next of nine SAs of
+association bank 0, over the four groups, with each ICV result 20 cycles after
+its verdict. No requirement sets a rate for it.
+
+The bench run ``bank_thrash`` starts the nine SAs together at right edge 1000
+with the same numbers, so that nine packets in a row fall on one stripe, and
+holds 346 checks per 1,000 cycles from a fresh start. The rates testbench
+(``make rates``) runs the workload with other numbers and other traffic before
+it, each SA's numbers in order, and takes the rate over 6,000 cycles after
+the first 3,000:
+
+=============================================================  ======  ======
+numbers, and the traffic before                                PE 12   PE 20
+=============================================================  ======  ======
+all at right edge 1000, fresh start, as ``bank_thrash``        345     374
+all at right edge 1000, after twelve other SAs                 375     354
+SA k at 3000 + 11k, after the row above                        409     421
+SA k at 3000 + 11k, right after twelve other SAs               300     187
+SA k at 3000 + 11k, each group on its own stripe, fresh start  296     200
+=============================================================  ======  ======
+
+PE is ``PENDING_ENTRIES``. Counted as ``bank_thrash`` counts it, over
+verdicts 200 to 1,600, the first row reads 346 at 12 and 353 at 20. The
+lowest rates in the table are 296 checks per 1,000 cycles at 12 and 187 at
+20. The merge sets the rate, not the bank. It handles one miss at a time and
+holds its lookup stage for about nine cycles on each, while bank 0 is busy in
+half of the cycles. Admission then closes for lack of slot credits, since the
+slots stay held by passed commits that wait for the merge. The rate can fall
+as ``PENDING_ENTRIES`` grows, because more checks then run ahead of their
+commits and their reads push out buffer entries whose commits are about to
+arrive. That reading rests on the miss counts that the rates testbench
+prints, and is not proved.
 
 Clocks, gating and test
 -----------------------
