@@ -246,7 +246,7 @@ final-top: route-top eco-partition
 TOP_FINAL = $(ORFS_WORK)/results/asap7/$(TOP)/eco
 TOP_ECO = $(TOP_BUILD) FLOW_VARIANT=eco
 ECO_SCRIPTS = $(addprefix flow/$(TOP)/,eco.tcl eco_replay.tcl eco_nets.tcl eco_route.tcl eco_route.sh \
-	eco_vt.tcl scan_hold.tcl grt_layers.tcl)
+	eco_vt.tcl eco_port_window.tcl scan_hold.tcl grt_layers.tcl)
 eco-top: final-top
 	scripts/stage $(call stamp,$(TOP)/eco) $(TOP_FINAL)/6_final.gds \
 		$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \

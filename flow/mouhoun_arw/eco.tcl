@@ -41,6 +41,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 eco_report "on the extracted parasitics"
 
+# registers on port paths back inside the port window, on the extracted parasitics
+source $::env(PROJECT_DIR)/flow/mouhoun_arw/eco_port_window.tcl
+foreach clock {clk axi_clk} {
+  port_window::repair $block $clock slow
+}
+
 # The clock network is not edited here. Run r23 put 14 repeaters (eco_clock.tcl, at commit bae68a0) on clock nets
 # that the router had taken round a bank pair; routed, a repeater of u_merge's tree drove 73.7 ps at FF into a
 # cts_split buffer 42.9 ps further, the merge's m1_esn registers got their clock that much later, and 96 endpoints
