@@ -268,7 +268,7 @@ reason from a report, a review or a failing test.
      - 0 after 9 passes and after each ECO (both routers)
      - partition 22,976 synthesized, 55.4%; top 28,825 placed (buffers and ties aside), 69.4%
    * - :doc:`r24_port_window`
-     - this commit
+     - 3b12289
      - mouhoun_arw
      - r23's routed top through the ECO again with a port-window step that moved one register to a nearer leaf net; sign-off run on the layout checks only (clocks fail on that pin's slew)
      - +7.7 (sign-off)

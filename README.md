@@ -22,21 +22,24 @@ west edge and the ICV pins on the east.
 Figures are from run r23 (`runs/r23_rebuild.rst`), both levels built on the
 present RTL: the partition signed off at commit e10fc7c (SIGNOFF PASS), the
 top built at commit f28794f and run through its whole sign-off there, and
-the project's own checks run on that layout. Figures that rest on the SRAMs'
+the project's own checks run on that layout. Rows marked r24
+(`runs/r24_port_window.rst`, commit 3b12289) come from the top's ECO run
+again with a port-window step, on r23's routed top, and a sign-off run of
+its layout checks. Figures that rest on the SRAMs'
 abstract, typical-only models are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51%: the top's drop at the partitions' supply pins plus the partition's own (top cells alone 0.99% and 1.21%), at 1.25 x the virus run's 97.4 mW at the top with each partition at its own 16.0 mW (`make ir-map`); SRAM power is an estimate, about 2.5 mW a window bank and 3.3 mW an association bank, above the specification's 1.2 and 2.0 mW, so the drop is pessimistic | r23 |
-| setup and hold in every mode, by sign-off (partitions by their views) | met | met: partition setup +11.1 ps, hold +3.0 ps; top setup +7.7 ps at SS (partition 3's root gate enable), hold +5.9 ps at FF | r23 |
-| setup and hold across both levels, flat (`make flat-timing`) | met | setup -53.7 ps at SS on 40 endpoints, from the top's merge into `u_part1`'s descriptor inputs (missed); hold met, +12.1 ps at SS and +1.3 ps at FF | r23 |
-| slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over the slew or capacitance limit, clock-pin slew 42.7 ps at TT | r23 |
-| port skew, SS | 56 ps | 77.8 ps at SS and 62.1 ps at TT, 1 of 745 port registers over (`u_axi/u_regs/sa_cmd_data[15]`, missed); 52.1 ps at FF | r23 |
-| clock skew between levels, SS | 56 ps | met: `u_part3`'s registers 27.2 ps before the top's, the other copies within 7.9 ps; 14.4 ps at FF | r23 |
+| setup and hold in every mode, by sign-off (partitions by their views) | met | met: partition setup +11.1 ps, hold +3.0 ps; top setup +7.7 ps at SS (partition 3's root gate enable), hold +6.2 ps at FF | r23, r24 |
+| setup and hold across both levels, flat (`make flat-timing`) | met | setup -54.1 ps at SS on 40 endpoints, from the top's merge into `u_part1`'s descriptor inputs (missed); hold met, +11.5 ps at SS | r24 |
+| slew at 320 ps, clock-pin slew at 60 ps (TT) | met | no pin over the slew or capacitance limit; clock-pin slew 86.7 ps at TT on `u_axi/u_regs/sa_cmd_data[15]`, the register that the port-window step moved (missed), 1 of 6,290 pins | r24 |
+| port skew, SS | 56 ps | met: 39.8 ps at SS, 34.2 ps at TT, 32.8 ps at FF (r23: 77.8 ps at SS on `u_axi/u_regs/sa_cmd_data[15]`) | r24 |
+| clock skew between levels, SS | 56 ps | met: `u_part3`'s registers 27.5 ps before the top's, the other copies within 8.0 ps | r24 |
 | idle power / sustained line-rate power (standard cells) | 15% | 12.4%: idle 2.87 mW (clock network 1.26 mW), line rate 23.19 mW, power virus 41.96 mW, both levels' standard cells from gate-level runs on the final netlists with parasitics at TT (`make power-table`); SRAM banks 12.2, 50.7 and 50.7 mW by their Liberty views alone, an estimate | r23 |
-| SLVT share of instances | 25% at most | 0% SLVT, 16.6% LVT of 139,884 instances (`make vt-mix`) | r23 |
+| SLVT share of instances | 25% at most | 0% SLVT, 16.7% LVT of 139,888 instances (`make vt-mix`) | r24 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r23 |
-| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000 (bank_thrash, nine SAs of one association bank: 346 checks) | r23 |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 346 checks at the same numbers from a fresh start (bank_thrash), 296 to 409 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 187 to 421) | r23 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 28 of 30, 19 of 20 | r23 |
 | mutants caught, top | 85%, 70% | 23 of 30 (missed), 19 of 20 | r23 |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4%; top 99.9%, 99.5% | r23 |
@@ -74,23 +77,43 @@ corner, slew, routing, DRC, LVS, IR, power, bench, coverage, gate-level
 simulation and equivalence among them. It ended SIGNOFF FAIL on two
 pending rows that it found nothing under (the setup row and the record
 row, which its own run wrote), both removed since in commit a57b6df, and
-open on the port window and the top's mutants. With the present list,
-`signoff run ... --only slack,clocks` on the same layout passes all 36
-slack items and leaves clocks open on the two port-window rows alone
-(SIGNOFF PARTIAL).
+open on the port window and the top's mutants.
+
+Run r24 (`runs/r24_port_window.rst`, commit 3b12289) runs the top's ECO
+again on r23's routed top with a port-window step that moves one register
+to a nearer leaf net. `signoff run signoff/mouhoun_arw.toml --only` on every
+layout check (bench, coverage, mutants, gate-level simulation, goals and
+record left out, as the RTL and testbench are r23's) passes 23 checks, the
+port window among them, and fails `clocks` on that register's clock-pin
+slew alone (86.7 ps at TT, limit 60). The files of the top in the build
+folder are r24's.
 
 Open, each in `signoff/pending` with its figure:
 
-- the port window at SS and TT: one register of `u_axi/u_regs`
-  (`sa_cmd_data[15]`) gets its clock 78 ps after the mean at SS;
-- flat timing across the levels: setup -53.7 ps at SS from the merge into
+- the clock-pin slew of `u_axi/u_regs/sa_cmd_data[15]` at TT, in both
+  modes: the port-window step estimates arrival, not slew, and hangs the
+  register on a 40 um branch with no buffer;
+- flat timing across the levels: setup -54.1 ps at SS from the merge into
   `u_part1`'s descriptor inputs, where sign-off by the partition's views
   meets setup;
 - the top's mutants (23 of 30, bar 26).
 
+Open and not in sign-off:
+
+- admission starvation (`make rates-starvation`, a listed miss that fails):
+  after one sequence of traffic on association bank 0, group 3's head
+  descriptor waits at its port for 9,212 cycles while the other groups take
+  its stripe's credits. The specification bounds verdict latency only
+  without contention, and sets no bound on this wait; the RTL is not
+  changed;
+- the rates testbench (`tests/unit/rates/`) repeats about 1,000 lines of
+  the bench's port and model tasks, and reads two merge signals by
+  hierarchical name for its miss counts.
+
 ## Use
 
     make ci          # the test command: sign-off's bench, mutants and coverage at both levels, the bench's cases, partition placement with its checks, early sign-off, floorplan check, reset simulation
+    make rates       # checks per kcycle of nine SAs of one association bank at PENDING_ENTRIES 12 and 20 (outside CI)
     make abstract-partition   # the partition to its routed, ECO-fixed layout and timing views
     make eco-top     # the top to its routed layout, final report and ECO (about 4 hours)
     make signoff     # both levels to GDS, sign-off of each, then the project's own checks (hours)
