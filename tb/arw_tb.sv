@@ -2376,6 +2376,7 @@ module arw_tb;
     case_end("same_word_race");
     write_buffer_refill();
     queue_release_behind_sets();
+    write_back_turns();
   endtask
 
   // window checks of x in every other cycle, so that bank x[1:0] of stripe 0
@@ -2501,6 +2502,100 @@ module arw_tb;
       void'(probe(j % 4, g[j], 32'd4100, base + 8, CODE_DUPLICATE));
     drain(10);
     case_end("queue_release_behind_sets");
+  endtask
+
+  // checks of sas 920 and 921 hold banks 0 and 1 of stripe 3 in turn, in
+  // every cycle, so neither bank has the two free cycles in a row that a
+  // write-back needs. passed results then move the right edges of eight sas,
+  // each move clearing a position of stripe 3: 920, 921, 924 and 925 first,
+  // whose words stay in the write buffer, then the four sas of bank 2, five
+  // moves each. bank 2 is free, so its words must still be written back. if
+  // they stay, the write buffer and then the operation queue fill, the merge
+  // holds its updates, and the drops that it leaves queued stop admission.
+  task automatic write_back_turns();
+    int sas [8];
+    bit [31:0] right_edge [8];
+    int z;
+    int stripe;
+    bit [31:0] n;
+    longint base;
+    longint hold_start;
+    int gap;
+    arw_tb_desc item;
+
+    case_begin();
+    sas = '{920, 921, 924, 925, 926, 930, 934, 938};
+
+    // The checks of sa 961 before this case left its entry loaded ahead in
+    // the merge buffer, where it would keep one of the eight places. A read
+    // command passes through the merge and releases it.
+    sa_check(961, 1'b1);
+    foreach (sas[i]) begin
+      sa_install(sas[i], 64'd5000, 256, 1'b1);
+      right_edge[i] = 32'd5000;
+    end
+
+    // the numbers that the held checks find recorded, and a commit of each
+    // of the other six, which leaves all eight sas in the merge buffer
+    base = edge_count + 4;
+    for (int i = 0; i < 16; i++) begin
+      item = send(i % 4, sas[i % 2], 32'(4999 - 4 * (i / 2)), base);
+      item.icv_delay = 4;
+    end
+    for (int i = 2; i < 8; i++) begin
+      item = send(i % 4, sas[i], 32'd4988, base + 16);
+      item.icv_delay = 4;
+    end
+    drain(SETTLE_EDGES + 10);
+
+    // right-edge moves, checked now and passed during the hold, on stripes 0 to 2
+    base = edge_count + 4;
+    hold_start = base + 40;
+    for (int j = 0; j < 24; j++) begin
+      z = (j < 8) ? j : 4 + j % 4;
+      stripe = j % 3;
+      n = right_edge[z] + 32'd4;
+      n = n + 32'((stripe - int'(n % 4) + 4) % 4);
+      right_edge[z] = n;
+      item = send(2 + j % 2, sas[z], n, base + j / 2);
+      item.icv_at = hold_start + 24 + 6 * j;
+      item.expect_code = CODE_NEW;
+    end
+
+    // one check in four allocates and fails at once, which the waiting credits allow
+    for (int i = 0; i < 220; i++) begin
+      if (i % 8 < 2) begin
+        item = send(i % 2, sas[i % 2], 32'(4967 - 4 * ((i / 8) % 8)), hold_start);
+        item.icv_pass = 0;
+        item.icv_delay = 1;
+      end else begin
+        item = send(i % 2, sas[i % 2], 32'(4999 - 4 * ((i / 2) % 8)), hold_start);
+        item.expect_code = CODE_DUPLICATE;
+      end
+    end
+
+    // every sa stays in the merge buffer, so the merge keeps up with the
+    // drops and commits, and admission takes a held check in every cycle
+    while (edge_count < hold_start)
+      @(negedge clk);
+    verdict_edges.delete();
+    record_verdicts = 1;
+    drain(SETTLE_EDGES + 10);
+    record_verdicts = 0;
+    gap = 0;
+    for (int i = 1; i < verdict_edges.size(); i++)
+      if (verdict_edges[i] - verdict_edges[i - 1] > gap)
+        gap = int'(verdict_edges[i] - verdict_edges[i - 1]);
+    if (verdict_edges.size() != 220 || gap > 4)
+      fail($sformatf("%0d verdicts of the checks that hold banks 0 and 1 of stripe 3, with a gap of %0d cycles between two",
+                     verdict_edges.size(), gap));
+    verdict_edges.delete();
+
+    base = edge_count + 4;
+    foreach (sas[i])
+      void'(probe(i % 4, sas[i], right_edge[i], base + i, CODE_DUPLICATE));
+    drain(10);
+    case_end("write_back_turns");
   endtask
 
   task automatic t_icv();
