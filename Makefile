@@ -35,7 +35,7 @@ ci_only = $(if $(filter bench,$(1)),lock$(comma)design$(comma)bench,$(1))
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition grt-partition route-partition final-partition eco-partition abstract-partition
 .PHONY: interface-partition views-partition partition-insertion synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top abstract-top handoff bump-sources
-.PHONY: bench-case merge-gate-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci rates rates-starvation
+.PHONY: bench-case merge-gate-case pin-clearance-case reset-sim shift-sim vt-mix utilization flat-timing power-table ir-map ir-map-cases own-checks signoff check-floorplan report-partition report-top model bench early ci rates rates-starvation write-back-turns
 
 # arw_partition
 PART := arw_partition
@@ -410,10 +410,15 @@ rates:
 	BUILD_DIR=$(BUILD)/unit/rates tests/unit/rates/run.sh 12
 	BUILD_DIR=$(BUILD)/unit/rates tests/unit/rates/run.sh 20
 
-# A listed miss: after this traffic, group 3's head descriptor waits at its port for more than 2,000 cycles while
-# the other groups take its stripe's credits (9,212 cycles seen). The target fails until admission is repaired.
+# credits of one stripe coming back one at a time while three groups keep it busy: no head descriptor may wait at its
+# port for 2,000 cycles
 rates-starvation:
 	PROGRAMS="twelve:360,case1,case2,twelve:360,case3,case4" BUILD_DIR=$(BUILD)/unit/rates tests/unit/rates/run.sh 12
+
+# A listed miss: the write buffer's write-back pick passes over a word that the read bank holds back, so that one
+# word can be passed by the same other word without bound. The target fails until the partition's pick is mended.
+write-back-turns:
+	BUILD_DIR=$(BUILD)/unit/write_back tests/unit/write_back/run.sh
 
 # The bench's SA index case fails on a front end that holds bit 5 of the SA field, and the power virus on a stimulus
 # that leaves out an ICV lane.

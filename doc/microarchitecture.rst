@@ -32,7 +32,9 @@ edge    level        work
 ======  ===========  ==========================================================
 
 The admission stage selects at most one descriptor per cycle, round-robin over
-the four skid stages. It takes the head of group g only when all of these hold:
+the four skid stages with the least recently admitted group first, so that a
+head that waits for its stripe's credits is passed at most once by each other
+group. It takes the head of group g only when all of these hold:
 
 * the stripe ``s = seq[1:0]`` has a waiting credit and a slot credit;
 * the core is out of reset and every sweep has finished;

@@ -99,7 +99,8 @@ Check and commit
 
 A descriptor waits in its group's two-entry skid stage, which has a
 registered ready, so it is captured at the first edge after it is presented.
-Admission takes at most one descriptor per cycle, round-robin. From then on
+Admission takes at most one descriptor per cycle, round-robin with the least
+recently admitted group first. From then on
 the check has the fixed schedule of :doc:`microarchitecture`, which crosses
 the hierarchy four times. The front end of the descriptor's group checks the
 format. The top reads the SA's entry from the association bank, overridden by
@@ -277,7 +278,7 @@ its verdict. No requirement sets a rate for it.
 
 The bench run ``bank_thrash`` starts the nine SAs together at right edge 1000
 with the same numbers, so that nine packets in a row fall on one stripe, and
-holds 346 checks per 1,000 cycles from a fresh start. The rates testbench
+holds 420 checks per 1,000 cycles from a fresh start. The rates testbench
 (``make rates``) runs the workload with other numbers and other traffic before
 it, each SA's numbers in order, and takes the rate over 6,000 cycles after
 the first 3,000:
@@ -285,20 +286,22 @@ the first 3,000:
 =============================================================  ======  ======
 numbers, and the traffic before                                PE 12   PE 20
 =============================================================  ======  ======
-all at right edge 1000, fresh start, as ``bank_thrash``        345     374
-all at right edge 1000, after twelve other SAs                 375     354
-SA k at 3000 + 11k, after the row above                        409     421
-SA k at 3000 + 11k, right after twelve other SAs               300     187
+all at right edge 1000, fresh start, as ``bank_thrash``        421     345
+all at right edge 1000, after twelve other SAs                 465     387
+SA k at 3000 + 11k, after the row above                        375     200
+SA k at 3000 + 11k, right after twelve other SAs               140     200
 SA k at 3000 + 11k, each group on its own stripe, fresh start  296     200
 =============================================================  ======  ======
 
 PE is ``PENDING_ENTRIES``. Counted as ``bank_thrash`` counts it, over
-verdicts 200 to 1,600, the first row reads 346 at 12 and 353 at 20. The
-lowest rates in the table are 296 checks per 1,000 cycles at 12 and 187 at
-20. The merge sets the rate, not the bank. It handles one miss at a time and
-holds its lookup stage for about nine cycles on each, while bank 0 is busy in
-half of the cycles. Admission then closes for lack of slot credits, since the
-slots stay held by passed commits that wait for the merge. The rate can fall
+verdicts 200 to 1,600, the first row reads 420 at 12 and 348 at 20. The
+merge sets the rate, not the bank. It handles one miss at a time and holds
+its lookup stage for about seven cycles on each, while bank 0 is busy in half
+of the cycles. Admission then closes for lack of slot credits, since the
+slots stay held by passed commits that wait for the merge. The lowest rate,
+140 checks per 1,000 cycles at 12, comes where every commit misses the
+buffer (844 misses in 6,000 cycles), and the three rows at 200 for
+``PENDING_ENTRIES`` 20 miss on three commits of every four. The rate can fall
 as ``PENDING_ENTRIES`` grows, because more checks then run ahead of their
 commits and their reads push out buffer entries whose commits are about to
 arrive. That reading rests on the miss counts that the rates testbench

@@ -34,6 +34,7 @@ module arw_admission
   logic [3:0]             request;
   logic                   admit_open;
   logic [3:0]             ahead [4];
+  logic [3:0]             ahead_next [4];
   logic [1:0]             grant_group;
   logic [1:0]             grant_bank;
   logic                   admitted;
@@ -50,12 +51,25 @@ module arw_admission
     end
   end
 
-  // Round robin from a registered priority matrix: ahead[g][j] is set when
-  // group j goes before group g. This keeps the grant two gates behind the
-  // requests, because it leaves for partition g in the same cycle.
+  // Round robin, least recently admitted first, from a registered priority
+  // matrix: ahead[g][j] is set when group j goes before group g. This keeps
+  // the grant two gates behind the requests, because it leaves for partition
+  // g in the same cycle. The admitted group goes behind every other group and
+  // the others keep their order, so a head that waits for its stripe's credit
+  // is passed at most once by each other group.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       grant[g] = request[g] & ~(|(request & ahead[g]));
+    end
+  end
+
+  // The whole matrix is written every cycle. Written bit by bit, synthesis gave its registers clock gates whose
+  // enables folded to constant 1, and such a gate passes no rising edge in the timer.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < 4; j++) begin
+        ahead_next[g][j] = (j != g) && (grant[g] || (ahead[g][j] && !grant[j]));
+      end
     end
   end
 
@@ -107,13 +121,7 @@ module arw_admission
         slot_credits[s] <= slot_next[s];
         stripe_open[s] <= (wait_next[s] != '0) & (slot_next[s] != '0);
       end
-      if (admitted) begin
-        for (int g = 0; g < 4; g++) begin
-          for (int j = 0; j < 4; j++) begin
-            ahead[g][j] <= 2'(j - 32'(grant_group) - 1) < 2'(g - 32'(grant_group) - 1);
-          end
-        end
-      end
+      ahead <= ahead_next;
     end
   end
 

@@ -2377,6 +2377,7 @@ module arw_tb;
     write_buffer_refill();
     queue_release_behind_sets();
     write_back_turns();
+    admission_turns();
   endtask
 
   // window checks of x in every other cycle, so that bank x[1:0] of stripe 0
@@ -2596,6 +2597,105 @@ module arw_tb;
       void'(probe(i % 4, sas[i], right_edge[i], base + i, CODE_DUPLICATE));
     drain(10);
     case_end("write_back_turns");
+  endtask
+
+  // verdicts of the items on one stripe, sampled in [first, last)
+  function automatic int verdicts_between(arw_tb_desc items [$], int stripe, longint first, longint last);
+    arw_ref_copy copy;
+    int count;
+
+    count = 0;
+    foreach (items[i]) begin
+      copy = copy_of(items[i]);
+      if (copy != null && copy.stripe == stripe && copy.v >= first && copy.v < last)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // groups 0 to 2 stream sas 41, 42 and 43 on stripes 0 to 2 with ICV
+  // results 300 cycles after the verdict, so each stripe runs out of waiting
+  // credits and gets them back one at a time. a head of group 3 for stripe 2
+  // must take one of the next credits of stripe 2, and the stripe-3
+  // descriptors of sa 45 behind it must follow.
+  task automatic admission_turns();
+    int delay;
+    int sas [3];
+    arw_tb_desc stream [3][$];
+    arw_tb_desc behind [4];
+    arw_tb_desc head;
+    arw_tb_desc item;
+    arw_ref_copy copy;
+    longint base;
+    longint start;
+    longint deadline;
+    longint last;
+    int limit;
+    int passed_by;
+
+    case_begin();
+    delay = 300;
+    sas = '{41, 42, 43};
+    foreach (sas[g])
+      sa_install(sas[g], 64'(100000 + 5000 * g), 256, 1'b0);
+    sa_install(45, 64'd115000, 256, 1'b0);
+
+    base = edge_count + 4;
+    for (int g = 0; g < 3; g++) begin
+      for (int i = 0; i < 60; i++) begin
+        item = send(g, sas[g], 32'(100000 + 5000 * g + 4 * (i + 1) + g), base);
+        item.icv_delay = delay;
+        stream[g].push_back(item);
+      end
+    end
+    head = send(3, 45, 32'd115002, base + 600);
+    head.icv_delay = delay;
+    head.expect_code = CODE_NEW;
+    foreach (behind[i]) begin
+      behind[i] = send(3, 45, 32'(115003 + 4 * i), base + 600);
+      behind[i].icv_delay = delay;
+      behind[i].expect_code = CODE_NEW;
+    end
+
+    while (head.presented < 0)
+      @(negedge clk);
+    if (!head.ready_at_present)
+      fail("desc3_ready low when the stripe-2 head of group 3 was presented");
+    start = head.presented + 12;
+
+    // limit: the stripe-2 credits out at arrival are back within one loop (delay + 15), and group 2 may go first once
+    limit = delay + 16;
+
+    // each descriptor behind may wait for one check of each other group, with 8 cycles of slack
+    deadline = start + limit + 4 * $size(behind) + 8;
+    while (edge_count < deadline && copy_of(behind[$size(behind) - 1]) == null)
+      @(negedge clk);
+
+    copy = copy_of(head);
+    last = (copy != null) ? copy.v : edge_count + 1;
+    if (copy == null)
+      fail($sformatf("stripe-2 head of group 3 has no verdict %0d cycles after it was presented", last - head.presented));
+    else if (last - start > limit)
+      fail($sformatf("stripe-2 head of group 3 waited %0d cycles for admission, more than %0d", last - start, limit));
+    for (int g = 0; g < 3; g++) begin
+      passed_by = verdicts_between(stream[g], 2, start, last);
+      if (passed_by > 1)
+        fail($sformatf("%0d stripe-2 checks of group %0d admitted while the stripe-2 head of group 3 waited", passed_by, g));
+    end
+    foreach (behind[i])
+      if (copy_of(behind[i]) == null)
+        fail($sformatf("stripe-3 descriptor %0d of group 3 has no verdict %0d cycles after the head was presented",
+                       i, last - head.presented));
+    drain(SETTLE_EDGES + 10);
+
+    if (copy_of(head) != null && copy_of(behind[$size(behind) - 1]) != null) begin
+      last = copy_of(head).v;
+      $display("NOTE admission_turns: stripe-2 head of group 3 waited %0d cycles, passed by %0d stripe-2 checks of group 2",
+               last - start, verdicts_between(stream[2], 2, start, last));
+      $display("NOTE admission_turns: last stripe-3 descriptor behind it %0d cycles after the head",
+               copy_of(behind[$size(behind) - 1]).v - last);
+    end
+    case_end("admission_turns");
   endtask
 
   task automatic t_icv();
