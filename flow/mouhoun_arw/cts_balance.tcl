@@ -228,7 +228,12 @@ proc cts_balance::groups {contexts table} {
   dict for {name context} $contexts {
     set sinks [dict get $context sinks]
     if {[llength $sinks]} {
-      lappend groups [list $name sinks [llength $sinks] [cts_balance::mean $sinks]]
+      set mean [cts_balance::mean $sinks]
+      if {$mean eq ""} {
+        error "cts_balance: no rising clock arrival at the [llength $sinks] sinks of '$name', such as\
+          [lmap iterm [lrange $sinks 0 2] {[$iterm getInst] getName}]"
+      }
+      lappend groups [list $name sinks [llength $sinks] $mean]
     }
     foreach pin [dict get $context partitions] {
       set sta_pin [cts_balance::sta_pin $pin]

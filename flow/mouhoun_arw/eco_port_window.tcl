@@ -10,6 +10,9 @@ namespace eval port_window {
   # wire from a leaf driver to one more register, 0.25 ps/um, as the routed leaf nets of r23 read at SS
   variable wire_ps_per_um 0.25
   variable reach_um 60
+  # A leaf net that takes the register must still span no more than the tree's leaf limit (cts_balance.tcl). On r24
+  # the moved register hung 40 um from its new leaf buffer, and its clock pin read 86.7 ps of slew at TT (limit 60).
+  variable leaf_span_um 30.0
   variable most_moves 20
 
   # corner times of a rise at the pin from a rising clock; none behind an odd number of inverters
@@ -94,6 +97,23 @@ namespace eval port_window {
     return $leaves
   }
 
+  # half perimeter of the box around the net's pins and one more instance, in um
+  proc span_with_um {block net inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+      [tcl::mathfunc::min {*}$ys]}]
+    return [expr {double($span) / [$block getDbUnitsPerMicron]}]
+  }
+
   proc distance_um {block first second} {
     lassign [$first getLocation] x1 y1
     lassign [$second getLocation] x2 y2
@@ -106,6 +126,7 @@ namespace eval port_window {
     variable budget
     variable wire_ps_per_um
     variable reach_um
+    variable leaf_span_um
     variable most_moves
     set_case_analysis 0 [get_ports scan_en]
     set registers [registers]
@@ -133,7 +154,7 @@ namespace eval port_window {
         }
         set driver [[$net getFirstOutput] getInst]
         set distance [distance_um $block $driver $inst]
-        if {$distance > $reach_um} {
+        if {$distance > $reach_um || [span_with_um $block $net $inst] > $leaf_span_um} {
           continue
         }
         set times [mid_arrival [get_pins [$driver getName]/Y]]
@@ -148,8 +169,8 @@ namespace eval port_window {
         }
       }
       if {$best eq "" || $best_off > $budget} {
-        puts [format "port_window: %s stays %.1f ps from the mean, no leaf net within %d um brings it within %d ps" \
-          $register $worst $reach_um $budget]
+        puts [format "port_window: %s stays %.1f ps from the mean, no leaf net within %d um and a span of %.0f um brings it within %d ps" \
+          $register $worst $reach_um $leaf_span_um $budget]
         continue
       }
       if {$moved == $most_moves} {
