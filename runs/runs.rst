@@ -277,3 +277,13 @@ reason from a report, a review or a failing test.
      - 0
      - 0 after the ECO
      - 508 cells added by the ECO, 349 swaps to LVT
+   * - :doc:`r25_admission`
+     - 68c6615
+     - mouhoun_arw
+     - the top from synthesis on the least-recently-admitted admission, routed clean and ECO-fixed; whole sign-off SIGNOFF FAIL (gate-level simulation, levels, root gate 2 enable, one hold endpoint, port window on two merge-buffer registers)
+     - -10.5 (sign-off)
+     - 2
+     - -3.3 (sign-off)
+     - 1
+     - 0 after 6 passes and after the ECO
+     - 596 cells added by the ECO, 244 swaps to LVT, 3 gates to LVT
