@@ -45,15 +45,16 @@ level              layout                                                files
 =================  ====================================================  ==============================
 ``arw_partition``  run r23, routed, ECO-fixed and signed off               in the ``eco`` variant
                    (SIGNOFF PASS)
-``mouhoun_arw``    run r23, routed and ECO-fixed; sign-off open on the    in the ``eco`` variant
-                   port window (see below)
+``mouhoun_arw``    run r25, routed and ECO-fixed; sign-off fails (see     in the ``eco`` variant
+                   below)
 =================  ====================================================  ==============================
 
-The top's files are those of r23's final layout, which is routed clean and
-meets setup and hold in both modes at SS, TT and FF by sign-off, but misses
-the port window at SS (77.8 ps against 56 ps) and TT (62.1 ps) on one
-register, ``u_axi/u_regs/sa_cmd_data[15]`` (its record in ``runs/``). They
-are views of a layout that is not signed off.
+The top's files are those of r25's final layout, which is routed clean
+but misses setup at SS by 10.5 ps on partition 2's root gate enable, hold
+at FF by 3.3 ps on one endpoint, and the port window at SS (65.1 ps against
+56 ps) and TT (59.0 ps) on two merge-buffer registers, and whose gate-level
+simulation fails (its record in ``runs/``). They are views of a layout that
+is not signed off.
 
 ASAP7 has one set of extraction rules, so the flow extracts one RC corner
 and the one SPEF serves SS, TT and FF alike. Sign-off also times all three
@@ -94,8 +95,8 @@ block has no divider, clock multiplexer or synchronizer of its own.
 
 Inside the top each partition and the merge take their clock from a root
 clock gate next to the clock root, and ``axi_clk`` has a tree of its own.
-The ``axi_clk`` registers lay 135.7 ps ahead of the mean of the ``clk``
-registers at SS after r23's clock-tree stage (placement parasitics).
+The ``axi_clk`` registers lay 37.2 ps ahead of the mean of the ``clk``
+registers at SS after r25's clock-tree stage (placement parasitics).
 
 Latency at the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,22 +144,22 @@ The row "banks" is the mean over the four bank clock pins. At 20 ps and SS
 the registers' arrivals span 245.5 to 318.8 ps. The table also holds 30,
 60, 120 and 160 ps.
 
-The top's views of r23 give these arcs at its clock pins (rising edge):
+The top's views of r25 give these arcs at its clock pins (rising edge):
 
 =================  =============  ================  ================
 top view           pin            min               max
 =================  =============  ================  ================
-SS                 ``clk``        330.7 ps          730.0 ps
-SS                 ``axi_clk``    526.1 ps          597.6 ps
-TT                 ``clk``        243.4 ps          542.1 ps
-TT                 ``axi_clk``    389.7 ps          439.5 ps
-FF                 ``clk``        192.9 ps          433.1 ps
-FF                 ``axi_clk``    306.7 ps          349.8 ps
+SS                 ``clk``        347.3 ps          804.6 ps
+SS                 ``axi_clk``    609.0 ps          682.6 ps
+TT                 ``clk``        255.2 ps          606.9 ps
+TT                 ``axi_clk``    437.4 ps          488.2 ps
+FF                 ``clk``        199.4 ps          490.3 ps
+FF                 ``axi_clk``    336.8 ps          376.4 ps
 =================  =============  ================  ================
 
 The mean arrival at the top's own ``clk`` registers, from which the port
-budgets count, is 641.5 ps at SS, 464.5 ps at TT and 362.9 ps at FF, and
-at its ``axi_clk`` registers 566.4, 419.5 and 330.5 ps (r23's sign-off
+budgets count, is 679.3 ps at SS, 496.7 ps at TT and 391.4 ps at FF, and
+at its ``axi_clk`` registers 647.5, 466.6 and 360.6 ps (r25's sign-off
 run).
 
 Resets
