@@ -121,7 +121,9 @@ module arw_admission
         slot_credits[s] <= slot_next[s];
         stripe_open[s] <= (wait_next[s] != '0) & (slot_next[s] != '0);
       end
-      ahead <= ahead_next;
+      for (int g = 0; g < 4; g++) begin
+        ahead[g] <= ahead_next[g];
+      end
     end
   end
 
