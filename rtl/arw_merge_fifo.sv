@@ -45,13 +45,18 @@ module arw_merge_fifo #(
 
   assign head = slots[read_ptr];
 
-  // The checks start once a reset has reached the FIFO, since a simulation from a random start
-  // clocks it before the pipelined reset arrives. Synthesis drops the flag with the checks.
+  // The checks start once a reset has been held at the FIFO for six edges in a row. A simulation from a random start
+  // clocks it before the pipelined reset arrives, and the random values of the reset pipeline can show
+  // a reset of up to three edges that leaves other registers unreset. Synthesis drops the flag with the checks.
+  logic [2:0] reset_edges = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 3'(reset_edges != 3'd7);
+      reset_seen <= reset_seen | (reset_edges >= 3'd5);
+    end else begin
+      reset_edges <= '0;
     end
   end
 

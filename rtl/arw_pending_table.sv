@@ -421,13 +421,18 @@ module arw_pending_table
   assign busy = (|slot_live) || chk_valid || cmp_valid || rsp_valid || (|icv_valid) || issue_valid || cmt_valid || (wait_credit_return != '0) || (slot_credit_return != '0) || (pass_events != '0) || (fail_events != '0) || (orphan_events != '0);
 
 `ifndef SYNTHESIS
-  // The checks start once a reset has reached this unit, since a simulation from a random start
-  // clocks it before the pipelined reset arrives. Synthesis reads neither the flag nor the checks.
+  // The checks start once a reset has been held at this unit for six edges in a row. A simulation from a random start
+  // clocks it before the pipelined reset arrives, and the random values of the reset pipeline can show
+  // a reset of up to three edges that leaves other registers unreset. Synthesis reads neither the flag nor the checks.
+  logic [2:0] reset_edges = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 3'(reset_edges != 3'd7);
+      reset_seen <= reset_seen | (reset_edges >= 3'd5);
+    end else begin
+      reset_edges <= '0;
     end
   end
 

@@ -735,13 +735,18 @@ module mouhoun_arw
   assign scan_out[TOP_CHAINS-1] = 1'b0;
 
 `ifndef SYNTHESIS
-  // The check starts once a reset has reached the core, since a simulation from a random start
-  // clocks the top before the pipelined reset arrives. Synthesis reads neither the flag nor the check.
+  // The check starts once a reset has been held at the core for six edges in a row. A simulation from a random start
+  // clocks the top before the pipelined reset arrives, and the random values of the reset pipeline can show
+  // a reset of up to three edges that leaves other registers unreset. Synthesis reads neither the flag nor the check.
+  logic [2:0] reset_edges = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 3'(reset_edges != 3'd7);
+      reset_seen <= reset_seen | (reset_edges >= 3'd5);
+    end else begin
+      reset_edges <= '0;
     end
   end
 
