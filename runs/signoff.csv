@@ -1,10 +1,10 @@
 name,figure,value
-arw_partition,bench_backlog_commit_wait_max_cycles,622
-arw_partition,bench_bank_thrash_checks_per_kcycle,346
+arw_partition,bench_backlog_commit_wait_max_cycles,661
+arw_partition,bench_bank_thrash_checks_per_kcycle,420
 arw_partition,bench_checks_per_kcycle,1000
 arw_partition,bench_commit_wait_max_cycles,10
 arw_partition,bench_commits_per_kcycle,1000
-arw_partition,bench_hot_sa_checks_per_kcycle,961
+arw_partition,bench_hot_sa_checks_per_kcycle,973
 arw_partition,bench_idle_end_ns,5202.4
 arw_partition,bench_idle_start_ns,1842.4
 arw_partition,bench_line_rate_checks_per_kcycle,666
