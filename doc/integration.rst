@@ -52,9 +52,10 @@ level              layout                                                files
 The top's files are those of r25's final layout, which is routed clean
 but misses setup at SS by 10.5 ps on partition 2's root gate enable, hold
 at FF by 3.3 ps on one endpoint, and the port window at SS (65.1 ps against
-56 ps) and TT (59.0 ps) on two merge-buffer registers, and whose gate-level
-simulation fails (its record in ``runs/``). They are views of a layout that
-is not signed off.
+56 ps) and TT (59.0 ps) on two merge-buffer registers, and whose top
+mutants fall one short of the bar (25 of 30); its gate-level simulation
+passes (its record in ``runs/``). They are views of a layout that is not
+signed off.
 
 ASAP7 has one set of extraction rules, so the flow extracts one RC corner
 and the one SPEF serves SS, TT and FF alike. Sign-off also times all three

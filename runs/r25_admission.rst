@@ -84,3 +84,31 @@ hold -3.3 ps at FF, with the partitions' registers 39.5 to 48.4 ps before
 the top's at SS. The path from ``u_merge/drop_hold`` into ``u_part1``'s
 descriptor inputs no longer misses. ``make ir-map`` and
 ``make power-table`` were not run on r25.
+
+Sign-off again
+--------------
+
+The simulation checks of the RTL arm once the unit's reset has been low for
+six edges in a row (commit 062cdd8). From a random start the reset
+pipeline's own random values could show a reset of one edge at a
+partition, after which the pending table's commit-credit assertion fired on
+the partition's credit register, which had not been reset. The RTL bench
+built with random initial values (Verilator ``--x-initial unique``, the idle
+run) failed so in 13 of 300 seeds before, and in none after; the twelve
+sign-off runs pass at five seeds. The synthesized logic is unchanged.
+
+``signoff run signoff/arw_partition.toml -j 8 --record`` on r23's partition
+layout at commit 062cdd8 ended SIGNOFF PASS (28 checks; mutants 29 of 30 and
+19 of 20, coverage 99.8% of lines and 99.4% of branches); the run before it
+without ``--record`` failed only ``record``, on the bench figures that the
+admission order moved (bank_thrash 346 to 420 checks per kcycle).
+
+``signoff run signoff/mouhoun_arw.toml -j 10 --record`` on r25's layout at
+commit 7b72ffa ended SIGNOFF FAIL with 25 checks passed, gate-level
+simulation among them (24 of 24 items). ``levels`` failed only on its
+pending row, under which nothing failed any more; with the row removed,
+``--only levels`` passes. Slack (-10.5 ps setup, -3.3 ps hold), the port
+window (65.1 and 59.0 ps) and mutants (25 of 30; survivors 9, 24, 26, 27
+and 29 of this draw) stand open on their pending rows, with the same figures
+as at 68c6615. The own checks were not run again; their layout did not
+change.

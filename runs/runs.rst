@@ -280,7 +280,7 @@ reason from a report, a review or a failing test.
    * - :doc:`r25_admission`
      - 68c6615
      - mouhoun_arw
-     - the top from synthesis on the least-recently-admitted admission, routed clean and ECO-fixed; whole sign-off SIGNOFF FAIL (gate-level simulation, levels, root gate 2 enable, one hold endpoint, port window on two merge-buffer registers)
+     - the top from synthesis on the least-recently-admitted admission, routed clean and ECO-fixed; whole sign-off SIGNOFF FAIL at 68c6615 (gate-level simulation, levels, root gate 2 enable, one hold endpoint, port window on two merge-buffer registers); again at 7b72ffa, with the simulation checks' arming mended and the partition signed off again: only the stale levels row fails outside the pending rows
      - -10.5 (sign-off)
      - 2
      - -3.3 (sign-off)

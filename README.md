@@ -19,12 +19,14 @@ west edge and the ICV pins on the east.
 
 ## Targets
 
-Figures are from run r25 (`runs/r25_admission.rst`): the top built again on
-the present RTL at commit e0597ef, ECO-fixed, and run through its whole
-sign-off at commit 68c6615, with the project's own checks on that layout.
-The partition is r23's (`runs/r23_rebuild.rst`), signed off at commit
-e10fc7c; its RTL and layout did not change since. Rows marked r23 were not
-measured again on r25. Figures that rest on the SRAMs' abstract,
+Figures are from run r25 (`runs/r25_admission.rst`): the top built at
+commit e0597ef, ECO-fixed, and run through its whole sign-off at commit
+7b72ffa, with the project's own checks on that layout at commit 68c6615.
+The partition's layout is r23's (`runs/r23_rebuild.rst`), signed off again
+on the present RTL at commit 062cdd8. The RTL changed since those layouts
+were built only in text that gives the same logic (sign-off's equivalence
+check passes at both levels) and in simulation-only checks. Rows marked r23
+were not measured again on r25. Figures that rest on the SRAMs' abstract,
 typical-only models are estimates.
 
 | target | limit | measured | run |
@@ -39,9 +41,9 @@ typical-only models are estimates.
 | SLVT share of instances | 25% at most | 0% SLVT, 16.3% LVT of 140,428 instances (`make vt-mix`) | r25 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r25 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 420 checks at the same numbers from a fresh start (bank_thrash), 140 to 465 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 200 to 387) | r25 |
-| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 28 of 30, 19 of 20 | r23 |
+| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 29 of 30, 19 of 20 (partition sign-off at 062cdd8) | r23 |
 | mutants caught, top | 85%, 70% | 25 of 30 (missed), 19 of 20 | r25 |
-| coverage, lines and branches | 90% | partition 99.8%, 99.4% (r23); top passes | r25 |
+| coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at 062cdd8); top passes | r25 |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r25 |
 | utilization | estimate | partition 55.4% (plan 53%), top 69.4% with partitions and banks (`make utilization`) | r25 |
 | cells (specification: partition 22,616, top about 31,000) | estimate | 22,976 synthesized in the partition; 30,703 synthesized in the top | r25 |
@@ -67,33 +69,34 @@ RTL.
 
 Run r23 (`runs/r23_rebuild.rst`) built both levels. The partition is
 routed, ECO-fixed and signed off: `signoff run signoff/arw_partition.toml
---record` at commit e10fc7c ends SIGNOFF PASS. Its RTL and layout have not
-changed since.
+--record` on r23's layout at commit 062cdd8 ends SIGNOFF PASS (28 checks).
 
 Admission takes the least recently admitted group first, so that a head
 that waits for its stripe's credits is passed at most once by each other
 group (bench case `admission_turns` in the reorder run fails on the earlier
 RTL). Run r25 (`runs/r25_admission.rst`) builds the top again on it from
 synthesis. It routes clean and its ECO routes clean. Its whole sign-off
-(`signoff run signoff/mouhoun_arw.toml --record` at commit 68c6615) passes
-24 checks, DRC, LVS, routing, IR, power, slew, bench, coverage and
-equivalence among them, and ends SIGNOFF FAIL. The top's files in the
-build folder are r25's. The top is not signed off.
+(`signoff run signoff/mouhoun_arw.toml --record` at commit 7b72ffa) passes
+25 checks, DRC, LVS, routing, IR, power, slew, bench, coverage, gate-level
+simulation and equivalence among them. It ends SIGNOFF FAIL on one item
+alone: `levels` found the pending row for the partition's older report
+with nothing failing under it. That row is removed, and `levels` alone
+then passes (`--only levels`); every other failing item has a pending row,
+but no whole run of the top has ended SIGNOFF OPEN yet. The top's files in the build folder are r25's. The top is not signed
+off.
 
-Failed in that run, without a pending row:
-
-- gate-level simulation: 24 of 96 runs, on the synthesized and the final
-  netlist, stop at 3,000 ns on a partition copy's assertion that no commit
-  credit returns while its commit credits are full. Only runs with a
-  random initial state fail; the cause is not found.
+The simulation checks arm once a unit's reset has been low for six edges
+in a row. From a random start, the reset pipeline's own random values
+could show a reset of one edge at a partition, after which the pending
+table's commit-credit assertion fired on a credit register that had not
+been reset; gate-level simulation of r25 failed so in 24 of 96 runs at
+commit 68c6615, and passes in all 96 now.
 
 Open, each in `signoff/pending` with its figure:
 
 - setup at SS on partition 2's root gate enable (-10.5 ps) and hold at FF
   on one endpoint (-3.3 ps), in both modes;
 - the port window at SS and TT on two merge-buffer registers (65.1 ps);
-- `levels`: the partition's sign-off report predates the admission change,
-  which its file list hashes, and was not run again;
 - flat timing across the levels (-10.6 ps setup, -3.3 ps hold);
 - the top's mutants (25 of 30, bar 26).
 
