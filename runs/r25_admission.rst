@@ -69,7 +69,7 @@ power, workload          82.0 mW                       82.0 mW
 =======================  ============================  ==============================
 
 Gate-level simulation failed in 24 of its 96 runs, on the synthesized and
-the final netlist alike, each at 3,000 ns on one partition copy's
+the final netlist alike, each at 3 ns of simulated time (3,000 ps, at the third clock edge) on one partition copy's
 assertion that no commit credit returns while its commit credits are full
 (``arw_pending_table.sv`` line 439). Only runs with a random initial state
 fail, and a different seed fails for each netlist; the runs with all ones,
