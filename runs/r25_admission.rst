@@ -73,7 +73,7 @@ the final netlist alike, each at 3 ns of simulated time (3,000 ps, at the third 
 assertion that no commit credit returns while its commit credits are full
 (``arw_pending_table.sv`` line 439). Only runs with a random initial state
 fail, and a different seed fails for each netlist; the runs with all ones,
-and the RTL runs, pass. The cause was not found. ``levels`` failed because
+and the RTL runs, pass. The cause is given under Sign-off again. ``levels`` failed because
 the partition's sign-off report is older than ``rtl/arw_admission.sv``,
 which the partition's file list hashes.
 
