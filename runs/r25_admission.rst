@@ -110,5 +110,7 @@ pending row, under which nothing failed any more; with the row removed,
 ``--only levels`` passes. Slack (-10.5 ps setup, -3.3 ps hold), the port
 window (65.1 and 59.0 ps) and mutants (25 of 30; survivors 9, 24, 26, 27
 and 29 of this draw) stand open on their pending rows, with the same figures
-as at 68c6615. The own checks were not run again; their layout did not
-change.
+as at 68c6615. ``make ir-map`` on this layout passed: the design's drop at
+1.25 times the virus power is VDD 1.25% and VSS 1.51% (top cells 1.23% and
+1.20%, partition 0.17% and 0.19%). The other own checks were not run again;
+their layout did not change. ``make power-table`` was not run on r25.

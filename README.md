@@ -31,7 +31,7 @@ typical-only models are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51% on r23's layout (`make ir-map`, not run on r25); sign-off's own IR check on r25 at the workload: VDD 0.86%, VSS 0.92% | r23, r25 |
+| static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51% (`make ir-map` on r25's top and r23's partition at commit 7b72ffa's tree); sign-off's own IR check on r25 at the workload: VDD 0.86%, VSS 0.92% | r25 |
 | setup and hold in every mode, by sign-off (partitions by their views) | met | missed: partition setup +11.1 ps, hold +3.0 ps (r23); top setup -10.5 ps at SS on partition 2's root gate enable (2 endpoints), hold -3.3 ps at FF on one endpoint | r25 |
 | setup and hold across both levels, flat (`make flat-timing`) | met | missed: setup -10.6 ps at SS on 2 endpoints, hold -3.3 ps at FF (shift mode -3.0 ps at SS) | r25 |
 | slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over the slew or capacitance limit, clock-pin slew 46.9 ps | r25 |
@@ -107,7 +107,7 @@ Open and not in sign-off:
   past a word that the read bank holds back, so that one word can be passed
   by the same other word without bound. The mend needs the partition's
   layout, and with it the top's, built again;
-- `make ir-map` and `make power-table` were not run on r25;
+- `make power-table` was not run on r25;
 - the ECO steps that r25 no longer needs stay in the tree outside the flow:
   `flow/mouhoun_arw/eco_clock.tcl` (run at commit bae68a0);
 - the rates testbench (`tests/unit/rates/`) repeats about 1,000 lines of
