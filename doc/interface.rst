@@ -310,9 +310,9 @@ the four stripes, the ICV delay is within the bound above, and the SAs that
 commit within any 64 cycles fit in the 8-entry merge buffer.
 
 More than eight SAs that share one association bank and commit in turn miss
-the merge buffer, and each miss holds the merge for about nine cycles. Nine
-such SAs, sent in turn over the four groups, hold from 140 to 465 checks per
-1,000 cycles at the delivered ``PENDING_ENTRIES`` of 12 and from 200 to 387 at
+the merge buffer, and each miss holds the merge for about ten cycles. Nine
+such SAs, sent in turn over the four groups, hold from 351 to 522 checks per
+1,000 cycles at the delivered ``PENDING_ENTRIES`` of 12 and from 333 to 545 at
 20, depending on their sequence numbers and on the traffic before (rates
 testbench, ``make rates``). With all nine at the same numbers from a fresh
-start the rate is 420 (bench run ``bank_thrash``).
+start the rate is 441 (bench run ``bank_thrash``).

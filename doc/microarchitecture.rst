@@ -144,12 +144,25 @@ per cycle: an AXI command, a commit (round-robin over the four commit FIFOs)
 or a drop event, with the AXI command first and a waiting drop taken after
 at most three commits. An operation on an SA that is not in the merge
 buffer first reads the bank and allocates a clean entry, writing a dirty
-victim back if no clean entry exists. A check that misses the merge buffer at
-edge 4 for a valid SA allocates its entry from the bank word it read, when a
-clean entry is free, so that its later commit hits. The merge also writes a
-dirty entry back when it has no other work. Such a write-back is a user of
-the bank like any other, so it can wait 16 cycles and take one admission
-cycle.
+victim back if no clean entry can go. A check that misses the merge buffer
+at edge 4 for a valid SA allocates its entry from the bank word it read,
+when a clean entry can go, so that its later commit hits. When such a check
+finds none, the merge writes back dirty entries that can go, while fewer
+than two clean ones can, for the next 64 cycles. The merge also writes a dirty entry back when it has no other work.
+Such a write-back is a user of the bank like any other, so it can wait 16
+cycles and take one admission cycle.
+
+An entry stays while a check that read it waits for its commit or drop, and
+while its SA heads a commit FIFO (seen one cycle late). Each entry counts
+such checks. A count left by a check that ends in neither (an ICV failure)
+lapses after seven age ticks without use, where an age tick is 16 cycles in
+which the merge has work. Of the entries that can go, the victim is the
+least recently used of those unused for two age ticks, and otherwise the
+most recently used. Checks and commits come in the same order, so the most
+recently used entry is the one whose next commit is furthest, and the least
+recently used is the next to commit. Where no entry can go, the most
+recently used one whose SA heads no commit FIFO is taken. Write-backs choose
+among dirty entries in the same order.
 
 A commit (SA, generation, ESN, stripe c, slot) is judged against the
 buffered entry, whose T the merge takes modulo 2^32 when ESN is off, as the

@@ -278,7 +278,7 @@ its verdict. No requirement sets a rate for it.
 
 The bench run ``bank_thrash`` starts the nine SAs together at right edge 1000
 with the same numbers, so that nine packets in a row fall on one stripe, and
-holds 420 checks per 1,000 cycles from a fresh start. The rates testbench
+holds 441 checks per 1,000 cycles from a fresh start. The rates testbench
 (``make rates``) runs the workload with other numbers and other traffic before
 it, each SA's numbers in order, and takes the rate over 6,000 cycles after
 the first 3,000:
@@ -286,26 +286,25 @@ the first 3,000:
 =============================================================  ======  ======
 numbers, and the traffic before                                PE 12   PE 20
 =============================================================  ======  ======
-all at right edge 1000, fresh start, as ``bank_thrash``        421     345
-all at right edge 1000, after twelve other SAs                 465     387
-SA k at 3000 + 11k, after the row above                        375     200
-SA k at 3000 + 11k, right after twelve other SAs               140     200
-SA k at 3000 + 11k, each group on its own stripe, fresh start  296     200
+all at right edge 1000, fresh start, as ``bank_thrash``        455     537
+all at right edge 1000, after twelve other SAs                 522     545
+SA k at 3000 + 11k, after the row above                        387     379
+SA k at 3000 + 11k, right after twelve other SAs               351     333
+SA k at 3000 + 11k, each group on its own stripe, fresh start  360     428
 =============================================================  ======  ======
 
 PE is ``PENDING_ENTRIES``. Counted as ``bank_thrash`` counts it, over
-verdicts 200 to 1,600, the first row reads 420 at 12 and 348 at 20. The
+verdicts 200 to 1,600, the first row reads 441 at 12 and 522 at 20. The
 merge sets the rate, not the bank. It handles one miss at a time and holds
-its lookup stage for about seven cycles on each, while bank 0 is busy in half
-of the cycles. Admission then closes for lack of slot credits, since the
-slots stay held by passed commits that wait for the merge. The lowest rate,
-140 checks per 1,000 cycles at 12, comes where every commit misses the
-buffer (844 misses in 6,000 cycles), and the three rows at 200 for
-``PENDING_ENTRIES`` 20 miss on three commits of every four. The rate can fall
-as ``PENDING_ENTRIES`` grows, because more checks then run ahead of their
-commits and their reads push out buffer entries whose commits are about to
-arrive. That reading rests on the miss counts that the rates testbench
-prints, and is not proved.
+its lookup stage for about ten cycles on each (6 to 17 on average in the
+rows above, the longer ones where the miss first writes a dirty entry back),
+while bank 0 is busy in half of the cycles. Admission then closes for lack
+of slot credits, since the slots stay held by passed commits that wait for
+the merge. Nine SAs do not fit in eight entries, so some commits must miss.
+The merge keeps every entry whose commit is still to come where it can, and
+otherwise gives up the one whose next commit is furthest (Microarchitecture,
+Merge). The rows miss on one commit in 4.5 to 18. That reading rests on the
+miss counts that the rates testbench prints, and is not proved.
 
 Clocks, gating and test
 -----------------------

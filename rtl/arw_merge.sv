@@ -10,7 +10,8 @@ module arw_merge
   output logic                     ovr_hit,
   output logic [ENTRY_BITS-1:0]    ovr_entry,
 
-  // check-time fill
+  // check-time fill, and a check of pf_sa that ends in a commit or drop
+  input  logic                     pf_check,
   input  logic                     pf_valid,
   input  logic [SA_BITS-1:0]       pf_sa,
   input  logic [ENTRY_BITS-1:0]    pf_entry,
@@ -103,11 +104,29 @@ module arw_merge
     end
   endfunction
 
+  function automatic logic [ENTRIES-1:0] to_go(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] keep_mask,
+                                               input logic [ENTRIES-1:0] heads_mask, input logic [ENTRIES-1:0] stale_mask,
+                                               input logic [ENTRIES-1:0][ENTRIES-1:0] order);
+    if (|(mask & ~keep_mask & stale_mask)) begin
+      to_go = oldest_of(mask & ~keep_mask & stale_mask, order);
+    end else if (|(mask & ~keep_mask)) begin
+      to_go = newest_of(mask & ~keep_mask, order);
+    end else if (|(mask & ~heads_mask)) begin
+      to_go = newest_of(mask & ~heads_mask, order);
+    end else begin
+      to_go = newest_of(mask, order);
+    end
+  endfunction
+
   // buffer state and ports
   logic [ENTRIES-1:0]                 tag_valid;
   logic [ENTRIES-1:0]                 present;
   logic [ENTRIES-1:0]                 dirty;
-  logic [ENTRIES-1:0]                 ahead;
+  logic [ENTRIES-1:0]                 owed;
+  logic [ENTRIES-1:0]                 settle;
+  logic [ENTRIES-1:0]                 heads;
+  logic [ENTRIES-1:0]                 imminent;
+  logic [ENTRIES-1:0]                 keep;
   logic [ENTRIES-1:0]                 stale;
   logic [3:0]                         age_count;
   logic                               age_tick;
@@ -247,7 +266,7 @@ module arw_merge
   logic [SA_BITS-1:0]                 out_sa;
   logic [3:0]                         lane_send;
 
-  // allocation, a check-time fill never replaces another that is still waiting for its first use
+  // allocation
   alloc_state_t                       alloc_state;
   logic [SA_BITS-1:0]                 alloc_sa;
   logic [ENTRIES-1:0]                 alloc_index;
@@ -269,6 +288,10 @@ module arw_merge
   logic                               spill_ok_next;
   logic                               spill_stale;
   logic                               spill_stale_next;
+  logic                               spill_spare;
+  logic [5:0]                         fill_wait;
+  logic                               fill_lost;
+  logic                               spill_spare_next;
   logic                               spill_dirty;
   logic                               few_reusable;
   logic                               quiet;
@@ -437,14 +460,19 @@ module arw_merge
     .load_sel,
     .load_sa,
     .load_data,
-    .load_ahead(alloc_state != ALLOC_DATA),
+    .load_check(alloc_state != ALLOC_DATA),
     .clean_sel,
     .touch,
     .age_tick,
+    .check(pf_check),
+    .settle,
     .tag_valid,
     .present,
     .dirty,
-    .ahead,
+    .owed,
+    .head_valid(fifo_ready),
+    .head_sa({fifo_head[3][SA_BITS-1:0], fifo_head[2][SA_BITS-1:0], fifo_head[1][SA_BITS-1:0], fifo_head[0][SA_BITS-1:0]}),
+    .heads,
     .stale,
     .older
   );
@@ -457,6 +485,7 @@ module arw_merge
   assign m1_free = !stall && (!m1_valid || m1_hit);
   assign m1_moves = m1_valid && m1_hit && !stall;
   assign touch = m1_valid ? look_match : '0;
+  assign settle = (m1_moves && m1_kind != KIND_COMMAND) ? look_hit : '0;
 
   // the update stage writes its new right edge at this edge, so pass it on
   assign m1_forward = m3_advance && |(look_hit & m3_index);
@@ -683,22 +712,30 @@ module arw_merge
   assign candidate = reusable & ~in_flight & ~look_mask;
   assign dirty_candidate = dirty & ~in_flight;
 
-  // empty entries first, then the least recently used. Entries loaded ahead go last and newest
-  // first, because the newest check is the furthest from its commit.
+  // An entry keeps its place while a check on it waits for its commit, and longest while its SA heads a commit
+  // FIFO. The victim is an empty entry, else of those that can go the oldest stale one, else the newest. Checks
+  // and commits come in the same order, so the newest entry is the one whose next commit is furthest. The
+  // write-back takes a dirty entry in the same order.
+  // a cycle late, which keeps the FIFO read pointers off the victim's path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      imminent <= '0;
+    end else begin
+      imminent <= heads;
+    end
+  end
+
+  assign keep = owed | imminent;
+
   always_comb begin
     logic [ENTRIES-1:0] empty;
     empty = candidate & ~tag_valid;
     victim_ok_next = |candidate;
-    if (|empty) begin
-      victim_next = first_of(empty);
-    end else if (|(candidate & ~ahead)) begin
-      victim_next = oldest_of(candidate & ~ahead, older);
-    end else begin
-      victim_next = newest_of(candidate, older);
-    end
-    victim_spare_next = |(victim_next & ~ahead);
+    victim_next = (|empty) ? first_of(empty) : to_go(candidate, keep, imminent, stale, older);
+    victim_spare_next = |(victim_next & ~keep);
     spill_ok_next = |dirty_candidate;
-    spill_next = oldest_of(dirty_candidate, older);
+    spill_next = to_go(dirty_candidate, keep, imminent, stale, older);
+    spill_spare_next = |(spill_next & ~keep);
     spill_stale_next = |(spill_next & stale);
   end
 
@@ -710,6 +747,8 @@ module arw_merge
       spill <= '0;
       spill_ok <= 1'b0;
       spill_stale <= 1'b0;
+      spill_spare <= 1'b0;
+      fill_wait <= 6'd0;
       miss_wait <= 1'b0;
     end else begin
       victim <= victim_next;
@@ -718,6 +757,13 @@ module arw_merge
       spill <= spill_next;
       spill_ok <= spill_ok_next;
       spill_stale <= spill_stale_next;
+      spill_spare <= spill_spare_next;
+      // a check that found no entry to fill asks for write-backs for the next 64 cycles
+      if (pf_valid && pf_entry[ENTRY_VALID] && !pf_window) begin
+        fill_wait <= 6'd63;
+      end else if (fill_wait != 6'd0) begin
+        fill_wait <= fill_wait - 6'd1;
+      end
       miss_wait <= m1_miss;
     end
   end
@@ -727,18 +773,21 @@ module arw_merge
     int reusable_count;
     reusable_count = 0;
     for (int e = 0; e < ENTRIES; e++) begin
-      reusable_count += int'(reusable[e] && !ahead[e]);
+      reusable_count += int'(reusable[e] && !keep[e]);
     end
     few_reusable = reusable_count < 2;
   end
   assign quiet = !commit_ready && !drop_ready && !sa_cmd_valid && !m1_valid && !m2_valid && !m3_valid && !out_valid;
 
-  // allocation, a check-time fill never replaces another that is still waiting for its first use
+  // allocation, a check-time fill replaces only an entry that can go
   assign pf_take = pf_window && pf_entry[ENTRY_VALID] && core_ready && !probe_hit;
-  // a miss writes a dirty entry back rather than replace one loaded ahead
-  assign pick_spill = alloc_state == ALLOC_PICK && !probe_hit && !(victim_ok && victim_spare) && spill_ok && spill_dirty;
+  // a miss writes back a dirty entry that can go rather than replace one that keeps its place
+  assign pick_spill = alloc_state == ALLOC_PICK && !probe_hit && !(victim_ok && victim_spare) && spill_ok && spill_dirty &&
+                      (spill_spare || !victim_ok);
   assign pick_claim = alloc_state == ALLOC_PICK && !probe_hit && !pick_spill && victim_ok;
-  assign clean_start = core_ready && !m1_miss && spill_ok && spill_dirty && ((few_reusable && spill_stale) || quiet);
+  assign fill_lost = fill_wait != 6'd0;
+  assign clean_start = core_ready && !m1_miss && spill_ok && spill_dirty &&
+                       ((few_reusable && (spill_stale || (fill_lost && spill_spare))) || quiet);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -43,7 +43,7 @@ module arw_merge_buffer
   input  logic [MERGE_ENTRIES-1:0]                 load_sel,
   input  logic [SA_BITS-1:0]                       load_sa,
   input  logic [ENTRY_BITS-1:0]                    load_data,
-  input  logic                                     load_ahead,
+  input  logic                                     load_check,
 
   // written back
   input  logic [MERGE_ENTRIES-1:0]                 clean_sel,
@@ -52,10 +52,17 @@ module arw_merge_buffer
   input  logic [MERGE_ENTRIES-1:0]                 touch,
   input  logic                                     age_tick,
 
+  // commits to come, counted from a check of probe_sa in the cycle after its override read
+  input  logic                                     check,
+  input  logic [MERGE_ENTRIES-1:0]                 settle,
+  input  logic [3:0]                               head_valid,
+  input  logic [4*SA_BITS-1:0]                     head_sa,
+
   output logic [MERGE_ENTRIES-1:0]                 tag_valid,
   output logic [MERGE_ENTRIES-1:0]                 present,
   output logic [MERGE_ENTRIES-1:0]                 dirty,
-  output logic [MERGE_ENTRIES-1:0]                 ahead,
+  output logic [MERGE_ENTRIES-1:0]                 owed,
+  output logic [MERGE_ENTRIES-1:0]                 heads,
   output logic [MERGE_ENTRIES-1:0]                 stale,
   output logic [MERGE_ENTRIES-1:0][MERGE_ENTRIES-1:0] older
 );
@@ -67,6 +74,10 @@ module arw_merge_buffer
   logic [MERGE_ENTRIES-1:0]                 probe_equal;
   logic [MERGE_ENTRIES-1:0]                 probe_match;
   logic [MERGE_ENTRIES-1:0]                 used;
+  logic [MERGE_ENTRIES-1:0]                 check_match;
+  logic [MERGE_ENTRIES-1:0]                 lapsed;
+
+  localparam int OWED_BITS = 3;
 
   // storage
   for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_entry
@@ -87,16 +98,25 @@ module arw_merge_buffer
       end
     end
 
-    // loaded for a check and not yet used by the pipeline
+    // Checks whose commit or drop has not yet left the lookup stage. A check that ends in neither (ICV failure)
+    // leaves its count behind, so the count is ignored once the entry has lapsed.
+    logic [OWED_BITS-1:0] owed_count;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        ahead[e] <= 1'b0;
-      end else if (claim_sel[e] || touch[e]) begin
-        ahead[e] <= 1'b0;
+        owed_count <= '0;
+      end else if (claim_sel[e]) begin
+        owed_count <= '0;
       end else if (load_sel[e]) begin
-        ahead[e] <= load_ahead;
+        owed_count <= OWED_BITS'(load_check);
+      end else if (check_match[e] && !settle[e]) begin
+        owed_count <= owed_count + OWED_BITS'(owed_count != '1);
+      end else if (settle[e] && !check_match[e]) begin
+        owed_count <= owed_count - OWED_BITS'(owed_count != '0);
       end
     end
+
+    assign owed[e] = owed_count != '0 && !lapsed[e];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -120,21 +140,22 @@ module arw_merge_buffer
 
   end
 
-  // unused for two age ticks
+  // stale after two unused age ticks, lapsed after seven
   for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_age
-    logic [1:0] age;
+    logic [2:0] age;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        age <= 2'd2;
+        age <= 3'd7;
       end else if (used[e]) begin
-        age <= 2'd0;
-      end else if (age_tick && age != 2'd2) begin
-        age <= age + 2'd1;
+        age <= 3'd0;
+      end else if (age_tick && age != 3'd7) begin
+        age <= age + 3'd1;
       end
     end
 
-    assign stale[e] = age == 2'd2;
+    assign stale[e] = age >= 3'd2;
+    assign lapsed[e] = age == 3'd7;
   end
 
   // least-recently-used order, one flop per pair, older[i][j] when i was used before j
@@ -167,6 +188,11 @@ module arw_merge_buffer
       look_hit[e] = look_match[e] && !look_mask[e];
       probe_equal[e] = tags[e] == probe_sa;
       probe_match[e] = tag_valid[e] && (probe_pick ? look_equal[e] : probe_equal[e]);
+      check_match[e] = check && tag_valid[e] && present[e] && probe_equal[e];
+      heads[e] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        heads[e] = heads[e] || (head_valid[s] && tag_valid[e] && tags[e] == head_sa[s*SA_BITS +: SA_BITS]);
+      end
     end
   end
 

@@ -597,6 +597,7 @@ module mouhoun_arw
     .ovr_sa          (ovr_sa),
     .ovr_hit         (ovr_hit),
     .ovr_entry       (ovr_entry),
+    .pf_check        (entry_check & ~entry_malformed & entry_valid),
     .pf_valid        (pf_valid),
     .pf_sa           (pf_sa),
     .pf_entry        (pf_entry),

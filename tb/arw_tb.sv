@@ -1715,6 +1715,7 @@ module arw_tb;
     for (int stripe = 0; stripe < 4; stripe++)
       queue_set_then_clear(stripe);
     generation_wrap_under_backlog();
+    merge_commits_to_come();
   endtask
 
   // every group presents in every cycle, to sixteen esn-off sas of all four
@@ -1865,6 +1866,116 @@ module arw_tb;
     if (run_wait > model.commit_wait_max)
       model.commit_wait_max = run_wait;
     case_end("generation_wrap_under_backlog");
+  endtask
+
+  // twelve sas of association bank 0, then nine more with no drain between,
+  // so the nine start to commit while the merge buffer holds the twelve.
+  // the window opens 3000 cycles after the edge that samples the first
+  // descriptor of the nine, and counts their verdicts by sample edge.
+  task automatic merge_commits_to_come();
+    int limit;
+    int twelve [12];
+    int nine [9];
+    bit [31:0] next_seq [int];
+    arw_tb_desc heads [4];
+    arw_tb_desc sent [$];
+    arw_tb_desc item;
+    arw_ref_copy copy;
+    longint start;
+    longint first;
+    longint window_open;
+    longint window_close;
+    int idle;
+    int checks;
+    int after;
+    int rate;
+    int sa;
+
+    case_begin();
+    limit = (PENDING_ENTRIES == 12) ? 296 : 200;
+    for (int k = 0; k < 12; k++) begin
+      twelve[k] = 400 + 4 * k;
+      sa_install(twelve[k], 64'(7000 + 13 * k), 256, 1'b1);
+      next_seq[twelve[k]] = 32'(7001 + 13 * k);
+    end
+    for (int k = 0; k < 9; k++) begin
+      nine[k] = 4 + 4 * k;
+      sa_install(nine[k], 64'(3000 + 11 * k), 256, 1'b1);
+      next_seq[nine[k]] = 32'(3001 + 11 * k);
+    end
+
+    // twelve sas in turn
+    start = edge_count + 20;
+    for (int j = 0; j < 360; j++) begin
+      sa = twelve[j % 12];
+      item = send(j % 4, sa, next_seq[sa], start);
+      item.expect_code = CODE_NEW;
+      next_seq[sa]++;
+    end
+
+    // nine sas in turn, topped up until the window closes
+    first = -1;
+    window_open = -1;
+    window_close = -1;
+    idle = 0;
+    while (first < 0 ? edge_count < start + 20000 : edge_count < window_close) begin
+      while (sent.size() < 6000 && (send_queue[0].size() < 9 || send_queue[1].size() < 9 ||
+                                    send_queue[2].size() < 9 || send_queue[3].size() < 9)) begin
+        sa = nine[sent.size() % 9];
+        item = send((360 + sent.size()) % 4, sa, next_seq[sa], start);
+        item.expect_code = CODE_NEW;
+        next_seq[sa]++;
+        if (sent.size() < 4)
+          heads[sent.size()] = item;
+        sent.push_back(item);
+      end
+      if (first < 0) begin
+        foreach (heads[g])
+          if (heads[g] != null && heads[g].presented >= 0 && (first < 0 || heads[g].presented < first))
+            first = heads[g].presented;
+        if (first >= 0) begin
+          window_open = first + 1 + 3000;
+          window_close = window_open + 6000;
+        end
+      end
+      if (edge_count > start + 1)
+        for (int g = 0; g < 4; g++)
+          if (current[g] == null)
+            idle++;
+      @(negedge clk);
+    end
+    drain(SETTLE_EDGES + 40);
+    wait_commits();
+
+    checks = 0;
+    after = 0;
+    foreach (sent[i]) begin
+      copy = copy_of(sent[i]);
+      if (copy == null)
+        continue;
+      if (copy.v >= window_open && copy.v < window_close)
+        checks++;
+      if (copy.v >= window_close)
+        after++;
+    end
+    rate = checks / 6;
+    $display("NOTE merge_commits_to_come: window edges %0d to %0d, %0d checks of the nine, %0d after it, %0d descriptors",
+             window_open, window_close, checks, after, sent.size());
+    $display("FIGURE merge_commits_to_come_checks_per_kcycle %0d", rate);
+    if (first < 0)
+      fail("merge_commits_to_come: no descriptor of the nine sas was presented, so the rate was not measured");
+    else if (idle > 0 || after == 0)
+      fail($sformatf("merge_commits_to_come: traffic did not last the window (%0d idle port cycles, %0d verdicts after it)",
+                     idle, after));
+    else if (rate < limit)
+      fail($sformatf("merge_commits_to_come: %0d checks per 1000 cycles for nine sas of bank 0 after twelve, below %0d",
+                     rate, limit));
+
+    foreach (twelve[k])
+      sa_check(twelve[k], 1'b1);
+    foreach (nine[k])
+      sa_check(nine[k], 1'b1);
+    case_end("merge_commits_to_come");
   endtask
 
   function automatic bit [31:0] z_number(input int stripe, input int i);

@@ -34,6 +34,7 @@ module arw_merge_tb;
   logic [SA_BITS-1:0]     ovr_sa = '0;
   logic                   ovr_hit;
   logic [ENTRY_BITS-1:0]  ovr_entry;
+  logic                   pf_check = 1'b0;
   logic                   pf_valid = 1'b0;
   logic [SA_BITS-1:0]     pf_sa = '0;
   logic [ENTRY_BITS-1:0]  pf_entry = '0;
@@ -61,6 +62,7 @@ module arw_merge_tb;
   logic [3:0]             op_credit = '0;
   logic                   drop_valid = 1'b0;
   logic [SA_BITS-1:0]     drop_sa = '0;
+  logic [GEN_BITS-1:0]    drop_gen = '0;
   logic                   drop_too_old = 1'b0;
   logic                   drop_hold;
   logic                   sa_cmd_valid = 1'b0;
@@ -324,6 +326,7 @@ module arw_merge_tb;
       end
 
       // top model: fill request one edge after the check missed
+      pf_check <= check_seen && check_word[ENTRY_VALID];
       pf_valid <= check_seen && !ovr_hit;
       pf_sa <= ovr_sa;
       pf_entry <= check_word;
@@ -393,6 +396,7 @@ module arw_merge_tb;
         drop = drops.pop_front();
         drop_valid <= 1'b1;
         drop_sa <= drop[SA_BITS-1:0];
+        drop_gen <= gen_of(drop[SA_BITS-1:0]);
         drop_too_old <= drop[SA_BITS];
         if (reference[drop[SA_BITS-1:0]][ENTRY_VALID]) begin
           if (drop[SA_BITS]) begin

@@ -953,6 +953,7 @@ module arw_rates_tb;
   int phase_wait_max [MAX_PHASES];
   int phase_loads [MAX_PHASES];
   int phase_write_backs [MAX_PHASES];
+  int phase_miss_cycles [MAX_PHASES];
   longint phase_verdict_edges [MAX_PHASES][$];
   int phase_of [int];
   bit [31:0] next_seq [int];
@@ -986,9 +987,9 @@ module arw_rates_tb;
       phase_wait_max[p] = int'(k - item.presented);
   endfunction
 
-  // Miss reads and write-backs of the merge are taken from inside the
-  // design, because no port or counter shows them. The two states are those
-  // of alloc_state_t in arw_merge.
+  // Miss reads, write-backs and miss cycles of the merge are taken from
+  // inside the design, because no port or counter shows them. The two states
+  // are those of alloc_state_t in arw_merge.
   localparam bit [2:0] ALLOC_DATA = 3'd3;
   localparam bit [2:0] ALLOC_WRITE = 3'd4;
 
@@ -1018,6 +1019,8 @@ module arw_rates_tb;
         phase_loads[p]++;
       if (dut.u_merge.alloc_state == ALLOC_WRITE && dut.u_merge.mb_gnt)
         phase_write_backs[p]++;
+      if (dut.u_merge.m1_miss)
+        phase_miss_cycles[p]++;
     end
   endfunction
 
@@ -1102,6 +1105,7 @@ module arw_rates_tb;
       phase_wait_max[phases] = 0;
       phase_loads[phases] = 0;
       phase_write_backs[phases] = 0;
+      phase_miss_cycles[phases] = 0;
       phases++;
     end
   endfunction
@@ -1253,9 +1257,9 @@ module arw_rates_tb;
       if (!phase_measured[p])
         continue;
       first = phase_head[p].presented;
-      $display("NOTE %s: window edges %0d to %0d, %0d checks, %0d merge misses read from the bank, %0d write-backs",
+      $display("NOTE %s: window edges %0d to %0d, %0d checks, %0d merge misses read from the bank, %0d write-backs, %0d cycles with a miss in the lookup stage",
                phase_name[p], first + WARMUP_CYCLES, first + WARMUP_CYCLES + MEASURE_CYCLES,
-               phase_checks[p], phase_loads[p], phase_write_backs[p]);
+               phase_checks[p], phase_loads[p], phase_write_backs[p], phase_miss_cycles[p]);
       $display("NOTE %s: checks by group %0d %0d %0d %0d, longest wait from presentation %0d cycles", phase_name[p],
                phase_group_checks[p][0], phase_group_checks[p][1], phase_group_checks[p][2], phase_group_checks[p][3],
                phase_wait_max[p]);
