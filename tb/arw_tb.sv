@@ -1634,6 +1634,8 @@ module arw_tb;
     arw_tb_desc item;
     arw_tb_desc sent [$];
     int sa;
+    int rate;
+    int floor_rate;
 
     watchdog_edges = 120000;
     power_on(8);
@@ -1652,7 +1654,15 @@ module arw_tb;
     record_verdicts = 1;
     drain(SETTLE_EDGES + 40);
     record_verdicts = 0;
-    $display("FIGURE bank_thrash_checks_per_kcycle %0d", rate_per_kcycle(200, 1600));
+    rate = rate_per_kcycle(200, 1600);
+    $display("FIGURE bank_thrash_checks_per_kcycle %0d", rate);
+
+    // specified rate, none for other sizes
+    floor_rate = (PENDING_ENTRIES == 12) ? 441 : (PENDING_ENTRIES == 20) ? 522 : 0;
+    if (rate <= 0)
+      fail($sformatf("bank_thrash: rate not measured, %0d verdicts recorded", verdict_edges.size()));
+    else if (rate < floor_rate)
+      fail($sformatf("bank_thrash: %0d checks per 1000 cycles for nine sas of bank 0, below %0d", rate, floor_rate));
     verdict_edges.delete();
     wait_commits();
     for (int i = 0; i < 9; i++)
