@@ -55,7 +55,9 @@ at FF by 3.3 ps on one endpoint, and the port window at SS (65.1 ps against
 56 ps) and TT (59.0 ps) on two merge-buffer registers, and whose top
 mutants fall one short of the bar (25 of 30); its gate-level simulation
 passes (its record in ``runs/``). They are views of a layout that is not
-signed off.
+signed off. r25 was built from the RTL before the merge's choice of buffer
+entries changed (commit a7c272d), and the top has not yet been laid out on
+the present RTL, so its files are not those that the present RTL gives.
 
 ASAP7 has one set of extraction rules, so the flow extracts one RC corner
 and the one SPEF serves SS, TT and FF alike. Sign-off also times all three

@@ -154,15 +154,16 @@ cycles and take one admission cycle.
 
 An entry stays while a check that read it waits for its commit or drop, and
 while its SA heads a commit FIFO (seen one cycle late). Each entry counts
-such checks. A count left by a check that ends in neither (an ICV failure)
-lapses after seven age ticks without use, where an age tick is 16 cycles in
-which the merge has work. Of the entries that can go, the victim is the
-least recently used of those unused for two age ticks, and otherwise the
-most recently used. Checks and commits come in the same order, so the most
-recently used entry is the one whose next commit is furthest, and the least
-recently used is the next to commit. Where no entry can go, the most
-recently used one whose SA heads no commit FIFO is taken. Write-backs choose
-among dirty entries in the same order.
+the checks that found it in the buffer or filled it, and a check that found
+no entry is not counted. A count left by a check that ends in neither (an
+ICV failure) lapses after seven age ticks without use, where an age tick is
+16 cycles in which the merge has work. Of the entries that can go, the
+victim is the least recently used of those unused for two age ticks, and
+otherwise the most recently used. Checks and commits come in the same
+order, so the most recently used entry is the one whose next commit is
+furthest, and the least recently used is the next to commit. Where no entry
+can go, the most recently used one whose SA heads no commit FIFO is taken.
+Write-backs choose among dirty entries in the same order.
 
 A commit (SA, generation, ESN, stripe c, slot) is judged against the
 buffered entry, whose T the merge takes modulo 2^32 when ESN is off, as the

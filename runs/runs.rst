@@ -287,3 +287,13 @@ reason from a report, a review or a failing test.
      - 1
      - 0 after 6 passes and after the ECO
      - 596 cells added by the ECO, 244 swaps to LVT, 3 gates to LVT
+   * - :doc:`r26_merge_victim`
+     - a7c272d
+     - mouhoun_arw
+     - the merge keeps the buffer entries whose commits are still to come (rates testbench and bench); the top synthesized and placed on it, the partition rebuilt from synthesis; the top's clock tree, routing and sign-off not run
+     - -1.3 (placement, ideal clocks)
+     - -1
+     - not run
+     - not run
+     - not run
+     - top placed, figures in the record

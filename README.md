@@ -23,11 +23,15 @@ Figures are from run r25 (`runs/r25_admission.rst`): the top built at
 commit e0597ef, ECO-fixed, and run through its whole sign-off at commit
 7b72ffa, with the project's own checks on that layout at commit 68c6615.
 The partition's layout is r23's (`runs/r23_rebuild.rst`), signed off again
-on the present RTL at commit 062cdd8. The RTL changed since those layouts
-were built only in text that gives the same logic (sign-off's equivalence
-check passes at both levels) and in simulation-only checks. Rows marked r23
-were not measured again on r25. Figures that rest on the SRAMs' abstract,
+on the partition's present RTL at commit 062cdd8. Rows marked r23 were not
+measured again on r25. Figures that rest on the SRAMs' abstract,
 typical-only models are estimates.
+
+The merge's choice of buffer entries changed at commit a7c272d (run r26,
+`runs/r26_merge_victim.rst`). r25's top is a layout of the RTL before it,
+so its layout figures below are those of the earlier merge, and no layout
+of the top on the present RTL has been completed. The throughput row gives
+the present RTL's bench and rates testbench at commit a7c272d.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,9 +44,9 @@ typical-only models are estimates.
 | idle power / sustained line-rate power (standard cells) | 15% | 12.4% on r23 (`make power-table`, not run on r25); sign-off's workload power on r25 82.0 mW | r23 |
 | SLVT share of instances | 25% at most | 0% SLVT, 16.3% LVT of 140,428 instances (`make vt-mix`) | r25 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r25 |
-| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 420 checks at the same numbers from a fresh start (bank_thrash), 140 to 465 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 200 to 387) | r25 |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 441 checks at the same numbers from a fresh start (bank_thrash), 351 to 522 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 333 to 545) | RTL at a7c272d |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 29 of 30, 19 of 20 (partition sign-off at 062cdd8) | r23 |
-| mutants caught, top | 85%, 70% | 25 of 30 (missed), 19 of 20 | r25 |
+| mutants caught, top | 85%, 70% | 24 of 30 (missed), control logic passes (`signoff run --only mutants` on the present RTL and bench) | RTL at 2437bb7 |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at 062cdd8); top passes | r25 |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r25 |
 | utilization | estimate | partition 55.4% (plan 53%), top 69.4% with partitions and banks (`make utilization`) | r25 |
@@ -82,8 +86,18 @@ simulation and equivalence among them. It ends SIGNOFF FAIL on one item
 alone: `levels` found the pending row for the partition's older report
 with nothing failing under it. That row is removed, and `levels` alone
 then passes (`--only levels`); every other failing item has a pending row,
-but no whole run of the top has ended SIGNOFF OPEN yet. The top's files in the build folder are r25's. The top is not signed
-off.
+but no whole run of the top has ended SIGNOFF OPEN yet. The top is not
+signed off.
+
+The merge keeps the buffer entries whose commits are still to come
+(commit a7c272d, `runs/r26_merge_victim.rst`): an entry stays while a check
+on it waits for its commit or drop, or while its SA heads a commit FIFO,
+and the victim of a miss or a check-time fill is otherwise the most
+recently used entry, whose next commit is furthest. Nine SAs of one bank
+right after twelve others now hold 351 checks per kcycle at
+PENDING_ENTRIES 12, where every commit missed before (140). The bench case
+`merge_commits_to_come` in the bank_thrash run fails on the earlier RTL
+(132) and passes now (395).
 
 The simulation checks arm once a unit's reset has been low for six edges
 in a row. From a random start, the reset pipeline's own random values
@@ -92,13 +106,20 @@ table's commit-credit assertion fired on a credit register that had not
 been reset; gate-level simulation of r25 failed so in 24 of 96 runs at
 commit 68c6615, and passes in all 96 now.
 
+Open: the top has not been laid out on the present RTL. Its layout
+figures and the timing and port-window rows below are r25's, a layout of
+the RTL before commit a7c272d. Run r26 synthesized and placed the top on
+the present RTL (setup -1.3 ps on one endpoint at placement, ideal clocks,
+outside the merge); its clock tree, routing, ECO, sign-off and the
+project's own checks have not been run.
+
 Open, each in `signoff/pending` with its figure:
 
 - setup at SS on partition 2's root gate enable (-10.5 ps) and hold at FF
   on one endpoint (-3.3 ps), in both modes;
 - the port window at SS and TT on two merge-buffer registers (65.1 ps);
 - flat timing across the levels (-10.6 ps setup, -3.3 ps hold);
-- the top's mutants (25 of 30, bar 26).
+- the top's mutants (24 of 30 on the present RTL, bar 26).
 
 Open and not in sign-off:
 
@@ -111,8 +132,11 @@ Open and not in sign-off:
 - the ECO steps that r25 no longer needs stay in the tree outside the flow:
   `flow/mouhoun_arw/eco_clock.tcl` (run at commit bae68a0);
 - the rates testbench (`tests/unit/rates/`) repeats about 1,000 lines of
-  the bench's port and model tasks, and reads two merge signals by
-  hierarchical name for its miss counts.
+  the bench's port and model tasks, and reads three merge signals by
+  hierarchical name for its miss counts;
+- a check that ends in no commit or drop (an ICV failure) leaves its count
+  on its merge buffer entry until the entry lapses, seven age ticks without
+  use; until then the entry stays as if a commit were to come.
 
 ## Use
 
