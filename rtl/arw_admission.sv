@@ -33,8 +33,8 @@ module arw_admission
   logic [3:0]             take;
   logic [3:0]             request;
   logic                   admit_open;
-  logic [3:0]             ahead [4];
-  logic [3:0]             ahead_next [4];
+  logic [15:0]            ahead;
+  logic [15:0]            ahead_next;
   logic [1:0]             grant_group;
   logic [1:0]             grant_bank;
   logic                   admitted;
@@ -52,14 +52,14 @@ module arw_admission
   end
 
   // Round robin, least recently admitted first, from a registered priority
-  // matrix: ahead[g][j] is set when group j goes before group g. This keeps
+  // matrix: ahead[4g + j] is set when group j goes before group g. This keeps
   // the grant two gates behind the requests, because it leaves for partition
   // g in the same cycle. The admitted group goes behind every other group and
   // the others keep their order, so a head that waits for its stripe's credit
   // is passed at most once by each other group.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      grant[g] = request[g] & ~(|(request & ahead[g]));
+      grant[g] = request[g] & ~(|(request & ahead[4*g +: 4]));
     end
   end
 
@@ -68,7 +68,7 @@ module arw_admission
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       for (int j = 0; j < 4; j++) begin
-        ahead_next[g][j] = (j != g) && (grant[g] || (ahead[g][j] && !grant[j]));
+        ahead_next[4*g + j] = (j != g) && (grant[g] || (ahead[4*g + j] && !grant[j]));
       end
     end
   end
@@ -112,7 +112,7 @@ module arw_admission
       stripe_open <= '1;
       for (int g = 0; g < 4; g++) begin
         for (int j = 0; j < 4; j++) begin
-          ahead[g][j] <= j < g;
+          ahead[4*g + j] <= j < g;
         end
       end
     end else begin
@@ -121,9 +121,7 @@ module arw_admission
         slot_credits[s] <= slot_next[s];
         stripe_open[s] <= (wait_next[s] != '0) & (slot_next[s] != '0);
       end
-      for (int g = 0; g < 4; g++) begin
-        ahead[g] <= ahead_next[g];
-      end
+      ahead <= ahead_next;
     end
   end
 
