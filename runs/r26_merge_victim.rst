@@ -59,16 +59,58 @@ unregistered.
 Layout
 ------
 
-The top was synthesized and placed again on commit a7c272d's RTL, on the
-views of the partition at global routing:
+The partition was built again from synthesis (the build folder was empty),
+with the same scripts and thread counts as r23. Its ECO read -5.1 ps on
+the flow SDC's scan-enable gating check, as r23's did.
+
+The top was synthesized and placed on a7c272d. Its first clock-tree run
+stopped in ``cts_balance.tcl``::
+
+    Error: cts.tcl, 90 cts_balance: no rising clock arrival at the 3 sinks of
+    'u_admission/_1365_', such as {u_admission/ahead\[0\]\[1\]$_DFF_P_} ...
+
+This is the failure of r25's first run come back. At 210acfe the admission
+matrix became an unpacked array copied row by row for Icarus, and synthesis
+gave its rows clock gates whose enables fold to constant 1, which pass no
+rising edge in OpenSTA. Commit ca2501a makes the matrix one 16-bit vector
+written whole every cycle (Icarus refuses a packed two-dimensional array
+indexed by a variable on the left). Its synthesized top has no clock gate in
+the admission, and the top was synthesized and placed again on it:
 
 ==========================  =================  =================
-stage                       r25                r26
+stage                       r25                r26 (ca2501a)
 ==========================  =================  =================
-synthesized cells, top      30,703             32,268
-hold buffers, placement     383                390
-setup after placement       +4.4 ps            -1.3 ps, 1 endpoint
+synthesized cells, top      30,703             31,965
+hold buffers, placement     383                388
+setup after placement       +4.4 ps            -2.1 ps (TNS -15.6 ps)
+groups after balance        within 19.5 ps     within 22.5 ps
 ==========================  =================  =================
 
-The worst endpoint after placement is outside the merge
-(``u_reset_ctrl/core_ready`` into ``u_admission/stripe_open[3]``).
+The worst path after placement is the check-time fill, from the fill's SA
+(``u_lookup/entry_sa[8]``) through the buffer's tag compare, whose output
+now also feeds the entries' check counts, to an entry's load
+(``u_merge/u_buffer/entries[1][97]``).
+
+The clock-tree stage's repair (``cts_finish.tcl``) left setup at -32.1 ps on
+partition 2's root gate enable and then found 3,628 endpoints that missed
+hold, the worst by 55.4 ps (``gen_skid[0].u_skid/spare_data[10]``). The hold
+repair did not converge: after 3,090 passes and 3,575 buffers it stood at
+-25.8 ps on ``u_merge/m1_esn[60]``'s scan input, TNS -1,835 ps, moving by
+about 0.03 ps of TNS per pass, and the run was stopped. The top's global
+and detailed routing, ECO and sign-off were not run.
+
+A second clock-tree run, stopped just before that repair, shows where the
+hold misses come from (``report_checks -path_delay min``, placement
+parasitics):
+
+* The descriptor inputs miss by up to 60.2 ps at the skid registers. Their
+  input delay is taken at the mean clock arrival, and the early and late
+  derates (0.95 and 1.05) over an insertion of about 720 ps part the
+  reference and the capture by about 70 ps, which no common clock path
+  removes.
+* The scan step from ``u_axi/u_regs/sa_data[1][24]`` into
+  ``u_merge/m1_esn[60]``'s scan input misses by 37.6 ps. The merge register
+  sits behind its own synthesis clock gate below the merge's gate, 74 ps
+  after the AXI register at the fast corner, and the wire between them is
+  short. This is the endpoint on which the repair stalled, the kind that
+  ``scan_hold.tcl`` delays after global routing.

@@ -288,12 +288,12 @@ reason from a report, a review or a failing test.
      - 0 after 6 passes and after the ECO
      - 596 cells added by the ECO, 244 swaps to LVT, 3 gates to LVT
    * - :doc:`r26_merge_victim`
-     - a7c272d
-     - mouhoun_arw
-     - the merge keeps the buffer entries whose commits are still to come (rates testbench and bench); the top synthesized and placed on it, the partition rebuilt from synthesis; the top's clock tree, routing and sign-off not run
-     - -1.3 (placement, ideal clocks)
-     - -1
+     - a7c272d, ca2501a
+     - both
+     - the merge keeps the buffer entries whose commits are still to come (rates testbench and bench); the partition rebuilt from synthesis through its ECO; the top placed, its clock tree stopped twice (clock gates with a constant enable in the admission matrix, then a hold repair that stalled on a scan step into the merge); the top's routing and sign-off not run
+     - -2.1 (top placement, ideal clocks)
+     - -16
      - not run
      - not run
      - not run
-     - top placed, figures in the record
+     - top 31,965 synthesized, 388 hold buffers at placement

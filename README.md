@@ -28,10 +28,11 @@ measured again on r25. Figures that rest on the SRAMs' abstract,
 typical-only models are estimates.
 
 The merge's choice of buffer entries changed at commit a7c272d (run r26,
-`runs/r26_merge_victim.rst`). r25's top is a layout of the RTL before it,
+`runs/r26_merge_victim.rst`), and the admission matrix's form at commit
+ca2501a. r25's top is a layout of the RTL before them,
 so its layout figures below are those of the earlier merge, and no layout
-of the top on the present RTL has been completed. The throughput row gives
-the present RTL's bench and rates testbench at commit a7c272d.
+of the top on the present RTL has been completed. The throughput and top
+mutant rows give the present RTL's bench, rates testbench and mutants.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,9 +45,9 @@ the present RTL's bench and rates testbench at commit a7c272d.
 | idle power / sustained line-rate power (standard cells) | 15% | 12.4% on r23 (`make power-table`, not run on r25); sign-off's workload power on r25 82.0 mW | r23 |
 | SLVT share of instances | 25% at most | 0% SLVT, 16.3% LVT of 140,428 instances (`make vt-mix`) | r25 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r25 |
-| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 441 checks at the same numbers from a fresh start (bank_thrash), 351 to 522 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 333 to 545) | RTL at a7c272d |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 441 checks at the same numbers from a fresh start (bank_thrash), 351 to 522 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 333 to 545) | RTL at a7c272d and ca2501a |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 29 of 30, 19 of 20 (partition sign-off at 062cdd8) | r23 |
-| mutants caught, top | 85%, 70% | 24 of 30 (missed), control logic passes (`signoff run --only mutants` on the present RTL and bench) | RTL at 2437bb7 |
+| mutants caught, top | 85%, 70% | 24 of 30 (missed), control logic passes (`signoff run --only mutants` on the present RTL and bench, CI at ca2501a) | RTL at ca2501a |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at 062cdd8); top passes | r25 |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r25 |
 | utilization | estimate | partition 55.4% (plan 53%), top 69.4% with partitions and banks (`make utilization`) | r25 |
@@ -109,9 +110,12 @@ commit 68c6615, and passes in all 96 now.
 Open: the top has not been laid out on the present RTL. Its layout
 figures and the timing and port-window rows below are r25's, a layout of
 the RTL before commit a7c272d. Run r26 synthesized and placed the top on
-the present RTL (setup -1.3 ps on one endpoint at placement, ideal clocks,
-outside the merge); its clock tree, routing, ECO, sign-off and the
-project's own checks have not been run.
+the present RTL (setup -2.1 ps at placement, ideal clocks, on the merge's
+check-time fill). Its clock-tree stage first stopped on clock gates with a
+constant enable in the admission matrix, which commit ca2501a removes, and
+then its hold repair stalled at -25.8 ps on a scan step into the merge
+(`u_merge/m1_esn[60]`) after 3,575 buffers and was stopped. Routing, ECO,
+sign-off and the project's own checks have not been run on it.
 
 Open, each in `signoff/pending` with its figure:
 
