@@ -60,8 +60,13 @@ Layout
 ------
 
 The partition was built again from synthesis (the build folder was empty),
-with the same scripts and thread counts as r23. Its ECO read -5.1 ps on
-the flow SDC's scan-enable gating check, as r23's did.
+with the same scripts and thread counts as r23, and came out with r23's
+figures: ``signoff run signoff/arw_partition.toml -j 6 --record`` at commit
+ca2501a ended SIGNOFF PASS (28 checks, gate-level simulation 24 of 24,
+mutants 2 of 2 items), with setup +11.1 ps, hold +3.0 ps, 196,073 um of
+wire and 14.2 mW as recorded before. Only its bench figures moved
+(``runs/signoff.csv``: bank_thrash 441, backlog commit wait 372 cycles,
+merge_commits_to_come 395).
 
 The top was synthesized and placed on a7c272d. Its first clock-tree run
 stopped in ``cts_balance.tcl``::
@@ -114,3 +119,11 @@ parasitics):
   after the AXI register at the fast corner, and the wire between them is
   short. This is the endpoint on which the repair stalled, the kind that
   ``scan_hold.tcl`` delays after global routing.
+
+One change to that repair was tried and not kept: the top's order after
+global routing (setup, then ``scan_hold.tcl`` on placement parasitics, then
+hold). Delay on scan inputs took 4,201 buffers for 2,791 inputs, the hold
+repair then ended at +10.0 ps with 1,413 more, but setup stood at
+-795.7 ps (TNS -220,177 ps) with a chain of delay buffers
+(``delaybuf_*_clk``) in the clock trunk ahead of ``clk_units_buffer``, and
+global routing was not started on it.

@@ -1,6 +1,6 @@
 name,figure,value
-arw_partition,bench_backlog_commit_wait_max_cycles,661
-arw_partition,bench_bank_thrash_checks_per_kcycle,420
+arw_partition,bench_backlog_commit_wait_max_cycles,372
+arw_partition,bench_bank_thrash_checks_per_kcycle,441
 arw_partition,bench_checks_per_kcycle,1000
 arw_partition,bench_commit_wait_max_cycles,10
 arw_partition,bench_commits_per_kcycle,1000
@@ -10,6 +10,7 @@ arw_partition,bench_idle_start_ns,1842.4
 arw_partition,bench_line_rate_checks_per_kcycle,666
 arw_partition,bench_line_rate_end_ns,19425.3
 arw_partition,bench_line_rate_start_ns,9753
+arw_partition,bench_merge_commits_to_come_checks_per_kcycle,395
 arw_partition,bench_verdict_latency_cycles,11
 arw_partition,bench_workload_end_ns,80715
 arw_partition,bench_workload_start_ns,62772.6

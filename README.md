@@ -22,8 +22,9 @@ west edge and the ICV pins on the east.
 Figures are from run r25 (`runs/r25_admission.rst`): the top built at
 commit e0597ef, ECO-fixed, and run through its whole sign-off at commit
 7b72ffa, with the project's own checks on that layout at commit 68c6615.
-The partition's layout is r23's (`runs/r23_rebuild.rst`), signed off again
-on the partition's present RTL at commit 062cdd8. Rows marked r23 were not
+The partition's layout is r23's (`runs/r23_rebuild.rst`), built again
+from synthesis in r26 with the same figures and signed off again at commit
+ca2501a (SIGNOFF PASS). Rows marked r23 were not
 measured again on r25. Figures that rest on the SRAMs' abstract,
 typical-only models are estimates.
 
@@ -46,9 +47,9 @@ mutant rows give the present RTL's bench, rates testbench and mutants.
 | SLVT share of instances | 25% at most | 0% SLVT, 16.3% LVT of 140,428 instances (`make vt-mix`) | r25 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r25 |
 | checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 441 checks at the same numbers from a fresh start (bank_thrash), 351 to 522 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 333 to 545) | RTL at a7c272d and ca2501a |
-| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 29 of 30, 19 of 20 (partition sign-off at 062cdd8) | r23 |
+| mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 29 of 30, 19 of 20 (partition sign-off at ca2501a) | r23, r26 |
 | mutants caught, top | 85%, 70% | 24 of 30 (missed), control logic passes (`signoff run --only mutants` on the present RTL and bench, CI at ca2501a) | RTL at ca2501a |
-| coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at 062cdd8); top passes | r25 |
+| coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at ca2501a); top passes (CI at ca2501a) | r25, r26 |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r25 |
 | utilization | estimate | partition 55.4% (plan 53%), top 69.4% with partitions and banks (`make utilization`) | r25 |
 | cells (specification: partition 22,616, top about 31,000) | estimate | 22,976 synthesized in the partition; 30,703 synthesized in the top | r25 |
@@ -73,8 +74,9 @@ generation back under it. Each has a bench case that fails on the earlier
 RTL.
 
 Run r23 (`runs/r23_rebuild.rst`) built both levels. The partition is
-routed, ECO-fixed and signed off: `signoff run signoff/arw_partition.toml
---record` on r23's layout at commit 062cdd8 ends SIGNOFF PASS (28 checks).
+routed, ECO-fixed and signed off: run r26 built it again from synthesis
+with r23's figures, and `signoff run signoff/arw_partition.toml --record`
+on that layout at commit ca2501a ends SIGNOFF PASS (28 checks).
 
 Admission takes the least recently admitted group first, so that a head
 that waits for its stripe's credits is passed at most once by each other
