@@ -61,7 +61,7 @@ Closed: specification, interface, protocol models, RTL at full size, the
 self-checking bench (thirteen runs, all passing, the power virus measuring
 what it toggles), constraints by mode, scan insertion, the reset simulation,
 and the partition from synthesis to a routed, ECO-fixed layout with
-`SIGNOFF PASS` on the present RTL (r23).
+`SIGNOFF PASS` on the present RTL (r23's layout, built again in r26).
 
 The RTL carries four repairs: `desc<g>_ready` falls from the first reset
 stage, so no descriptor is taken at the edge at which its skid stage is
@@ -142,7 +142,13 @@ Open and not in sign-off:
   hierarchical name for its miss counts;
 - a check that ends in no commit or drop (an ICV failure) leaves its count
   on its merge buffer entry until the entry lapses, seven age ticks without
-  use; until then the entry stays as if a commit were to come.
+  use; until then the entry stays as if a commit were to come;
+- the top's bench figures in `runs/signoff.csv` are those of r25's run; the
+  present bench moves three of them (bank_thrash 441, backlog commit wait
+  372, and the new merge_commits_to_come 395), so the top's next sign-off
+  needs `--record`;
+- the merge's unit testbench (`tests/unit/merge/run.sh`) is run by hand,
+  not by make or CI.
 
 ## Use
 
