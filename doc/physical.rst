@@ -352,6 +352,23 @@ parasitics of its final report, in three runs of OpenROAD:
   the new and moved cells, of the cells that abut them and of the router's
   leftover violations.
 
+The final report then extracts the result, and
+``flow/mouhoun_arw/eco_vt.tcl`` mends what is left on those parasitics by
+threshold-voltage swaps alone, which keep every wire. First, the RVT cell
+that drives each net with a pin within 3% of its slew limit (320 ps for the
+standard cells, 227 ps for the fakeram pins) or over it, a register too, is
+swapped to its LVT twin where that lowers the net's slew and keeps the
+cell's setup and hold slack at their margins (5 ps and 3 ps) or no worse.
+Then each endpoint under the hold margin has the LVT cell nearest it on its
+worst path swapped to RVT, and each endpoint under the setup margin the RVT
+cells of its worst path to LVT, each swap taken back where it costs the
+other kind of slack its margin or puts a pin on the cell's nets over its
+slew bound; a cell taken back for slew is not chosen again, so that the
+path's next cell is tried. A root clock gate whose enable stays under the
+setup margin is then swapped to LVT where the other slacks allow, and hold
+is repaired once more. An RVT cell drives more weakly than its LVT twin,
+so a hold swap slows the edges of the nets that the cell drives.
+
 ORFS then writes the final report and GDS of this variant
 (``build/orfs/results/asap7/mouhoun_arw/eco``). In r15, with global routing
 run on the whole netlist after repair, the nets routed again detoured; with

@@ -8,8 +8,16 @@
 # the hold margin gets the LVT cell nearest it on its worst path swapped to RVT; then each endpoint under the setup
 # margin gets the RVT cells of its worst path swapped to LVT. A swap is taken back when the worst hold slack through
 # the cell falls under the hold margin (for a setup swap), or the worst setup slack through it under the setup
-# margin (for a hold swap), where it was above before. Registers, macros and the clock network keep their cells,
-# but for the root clock gates (eco_vt::gates below).
+# margin (for a hold swap), where it was above before. In these swaps registers, macros and the clock network keep
+# their cells, but for the root clock gates (eco_vt::gates below).
+#
+# An RVT cell drives more weakly than its LVT twin, so a swap to RVT raises the slew on the nets that the cell drives;
+# the LVT twin's larger input pins raise it a little on the nets that drive the cell. Each pin's bound is its Liberty
+# limit less slew_margin percent. Every swap is therefore also taken back when a pin on the nets at the cell's pins
+# ends over its bound and further over than before, and a cell so taken back is not chosen again, so that the
+# endpoint's next cell is tried in the next round. Before the timing swaps, the RVT cell that drives each net
+# with a pin over its bound, a register too, is swapped to LVT, and kept where the net's excess falls and the worst
+# setup and hold slack at its pins stay at or above their margins or no worse than before.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -25,7 +33,155 @@ set_propagated_clock [all_clocks]
 set setup_margin 5.0
 set hold_margin 3.0
 set db [ord::get_db]
-namespace eval eco_vt {}
+namespace eval eco_vt {
+  # Slew limits in the SDC's ps, by master: the Liberty default of the kit's standard cell libraries and of its
+  # fakeram views. The partition's timing view sets none, and its pins are not judged here. The bound of a pin lies
+  # slew_margin percent under its limit: the parasitics here are the final ones, so the margin covers only the
+  # difference between this timer and sign-off's.
+  variable slew_limits {fakeram* 227.0 arw_partition* {} * 320.0}
+  variable slew_margin 3.0
+  # cells whose swap was taken back for slew, not chosen again
+  variable slew_refused {}
+}
+
+# the slew bound of an instance pin (ps), or "" where none is judged
+proc eco_vt::pin_bound {iterm} {
+  variable slew_limits
+  variable slew_margin
+  set master [[[$iterm getInst] getMaster] getName]
+  foreach {pattern limit} $slew_limits {
+    if {[string match $pattern $master]} {
+      return [expr {$limit eq "" ? "" : $limit * (100.0 - $slew_margin) / 100.0}]
+    }
+  }
+  return ""
+}
+
+# the worst slew (ps, over the loaded corners) at an instance pin
+proc eco_vt::pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {![llength $pin]} {
+    error "eco_vt: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set slew [get_property $pin slew_max]
+  return [expr {[string is double -strict $slew] ? $slew : 0.0}]
+}
+
+proc eco_vt::signal_net {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && $net ne "" && [$net getSigType] in {SIGNAL CLOCK}}]
+}
+
+# how far (ps) the worst pin on the signal nets at an instance's pins lies over its bound; negative where all are under
+proc eco_vt::net_excess {inst} {
+  set worst -1e9
+  foreach iterm [$inst getITerms] {
+    if {![signal_net $iterm]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set bound [pin_bound $other]
+      if {$bound ne ""} {
+        set worst [expr {max($worst, [pin_slew $other] - $bound)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# pins over their slew bound, as {iterm slew bound} triples, furthest over first
+proc eco_vt::slew_over {} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![signal_net $iterm]} {
+        continue
+      }
+      set bound [pin_bound $iterm]
+      if {$bound eq ""} {
+        continue
+      }
+      set slew [pin_slew $iterm]
+      if {$slew > $bound} {
+        lappend over [list $iterm $slew $bound [expr {$slew - $bound}]]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 3 $over]
+}
+
+proc eco_vt::report_slew {title} {
+  variable slew_margin
+  set over [slew_over]
+  set line [format "eco_vt: %s: %d pins within %.1f%% of their slew limit or over" $title [llength $over] $slew_margin]
+  if {[llength $over]} {
+    lassign [lindex $over 0] iterm slew bound
+    append line [format ", worst %s/%s %.1f ps (bound %.1f ps)" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $slew $bound]
+  }
+  puts $line
+  return [llength $over]
+}
+
+# the worst slack of a kind over an instance's pins on signal nets (ps), 1e9 where none is timed
+proc eco_vt::inst_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[signal_net $iterm]} {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set worst [expr {min($worst, [pin_slack $pin $kind])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Slew: the RVT driver of each net with a pin over its bound, a register too, swapped to its LVT twin, kept where
+# the net's excess falls and the worst setup and hold slack at the cell's pins each stay at or above its margin or
+# no worse than before. The clock network keeps its cells.
+proc eco_vt::repair_slew {setup_margin hold_margin} {
+  set kept 0
+  set tried {}
+  foreach entry [slew_over] {
+    lassign $entry iterm slew bound
+    set net [$iterm getNet]
+    if {[dict exists $tried [$net getName]]} {
+      continue
+    }
+    dict set tried [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      puts [format "eco_vt: slew %.1f ps on net %s, which no cell drives" $slew [$net getName]]
+      continue
+    }
+    set inst [$driver getInst]
+    set old [[$inst getMaster] getName]
+    set twin [twin $old L]
+    if {[$inst isBlock] || [regexp {^ICG} $old] || [$net getSigType] eq "CLOCK" || $twin eq ""} {
+      puts [format "eco_vt: slew %.1f ps on net %s, driven by %s (%s), which is not swapped" $slew [$net getName] \
+        [$inst getName] $old]
+      continue
+    }
+    set setup_before [inst_slack $inst setup]
+    set hold_before [inst_slack $inst hold]
+    set excess_before [net_excess $inst]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set setup_after [inst_slack $inst setup]
+    set hold_after [inst_slack $inst hold]
+    set excess_after [net_excess $inst]
+    if {($hold_after < $hold_margin && $hold_after < $hold_before) ||
+        ($setup_after < $setup_margin && $setup_after < $setup_before) || $excess_after >= $excess_before} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      puts [format "eco_vt: slew on net %s: %s to %s taken back (%.1f -> %.1f ps over, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps)" \
+        [$net getName] [$inst getName] $twin $excess_before $excess_after $setup_before $setup_after $hold_before $hold_after]
+    } else {
+      incr kept
+    }
+  }
+  puts "eco_vt: slew: $kept drivers swapped to LVT"
+  return $kept
+}
 
 # the twin of a cell in another threshold voltage, or "" if the kit has none
 proc eco_vt::twin {master_name to} {
@@ -91,7 +247,7 @@ proc eco_vt::repair {kind margin guard_margin rounds} {
       foreach entry $entries {
         lassign $entry cell pin
         set inst [sta::sta_to_db_inst $cell]
-        if {[dict exists $chosen [$inst getName]]} {
+        if {[dict exists $chosen [$inst getName]] || [dict exists $eco_vt::slew_refused [$inst getName]]} {
           continue
         }
         set twin [twin [[$inst getMaster] getName] $to]
@@ -99,7 +255,7 @@ proc eco_vt::repair {kind margin guard_margin rounds} {
           continue
         }
         dict set chosen [$inst getName] [list $inst [[$inst getMaster] getName] $twin [get_full_name $pin] \
-          [pin_slack $pin $guard]]
+          [pin_slack $pin $guard] [net_excess $inst]]
         # hold: one cell an endpoint a round, the nearest the endpoint
         if {$kind eq "hold"} {
           break
@@ -111,11 +267,18 @@ proc eco_vt::repair {kind margin guard_margin rounds} {
       $inst swapMaster [[ord::get_db] findMaster $twin]
     }
     set undone 0
+    set refused 0
     dict for {name swap} $chosen {
-      lassign $swap inst old twin pin_name before
+      lassign $swap inst old twin pin_name before excess_before
       set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
       set after [pin_slack $pin $guard]
-      if {$after < $guard_margin && $after < $before} {
+      set excess_after [net_excess $inst]
+      if {$excess_after > 0 && $excess_after > $excess_before} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        dict set eco_vt::slew_refused $name 1
+        incr undone
+        incr refused
+      } elseif {$after < $guard_margin && $after < $before} {
         $inst swapMaster [[ord::get_db] findMaster $old]
         incr undone
       }
@@ -123,9 +286,9 @@ proc eco_vt::repair {kind margin guard_margin rounds} {
     set swaps $chosen
     set made [expr {[dict size $swaps] - $undone}]
     incr kept $made
-    puts [format "eco_vt: %s round %d, %d endpoints under %.1f ps (worst %.1f ps), %d swaps to %sVT kept, %d taken back" \
-      $kind [expr {$round + 1}] [llength $ends] $margin $worst $made $to $undone]
-    if {$made == 0} {
+    puts [format "eco_vt: %s round %d, %d endpoints under %.1f ps (worst %.1f ps), %d swaps to %sVT kept, %d taken back (%d for slew)" \
+      $kind [expr {$round + 1}] [llength $ends] $margin $worst $made $to $undone $refused]
+    if {$made == 0 && $refused == 0} {
       break
     }
   }
@@ -206,12 +369,15 @@ proc eco_vt::gates {setup_margin hold_margin} {
 }
 
 eco_vt::report "before"
+eco_vt::report_slew "before"
+set slew_swaps [eco_vt::repair_slew $setup_margin $hold_margin]
 set hold_swaps [eco_vt::repair hold $hold_margin $setup_margin 20]
 set setup_swaps [eco_vt::repair setup $setup_margin $hold_margin 20]
 set gate_swaps [eco_vt::gates $setup_margin $hold_margin]
 # the setup swaps may have shortened a hold path that no guard saw: one more hold pass
 incr hold_swaps [eco_vt::repair hold $hold_margin $setup_margin 5]
-eco_vt::report "after $hold_swaps swaps to RVT, $setup_swaps to LVT and $gate_swaps root gates to LVT"
+eco_vt::report "after $slew_swaps slew drivers and $setup_swaps setup cells to LVT, $hold_swaps to RVT and $gate_swaps root gates to LVT"
+eco_vt::report_slew "after"
 foreach kind {setup hold} delay {max min} margin [list $setup_margin $hold_margin] {
   foreach end [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
     puts [format "eco_vt: %s keeps %.1f ps of %s slack" [get_full_name [[$end path] pin]] [expr {[$end slack] * 1e12}] \
