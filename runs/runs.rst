@@ -297,3 +297,13 @@ reason from a report, a review or a failing test.
      - not run
      - not run
      - top 31,965 synthesized, 388 hold buffers at placement
+   * - :doc:`r27_slew_records`
+     - a6fd1e4 and after
+     - both
+     - the partition rebuilt from synthesis through its views, the top placed (r26's placement); the top's bench figures and synthesized cells recorded on the present RTL; the ECO's threshold-voltage run repairs and guards slew, tried on the partition's routed layout; the top's clock tree, routing, ECO and sign-off not run
+     - -2.1 (top placement, ideal clocks)
+     - -16
+     - not run
+     - not run
+     - not run
+     - top 31,957 synthesized (size check)

@@ -31,16 +31,20 @@ typical-only models are estimates.
 The merge's choice of buffer entries changed at commit a7c272d (run r26,
 `runs/r26_merge_victim.rst`), and the admission matrix's form at commit
 ca2501a. r25's top is a layout of the RTL before them,
-so its layout figures below are those of the earlier merge, and no layout
-of the top on the present RTL has been completed. The throughput and top
-mutant rows give the present RTL's bench, rates testbench and mutants.
+so its layout figures below are those of the earlier merge. The top's
+layout on the present RTL has been run through its whole sign-off once,
+by `make signoff` from a clean checkout at commit a6fd1e4; its slew row
+below is from that run. The throughput and top mutant rows give the
+present RTL's bench, rates testbench and mutants, and `runs/signoff.csv`
+holds the present RTL's bench figures and synthesized cells for the top
+(run r27, `runs/r27_slew_records.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | static IR drop per rail at 1.25 x power-virus power, both levels' drops added | 3% | VDD 1.25%, VSS 1.51% (`make ir-map` on r25's top and r23's partition at commit 7b72ffa's tree); sign-off's own IR check on r25 at the workload: VDD 0.86%, VSS 0.92% | r25 |
 | setup and hold in every mode, by sign-off (partitions by their views) | met | missed: partition setup +11.1 ps, hold +3.0 ps (r23); top setup -10.5 ps at SS on partition 2's root gate enable (2 endpoints), hold -3.3 ps at FF on one endpoint | r25 |
 | setup and hold across both levels, flat (`make flat-timing`) | met | missed: setup -10.6 ps at SS on 2 endpoints, hold -3.3 ps at FF (shift mode -3.0 ps at SS) | r25 |
-| slew at 320 ps, clock-pin slew at 60 ps (TT) | met | met: no pin over the slew or capacitance limit, clock-pin slew 46.9 ps | r25 |
+| slew at 320 ps, clock-pin slew at 60 ps (TT) | met | missed on the present RTL: 4 pins over at SS in both modes, worst 352.8 ps at `u_merge/sa_rsp_data[40]`'s scan input and 349.3 ps at the buffer of `s_axi_rdata[12]` (`make signoff` at a6fd1e4); the ECO's threshold-voltage step now repairs slew (`flow/mouhoun_arw/eco_vt.tcl`), not yet run on a top layout. r25: no pin over, clock-pin slew 46.9 ps | a6fd1e4, r25 |
 | port skew, SS | 56 ps | missed: 65.1 ps at SS, 59.0 ps at TT on `u_merge/u_buffer/entries[1][160]` and `[148]`, 54.2 ps at FF | r25 |
 | clock skew between levels, SS | 56 ps | met: the partitions' registers 39.5 to 48.4 ps before the top's | r25 |
 | idle power / sustained line-rate power (standard cells) | 15% | 12.4% on r23 (`make power-table`, not run on r25); sign-off's workload power on r25 82.0 mW | r23 |
@@ -52,7 +56,7 @@ mutant rows give the present RTL's bench, rates testbench and mutants.
 | coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at ca2501a); top passes (CI at ca2501a) | r25, r26 |
 | die area (outline at RTL freeze) | partition 12,100 um2, top 86,800 um2 | 12,067 um2, 86,784 um2 | r25 |
 | utilization | estimate | partition 55.4% (plan 53%), top 69.4% with partitions and banks (`make utilization`) | r25 |
-| cells (specification: partition 22,616, top about 31,000) | estimate | 22,976 synthesized in the partition; 30,703 synthesized in the top | r25 |
+| cells (specification: partition 22,616, top about 31,000) | estimate | 22,976 synthesized in the partition; 31,957 synthesized in the top (`signoff run --only size --record`) | r23, r27 |
 | routing, DRC, LVS | clean | clean at both levels | r25 |
 
 ## Status
@@ -109,18 +113,25 @@ table's commit-credit assertion fired on a credit register that had not
 been reset; gate-level simulation of r25 failed so in 24 of 96 runs at
 commit 68c6615, and passes in all 96 now.
 
-Open: the top has not been laid out on the present RTL. Its layout
-figures and the timing and port-window rows below are r25's, a layout of
-the RTL before commit a7c272d. Run r26 synthesized and placed the top on
-the present RTL (setup -2.1 ps at placement, ideal clocks, on the merge's
-check-time fill). Its clock-tree stage first stopped on clock gates with a
-constant enable in the admission matrix, which commit ca2501a removes, and
-then its hold repair stalled at -25.8 ps on a scan step into the merge
-(`u_merge/m1_esn[60]`) after 3,575 buffers and was stopped. Routing, ECO,
-sign-off and the project's own checks have not been run on it.
+Open: the top on the present RTL is not signed off. `make signoff` from
+a clean checkout at commit a6fd1e4 builds it through its ECO and ends
+SIGNOFF FAIL on slew (four pins over 320 ps at SS, in both modes) and on
+three recorded figures (the top's bench figures and synthesized cells in
+`runs/signoff.csv`, then r25's). The figures are recorded anew on the
+present RTL (r27), and the ECO's last run (`eco_vt.tcl`) now repairs slew
+by threshold voltage and takes back any swap that pushes a pin over its
+bound; that run has not been made on a top layout, and the two slew items
+stand in `signoff/pending` with the a6fd1e4 figures. Its other layout
+figures, the timing and port-window rows and the project's own checks
+below are r25's, a layout of the RTL before commit a7c272d. The top's
+clock-tree stage on the present RTL repairs hold for a long time: in r26
+it stood at -25.8 ps on a scan step into the merge (`u_merge/m1_esn[60]`)
+after 3,575 buffers, where it was stopped.
 
 Open, each in `signoff/pending` with its figure:
 
+- slew at SS in both modes, four pins over on the present RTL (352.8 ps,
+  `make signoff` at a6fd1e4);
 - setup at SS on partition 2's root gate enable (-10.5 ps) and hold at FF
   on one endpoint (-3.3 ps), in both modes;
 - the port window at SS and TT on two merge-buffer registers (65.1 ps);
@@ -143,10 +154,9 @@ Open and not in sign-off:
 - a check that ends in no commit or drop (an ICV failure) leaves its count
   on its merge buffer entry until the entry lapses, seven age ticks without
   use; until then the entry stays as if a commit were to come;
-- the top's bench figures in `runs/signoff.csv` are those of r25's run; the
-  present bench moves three of them (bank_thrash 441, backlog commit wait
-  372, and the new merge_commits_to_come 395), so the top's next sign-off
-  needs `--record`;
+- the top's layout figures in `runs/signoff.csv` (area, wire, power,
+  slack) are r25's; its bench figures and synthesized cells are the
+  present RTL's (r27);
 - the merge's unit testbench (`tests/unit/merge/run.sh`) is run by hand,
   not by make or CI.
 
