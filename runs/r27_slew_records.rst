@@ -84,8 +84,19 @@ slew step left out             RVT kept, 1 taken back for slew
 The scaled margins serve only to make the guards act; the committed margins
 are those of the first row.
 
-Not run: the top's clock tree, routing, ECO and sign-off on this change. The
-top's clock-tree stage was started on the final partition views at the end
-of the session and had not finished. The slew items stand in
+The top's clock-tree stage then ran on the final partition views to its
+end: ``cts_finish.tcl`` took 1,029 s, its hold repair 822 s for 5,304 hold
+buffers (3,628 endpoints short at the start), ending at +10.0 ps on its
+estimates (``u_response_xbar/verdict_code[10]``'s scan input). Setup repair
+before it left RSZ-0062, and the stage's final report reads a worst setup
+slack of -795.7 ps, on paths from input ports (``desc3_data[1]`` into
+``gen_skid[3].u_skid/spare_data[1]``, ``s_axi_wstrb[3]``) and from
+``u_reset_ctrl/core_rst_n`` into the AXI port's registers through the
+balance's ``delaybuf_*_clk`` chains in the trunk; these paths were not
+examined further. r26's hold repair, stopped after 3,575 buffers, was the
+same repair short of its end.
+
+Not run: the top's global and detailed routing, ECO and sign-off on this
+change; global routing was running when the session ended. The slew items stand in
 ``signoff/pending`` with the a6fd1e4 figures until a run of the ECO on a top
 layout reads them.

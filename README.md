@@ -124,9 +124,12 @@ bound; that run has not been made on a top layout, and the two slew items
 stand in `signoff/pending` with the a6fd1e4 figures. Its other layout
 figures, the timing and port-window rows and the project's own checks
 below are r25's, a layout of the RTL before commit a7c272d. The top's
-clock-tree stage on the present RTL repairs hold for a long time: in r26
-it stood at -25.8 ps on a scan step into the merge (`u_merge/m1_esn[60]`)
-after 3,575 buffers, where it was stopped.
+clock-tree stage on the present RTL (r27) ends its hold repair after
+822 s and 5,304 hold buffers, and its final report reads a worst setup
+slack of -795.7 ps on input-port and reset paths through the balance's
+delay buffers in the trunk, not examined further; the setup row in
+`signoff/pending` carries r25's figure and covers any setup miss at SS, so
+the present layout's setup at sign-off is not known from this list.
 
 Open, each in `signoff/pending` with its figure:
 
