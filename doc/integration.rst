@@ -55,9 +55,11 @@ at FF by 3.3 ps on one endpoint, and the port window at SS (65.1 ps against
 56 ps) and TT (59.0 ps) on two merge-buffer registers, and whose top
 mutants fall one short of the bar (25 of 30); its gate-level simulation
 passes (its record in ``runs/``). They are views of a layout that is not
-signed off. r25 was built from the RTL before the merge's choice of buffer
-entries changed (commit a7c272d), and the top has not yet been laid out on
-the present RTL, so its files are not those that the present RTL gives.
+signed off. r25's files are views of the RTL before commit a7c272d. The
+present RTL's layout of the top (``make signoff`` from a clean checkout at
+commit a6fd1e4) is not signed off either: it misses slew at SS on four
+pins in both modes (worst 352.8 ps against 320 ps), each mode a row of
+``signoff/pending``.
 
 ASAP7 has one set of extraction rules, so the flow extracts one RC corner
 and the one SPEF serves SS, TT and FF alike. Sign-off also times all three

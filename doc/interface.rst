@@ -311,8 +311,11 @@ commit within any 64 cycles fit in the 8-entry merge buffer.
 
 More than eight SAs that share one association bank and commit in turn miss
 the merge buffer, and each miss holds the merge for about ten cycles. Nine
-such SAs, sent in turn over the four groups, hold from 351 to 522 checks per
-1,000 cycles at the delivered ``PENDING_ENTRIES`` of 12 and from 333 to 545 at
-20, depending on their sequence numbers and on the traffic before (rates
-testbench, ``make rates``). With all nine at the same numbers from a fresh
-start the rate is 441 (bench run ``bank_thrash``).
+such SAs, sent in turn over the four groups, give 441 checks per 1,000
+cycles at the delivered ``PENDING_ENTRIES`` of 12 with all nine at the same
+numbers from a fresh start (bench run ``bank_thrash``). The rows of the
+specification's table (Specification, Throughput; rates testbench, ``make
+rates``) give 351 to 522 at 12 and 333 to 545 at 20. These are samples, not
+bounds: the rate depends on the SAs' sequence numbers, on the traffic before
+and on the cycle at which the nine start, and other inputs give less (289
+seen at 12 and 290 at 20, run record r28). No lower bound is known.

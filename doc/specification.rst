@@ -283,19 +283,29 @@ holds 441 checks per 1,000 cycles from a fresh start. The rates testbench
 it, each SA's numbers in order, and takes the rate over 6,000 cycles after
 the first 3,000:
 
-=============================================================  ======  ======
-numbers, and the traffic before                                PE 12   PE 20
-=============================================================  ======  ======
-all at right edge 1000, fresh start, as ``bank_thrash``        455     537
-all at right edge 1000, after twelve other SAs                 522     545
-SA k at 3000 + 11k, after the row above                        387     379
-SA k at 3000 + 11k, right after twelve other SAs               351     333
-SA k at 3000 + 11k, each group on its own stripe, fresh start  360     428
-=============================================================  ======  ======
+=====================================================================  ======  ======
+numbers, and the traffic before                                        PE 12   PE 20
+=====================================================================  ======  ======
+all at right edge 1000, fresh start, as ``bank_thrash``                455     537
+all at right edge 1000, after twelve other SAs                         522     545
+SA k at 3000 + 11k, after the row above                                387     379
+SA k at 3000 + 11k, right after 360 descriptors of twelve other SAs    351     333
+SA k at 3000 + 11k, each group on its own stripe, fresh start          360     428
+=====================================================================  ======  ======
 
 PE is ``PENDING_ENTRIES``. Counted as ``bank_thrash`` counts it, over
-verdicts 200 to 1,600, the first row reads 441 at 12 and 522 at 20. The
-merge sets the rate, not the bank. It handles one miss at a time and holds
+verdicts 200 to 1,600, the first row reads 441 at 12 and 522 at 20.
+
+Each row is a sample of one input, not a bound: the rate depends on the
+SAs' numbers, on what the merge buffer holds when the nine start and on the
+cycle at which they start. With 36 to 720 descriptors of the twelve SAs
+before them (steps of 36), the fourth row reads 333 to 352 at 12 and 333
+to 367 at 20. SA k at 3000 + 11k from a fresh start reads 375 at 12 and
+387 at 20, and 289 and 290 when nine or twelve further SAs are installed
+before the traffic starts. The lowest rate seen for this workload is 289
+at 12 and 290 at 20 (run record r28); no lower bound is known.
+
+The merge sets the rate, not the bank. It handles one miss at a time and holds
 its lookup stage for about ten cycles on each (6 to 17 on average in the
 rows above, the longer ones where the miss first writes a dirty entry back),
 while bank 0 is busy in half of the cycles. Admission then closes for lack

@@ -307,3 +307,13 @@ reason from a report, a review or a failing test.
      - not run
      - not run
      - top 31,957 synthesized (size check)
+   * - :doc:`r28_rates_samples`
+     - 59c0195
+     - RTL
+     - the rates testbench with other programs: nine SAs of one association bank down to 289 checks per kcycle at PENDING_ENTRIES 12 and 290 at 20; the specification's rows are samples, not bounds
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -50,7 +50,7 @@ holds the present RTL's bench figures and synthesized cells for the top
 | idle power / sustained line-rate power (standard cells) | 15% | 12.4% on r23 (`make power-table`, not run on r25); sign-off's workload power on r25 82.0 mW | r23 |
 | SLVT share of instances | 25% at most | 0% SLVT, 16.3% LVT of 140,428 instances (`make vt-mix`) | r25 |
 | verdict latency, descriptor to verdict | 14 cycles | 11 in every bench run | r25 |
-| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 441 checks at the same numbers from a fresh start (bank_thrash), 351 to 522 with other numbers and traffic (`make rates`, at PENDING_ENTRIES 20: 333 to 545) | RTL at a7c272d and ca2501a |
+| checks and commits per kcycle, sign-off workload | 1000 | 1000 and 1000; nine SAs of one association bank: 441 checks at the same numbers from a fresh start (bank_thrash); the rows of the specification's table give 351 to 522 (`make rates`; at PENDING_ENTRIES 20: 333 to 545), samples and not bounds: other traffic before gives less (289 seen at PENDING_ENTRIES 12 and 290 at 20, r28) | RTL at a7c272d and ca2501a, r28 |
 | mutants caught, partition (bars 26 of 30, 14 of 20) | 85%, 70% | 29 of 30, 19 of 20 (partition sign-off at ca2501a) | r23, r26 |
 | mutants caught, top | 85%, 70% | 24 of 30 (missed), control logic passes (`signoff run --only mutants` on the present RTL and bench, CI at ca2501a) | RTL at ca2501a |
 | coverage, lines and branches | 90% | partition 99.8%, 99.4% (sign-off at ca2501a); top passes (CI at ca2501a) | r25, r26 |
@@ -100,11 +100,10 @@ The merge keeps the buffer entries whose commits are still to come
 (commit a7c272d, `runs/r26_merge_victim.rst`): an entry stays while a check
 on it waits for its commit or drop, or while its SA heads a commit FIFO,
 and the victim of a miss or a check-time fill is otherwise the most
-recently used entry, whose next commit is furthest. Nine SAs of one bank
-right after twelve others now hold 351 checks per kcycle at
-PENDING_ENTRIES 12, where every commit missed before (140). The bench case
-`merge_commits_to_come` in the bank_thrash run fails on the earlier RTL
-(132) and passes now (395).
+recently used entry, whose next commit is furthest. The bench case
+`merge_commits_to_come` in the bank_thrash run (nine SAs of one bank right
+after twelve others, 395 checks per kcycle at PENDING_ENTRIES 12) fails on
+the earlier RTL (132).
 
 The simulation checks arm once a unit's reset has been low for six edges
 in a row. From a random start, the reset pipeline's own random values
@@ -113,23 +112,20 @@ table's commit-credit assertion fired on a credit register that had not
 been reset; gate-level simulation of r25 failed so in 24 of 96 runs at
 commit 68c6615, and passes in all 96 now.
 
-Open: the top on the present RTL is not signed off. `make signoff` from
-a clean checkout at commit a6fd1e4 builds it through its ECO and ends
-SIGNOFF FAIL on slew (four pins over 320 ps at SS, in both modes) and on
-three recorded figures (the top's bench figures and synthesized cells in
-`runs/signoff.csv`, then r25's). The figures are recorded anew on the
-present RTL (r27), and the ECO's last run (`eco_vt.tcl`) now repairs slew
-by threshold voltage and takes back any swap that pushes a pin over its
-bound; that run has not been made on a top layout, and the two slew items
-stand in `signoff/pending` with the a6fd1e4 figures. Its other layout
-figures, the timing and port-window rows and the project's own checks
-below are r25's, a layout of the RTL before commit a7c272d. The top's
-clock-tree stage on the present RTL (r27) ends its hold repair after
-822 s and 5,304 hold buffers, and its final report reads a worst setup
-slack of -795.7 ps on input-port and reset paths through the balance's
-delay buffers in the trunk, not examined further; the setup row in
-`signoff/pending` carries r25's figure and covers any setup miss at SS, so
-the present layout's setup at sign-off is not known from this list.
+Open: the top on the present RTL is not signed off. Its one whole sign-off,
+`make signoff` from a clean checkout at commit a6fd1e4, misses slew at SS
+on four pins in both modes (worst 352.8 ps against 320 ps). The ECO's last
+run (`eco_vt.tcl`) repairs slew by threshold voltage and takes back any
+swap that pushes a pin over its bound; it has not run on a layout of the
+top. The setup, hold, port-window and flat-timing rows of
+`signoff/pending`, the top's other layout figures in the targets above and
+the project's own checks below are r25's, a layout of the RTL before
+commit a7c272d. The top's clock-tree stage on the present RTL (r27) ends
+its hold repair after 822 s and 5,304 hold buffers, and its final report
+reads a worst setup slack of -795.7 ps on input-port and reset paths
+through the balance's delay buffers in the trunk, not examined further;
+the setup row in `signoff/pending` covers any setup miss at SS, so the
+present layout's setup at sign-off is not known from this list.
 
 Open, each in `signoff/pending` with its figure:
 
